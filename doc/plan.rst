@@ -1,0 +1,396 @@
+Arowana-HME block plan
+======================
+
+Arowana-HME is the transformer hysteresis engine of a real-time power-system
+simulator. Every 10 us simulation step it takes the winding voltages from the
+network solver, integrates the winding flux linkages, forms the flux of each
+transformer limb through a coupling matrix, solves the Jiles-Atherton field of
+up to 32 limbs with exactly three Newton iterations each, and returns a Norton
+conductance and history current for up to 64 windings. The block is one flat
+level named ``hme`` in IHP SG13G2, with 13 single-port SRAM macros in an
+L-shaped outline. This guide describes how the engine works, how you drive it,
+and how it is built. The ports, registers and stream formats are tabulated in
+the interface guide (Arowana-HME interface).
+
+Function
+--------
+
+Topology
+~~~~~~~~
+
+The engine models up to eight transformer cores. Every core has four limbs
+and eight windings, so a full step covers 32 limbs and 64 windings. Limb
+``l`` belongs to core ``l / 4``. Winding ``w`` belongs to core ``w / 8`` and
+has position ``w % 8`` in its core. Every limb has eight coupling
+coefficients, one for each winding position of its core. You select the
+number of active cores (1 to 8) in the ``CTRL`` register, and a step then
+covers the first ``4 * cores`` limbs and ``8 * cores`` windings.
+
+Step
+~~~~
+
+A step runs in four overlapping phases.
+
+1. Intake. Each winding voltage ``v`` is integrated by the trapezoidal rule
+   with the history term ``h`` kept from the previous step, and the history
+   term of the next step is formed at once::
+
+       lambda = fma(half_dt, v, h)
+       h_next = fma(half_dt, v, lambda)
+
+   ``half_dt`` is the ``HALF_DT`` register (half the simulation step, in the
+   units that the host chooses).
+
+2. Flux. The flux of limb ``l`` in core ``k`` is a chain of eight
+   multiply-adds over the core's winding positions, in position order and
+   starting from +0::
+
+       phi = +0
+       for j in 0..7: phi = fma(C[l][j], lambda[8k + j], phi)
+
+3. Newton solve. Every limb runs a fixed list of 36 multiply-add issues
+   (see `Limb operation list`_), with exponentials and divides chained behind
+   some of them. It produces the new field ``H``, magnetization ``M``,
+   irreversible magnetization ``Mirr``, and two Norton terms of the limb, the
+   conductance term ``g`` and the current term ``j``.
+
+4. Norton sums. The Norton conductance ``G`` and history current ``J`` of
+   winding position ``j`` in core ``k`` are chains over the core's limbs in
+   limb order, each starting from +0::
+
+       G = +0, J = +0
+       for l in 4k..4k+3: G = fma(C[l][j], g[l], G)
+                          J = fma(C[l][j], j[l], J)
+
+Because every chain has a fixed order, the results are independent of the
+order in which the hardware happens to schedule limbs. The reference model
+computes exactly the same operations and is bit-accurate.
+
+Jiles-Atherton formulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine solves the implicit relation between the limb flux and the limb
+field. It works in scaled units chosen by the host: the field variable ``H``
+is the limb magnetomotive force, so the limb current term needs no further
+scale, and the host folds the limb length, area and turns into the
+parameters. With the flux scale ``b = phi * flux_scale`` the equation is::
+
+    f(H) = H + M(H) - b = 0
+    M(H) = c * Man(H) + (1 - c) * Mirr_old
+    Man(H) = Ms * (2 / (1 + exp(-y)) - 1)
+    y = (2 / a) * (H + alpha * M_old)
+
+The anhysteretic curve uses the hyperbolic-tangent form of the Langevin
+function, ``Man = Ms * tanh(y / 2)``. It has the Langevin function's
+saturation and odd symmetry, and it is computed from one exponential and one
+divide with no singular point at zero field, so a limb that starts from a
+demagnetized state needs no special case. The effective field uses the
+magnetization of the previous step, and the irreversible magnetization is
+updated once per step after the solve::
+
+    Mirr = Mirr_old + (Man - Mirr_old) * |H - H_old| / k
+
+The Newton slope is ``f'(H) = 1 + s * (w - (w/2) * s)`` with
+``s = 2 / (1 + exp(-y))`` and ``w = 2 c Ms / a``. The solve starts from the
+previous step's field and takes exactly three Newton iterations, so the step
+time does not depend on the data. The limb's Norton terms are its
+differential conductance and the current of its linearization at zero flux::
+
+    g = kg / f'(H)
+    j = H - g * phi
+
+Limb parameters
+~~~~~~~~~~~~~~~
+
+Every limb has twelve parameter slots, of which eleven are used. The host
+computes them from the physical constants.
+
+===== ==================== ===================================
+Slot  Name                 Value
+===== ==================== ===================================
+P0    ``two_over_a``       2 / a
+P1    ``two_alpha_over_a`` 2 alpha / a
+P2    ``c_ms``             c Ms
+P3    ``w``                2 c Ms / a
+P4    ``half_w``           c Ms / a
+P5    ``one_minus_c``      1 - c
+P6    ``flux_scale``       flux to field scale
+P7    ``kg``               conductance scale
+P8    ``ms``               Ms
+P9    ``inv_k``            1 / k
+P10   ``c``                c
+P11   reserved             not read by the engine
+===== ==================== ===================================
+
+Limb operation list
+~~~~~~~~~~~~~~~~~~~
+
+Every limb context has nine working registers: ``H``, ``H0``, ``MIRR``,
+``PHI``, ``Q``, ``K``, ``X``, ``T`` and ``R``. At load, ``H`` and ``H0``
+receive the old field, ``Q`` the old magnetization, ``MIRR`` the old
+irreversible magnetization and ``PHI`` the new flux. The list below is the
+microcode, in issue order. ``fma(a, b, c)`` is ``a * b + c`` with one
+rounding, ``-b`` and ``-c`` flip the sign of an operand, ``|a|`` clears it.
+``exp(...)`` and ``div(n, ...)`` are chained behind the multiply-add in the
+same issue: the multiply-add result goes straight into the exponential unit,
+or into the divide unit as the divisor, with ``n`` carried alongside as the
+dividend.
+
+====== ============================================== ==========================
+Issue  Operation                                      Meaning
+====== ============================================== ==========================
+0      ``K = fma(MIRR, P5, -P2)``                     (1 - c) Mirr_old - c Ms
+1      ``K = fma(PHI, -P6, K)``                       constant part of f
+2      ``Q = fma(Q, -P1, +0)``                        -(2 alpha / a) M_old
+3+7i   ``X = exp(fma(H, -P0, Q))``                    exp(-y)
+4+7i   ``X = div(2.0, fma(X, 1.0, 1.0))``             s
+5+7i   ``T = fma(X, -P4, P3)``                        w - (w/2) s
+6+7i   ``R = fma(H, 1.0, K)``                         H + constant part
+7+7i   ``R = fma(X, P2, R)``                          f(H)
+8+7i   ``T = div(R, fma(X, T, 1.0))``                 Newton step f / f'
+9+7i   ``H = fma(T, -1.0, H)``                        new field
+24     ``X = exp(fma(H, -P0, Q))``                    exp(-y) at the solution
+25     ``X = div(2.0, fma(X, 1.0, 1.0))``             s
+26     ``T = fma(X, -P4, P3)``                        w - (w/2) s
+27     ``T = div(P7, fma(X, T, 1.0))``                g
+28     ``R = fma(X, P8, -P8)``                        Man
+29     ``Q = fma(MIRR, -1.0, R)``                     Man - Mirr_old
+30     ``K = fma(H0, -1.0, H)``                       H - H_old
+31     ``K = fma(|K|, P9, +0)``                       |H - H_old| / k
+32     ``MIRR = fma(Q, K, MIRR)``                     Mirr
+33     ``R = fma(R, P10, +0)``                        c Man
+34     ``R = fma(MIRR, P5, R)``                       M
+35     ``K = fma(T, -PHI, H)``                        j
+====== ============================================== ==========================
+
+Issues 3 to 23 are the three Newton iterations (``i`` = 0, 1, 2). At retire
+the context writes ``H``, ``M`` (from ``R``), ``Mirr`` (from ``MIRR``) and
+the flux to the limb state, and passes ``g`` (from ``T``) and ``j`` (from
+``K``) to the Norton sums. A limb takes exactly 36 issues, so 32 limbs take
+1,152 issue slots of the 1,400 cycles of a step.
+
+Arithmetic
+----------
+
+All arithmetic is IEEE 754 binary32 with these rules, which the reference
+model follows to the bit.
+
+* Subnormal inputs are read as zero of the same sign. A result whose
+  magnitude after rounding is below 2^-126 is flushed to zero of the same
+  sign.
+* Every NaN result is the canonical quiet NaN ``0x7FC00000``.
+* Overflow gives infinity of the result's sign.
+
+Multiply-add
+~~~~~~~~~~~~
+
+``fma(a, b, c)`` computes ``a * b + c`` exactly and rounds once to nearest,
+ties to even, with an unbounded exponent range, and then applies the flush and
+overflow rules. An exact zero sum is +0 unless both the product and ``c`` are
+negative zeros. ``inf * 0`` and the sum of opposite infinities give NaN.
+
+Divide
+~~~~~~
+
+``div(n, d)`` uses a 16-bit reciprocal seed and a second-order correction.
+With ``N`` and ``D`` the 24-bit significands of ``n`` and ``d`` (hidden bit
+set), the steps are, in integer arithmetic::
+
+    r0    = RECIP[D[22:15]]                      16 bits
+    e     = (2^39 - D * r0) >> 15                signed, arithmetic shift
+    q0    = (N * r0) >> 14
+    e2    = (e * e) >> 24
+    s     = e + e2
+    q     = q0 + ((q0 * s) >> 24)                arithmetic shift
+
+``q`` lies in [2^24, 2^26). If ``q >= 2^25`` the significand is ``q >> 2``
+with two round bits and the exponent is ``En - Ed + 127``, otherwise it is
+``q >> 1`` with one round bit and the exponent ``En - Ed + 126``. The
+significand is rounded to nearest, ties to even, on those bits alone, and a
+carry out of rounding increments the exponent. The seed table holds
+``RECIP[i] = floor(2^26 / (513 + 2i) + 1/2)``, the reciprocal of
+``1 + (i + 0.5) / 256`` scaled by 2^16. Special operands: a NaN operand,
+``0 / 0`` and ``inf / inf`` give NaN, ``x / 0`` gives infinity, ``x / inf``
+and ``0 / x`` give zero, ``inf / x`` gives infinity, each with the sign
+``sign(n) xor sign(d)``. The relative error is below 2^-22.
+
+Exponential
+~~~~~~~~~~~
+
+``exp(x)`` reduces to base 2 in fixed point and uses a 256-entry table of
+``2^(i/256)`` with a second-order polynomial for the remainder::
+
+    X  = trunc(|x| * 2^24), negated if x < 0       32-bit signed
+    T  = (X * 1549082005) >> 30                     floor; log2(e) * 2^30
+    n  = T >> 24                                    floor
+    i  = T[23:16]
+    r  = T[15:0]
+    u  = (r * 45426) >> 16                          ln(2) * 2^16
+    p  = u + ((u * u) >> 25)
+    m  = EXP[i] + ((EXP[i] * p) >> 24)
+
+``m`` lies in [2^31, 2^32). The significand is ``m >> 8`` rounded to
+nearest, ties to even, on ``m[7:0]``. A carry out of rounding gives the
+significand 2^23 and increments ``n``. The result exponent is ``n + 127``.
+The table holds ``EXP[i] = floor(2^31 * 2^(i/256) + 1/2)``. Special operands:
+NaN gives NaN, ``+inf`` and any ``x >= 128`` give +inf, ``-inf`` and any
+``x <= -128`` give +0, and an exponent outside 1 to 254 gives +inf or +0.
+
+Microarchitecture
+-----------------
+
+=============== =========================================== ================
+Unit            Job                                         Latency
+=============== =========================================== ================
+Sequencer       contexts, microcode, pick, load and retire  pick 1 cycle
+Multiply-add    FP32 fused multiply-add                     5 stages
+Divide          seed read, correction, rounding             10 stages
+Exponential     reduction, table read, rounding             7 stages
+Coupling unit   intake, flux, Norton sums, two FMA lanes
+Solver port     streams, strobe, overrun, step counter
+AHB-Lite slave  registers and host memory access            fab_clk
+=============== =========================================== ================
+
+Limb sequencer
+~~~~~~~~~~~~~~
+
+The sequencer holds ``NUM_CONTEXTS`` limb contexts. Each has the nine working
+registers, the eleven parameters, a program counter into the operation list,
+a pending bit per working register, and the limb number. A context's next
+operation is ready when none of its source registers and not its destination
+register is pending. Every cycle the pick chooses one ready context in
+round-robin order and drives its four operands (``a``, ``b``, ``c`` and the
+carried dividend) onto the operand bus, registered at the end of the same
+cycle. The destination's pending bit is set at issue and cleared when the
+result is written back. An operation that ends in the multiply-add writes back
+6 cycles after its pick, one with an exponential 13 cycles after, and one with
+a divide 16 cycles after, so the register file has a write port for each of
+the three result buses.
+
+A free context loads the next limb whose flux is ready: two state words from
+the limb-state bank of the step's parity and six parameter words, 2 from each
+parameter macro. When issue 35 has been written back, the context retires
+its limb, in limb order: it writes two state words to the other bank and
+passes ``g`` and ``j`` to the coupling unit. Retiring in limb order keeps the
+Norton chains in a fixed order.
+
+A dependency chain of one limb, from load to retire, is about 250 cycles. The
+pipeline stays busy only if ``NUM_CONTEXTS * 36`` exceeds that chain, so 8
+contexts are the least that carry 32 limbs.
+
+Coupling unit
+~~~~~~~~~~~~~
+
+The coupling unit has two multiply-add lanes. Lane A runs intake (two issues
+per winding) and flux (eight per limb). Lane B runs the Norton sums (sixteen
+per limb) as read-modify-write operations on the Norton bank: the first limb
+of a core adds to +0 without a read, the others read the winding's word, add
+their terms and write it back. The intake of a core waits until the flux of
+the previous core has been formed, and flux waits when the four-entry flux
+queue to the sequencer is full. Per step, lane A issues 128 + 256 times and
+lane B 512 times at 32 limbs.
+
+Solver port
+~~~~~~~~~~~
+
+The port takes voltage beats through a two-entry skid buffer, and streams a
+core's eight Norton beats as soon as the Norton sums of the core's last limb
+are written. The port reads the Norton bank only in cycles in which lane B
+does not access it.
+
+Step schedule
+~~~~~~~~~~~~~
+
+At 8 contexts, 32 limbs, 64 windings and 8 coefficients a limb, the first limb
+is loaded about 60 cycles after the strobe, and the sequencer then issues in
+almost every cycle. The measured figures are in the run records.
+
+Memories
+--------
+
+All memories are single-port IHP macros behind the wrappers ``sram_64x64``,
+``sram_256x32`` and ``sram_256x16``. A wrapper ties the BIST inputs inactive
+and ``A_DLY`` to 1, drives the bit mask from logic, and asserts that the
+macro never sees a read and a write in one cycle.
+
+================= ================== ========================================
+Memory            Macros             Word layout
+================= ================== ========================================
+Limb state        ``limb_state0/1``  word 2l: H [31:0], M [63:32];
+                                     word 2l+1: Mirr [31:0], flux [63:32]
+Winding state     ``winding_state0/1`` word w: lambda [31:0], h [63:32]
+Parameters        ``param0..2``      macro m, word 2l+h: P(4m+2h) [31:0],
+                                     P(4m+2h+1) [63:32]
+Coupling          ``coupling0/1``    macro m, word 2l+h: C[l][4m+2h] [31:0],
+                                     C[l][4m+2h+1] [63:32]
+Norton outputs    ``norton0/1``      word w: G [31:0], J [63:32]
+Exponential table ``exp_table``      word i: EXP[i]
+Reciprocal seeds  ``recip_table``    word i: RECIP[i]
+================= ================== ========================================
+
+The limb-state, winding-state and Norton memories are ping-pong banks. A step
+reads the state bank of the step's parity and writes the other. The state
+bank select flips when the step's last limb has retired and its Norton sums
+are written. The Norton select flips when the step's last Norton beat has
+been accepted. A strobe that arrives before both have happened is an overrun.
+
+Host access
+~~~~~~~~~~~
+
+The host reaches every memory through the AHB-Lite slave and the bridge. A
+host read is served in the first cycle in which the datapath leaves that
+macro free, and returns the current contents. A host write to any memory is
+held while a step is computing, and is written once the engine is idle, so
+the next step sees every write that completed before its strobe. Host access
+to the limb state and winding state goes to the bank that the next step
+reads, and host access to the Norton outputs goes to the bank of the last
+finished step.
+
+Clocks and resets
+-----------------
+
+``core_clk`` runs at 140 MHz (7.142 ns, 1,400 cycles a step) and ``fab_clk``
+at 70 MHz, asynchronous to it. In the ``shift`` mode both clock ports carry
+the 25 MHz shift clock.
+
+Core reset
+~~~~~~~~~~
+
+``core_rst_n`` passes through a plain two-flop synchronizer, and every
+register of the core domain is reset synchronously from its output. The core
+reset is synchronous in both directions because an asynchronous clear would
+change macro address and enable pins at an arbitrary time, inside the macros'
+hold window, and could corrupt the contents that the host has loaded. The
+core logic enters reset on the second or third rising edge of ``core_clk``
+after the pin falls, and leaves it on the second or third edge after the pin
+rises. ``core_clk`` must run during the reset. The minimum length of
+``core_rst_n`` is 16 ``core_clk`` cycles, long enough for the fabric side of
+the bridge to see the reset, drop its request and be seen to drop it.
+
+Fabric reset
+~~~~~~~~~~~~
+
+``fab_rst_n`` is asserted asynchronously and released through ``reset_sync``.
+Its minimum length is 4 ``fab_clk`` cycles with the bus idle. The slave's
+address-phase registers and ``ahb_hreadyout`` have no reset. They are cleared
+by the idle bus during the reset, and they capture a transfer whose address
+phase falls in the release window, so that transfer is answered with wait
+states and carried out once the logic leaves reset.
+
+Release window
+~~~~~~~~~~~~~~
+
+Between a reset's release at its pin and the release of the logic behind it
+(at most 3 cycles of the domain's clock), no port accepts a transfer. The AHB
+slave inserts wait states, ``volt_ready`` and ``norton_valid`` stay low, and a
+strobe there is counted as an overrun. The strobe is recorded by a three-flop
+history register without reset, which also records a strobe in the last
+cycles before the release.
+
+Scan
+~~~~
+
+Scan uses eight chains balanced to within one flop, stitched by placement.
+``test_mode`` bypasses both reset synchronizers and ``scan_en`` enables every
+clock gate. The one chain that holds the ``fab_clk`` flops passes into the
+``core_clk`` flops through a lockup latch (``sg13g2_dllrq_1``).
