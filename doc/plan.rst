@@ -90,6 +90,13 @@ updated once per step after the solve::
 
     Mirr = Mirr_old + (Man - Mirr_old) * |H - H_old| / k
 
+Because the irreversible magnetization is updated after the solve, the
+update is stable only while ``(1 - c) * (Man - Mirr) / k`` stays below the
+slope ``f'(H)``, whatever the step size. Choose ``k`` and ``c`` with that
+margin. A core of very high permeability breaks it, and its field then
+alternates in sign from step to step. The update always moves ``Mirr``
+towards ``Man``, whichever way the field moves.
+
 The Newton slope is ``f'(H) = 1 + s * (w - (w/2) * s)`` with
 ``s = 2 / (1 + exp(-y))`` and ``w = 2 c Ms / a``. The solve starts from the
 previous step's field and takes exactly three Newton iterations, so the step
@@ -208,11 +215,11 @@ with two round bits and the exponent is ``En - Ed + 127``, otherwise it is
 ``q >> 1`` with one round bit and the exponent ``En - Ed + 126``. The
 significand is rounded to nearest, ties to even, on those bits alone, and a
 carry out of rounding increments the exponent. The seed table holds
-``RECIP[i] = floor(2^26 / (513 + 2i) + 1/2)``, the reciprocal of
+``RECIP[i] = floor(2^25 / (513 + 2i) + 1/2)``, the reciprocal of
 ``1 + (i + 0.5) / 256`` scaled by 2^16. Special operands: a NaN operand,
 ``0 / 0`` and ``inf / inf`` give NaN, ``x / 0`` gives infinity, ``x / inf``
 and ``0 / x`` give zero, ``inf / x`` gives infinity, each with the sign
-``sign(n) xor sign(d)``. The relative error is below 2^-22.
+``sign(n) xor sign(d)``. The relative error is below 2^-21.
 
 Exponential
 ~~~~~~~~~~~

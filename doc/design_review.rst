@@ -1,0 +1,163 @@
+Arowana-HME design review
+=========================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding below states
+the failing case that was worked through the plan, its severity, what changed,
+and the test or run in this repository that covers it. Findings R1 to R11
+come from the first review and S1 to S5 from a second review of the plan. F
+rows are faults found by the project's own work.
+
+The bench runs named below are the ``+test=`` runs of ``tb/hme_tb.sv``.
+Status says whether the covering test or run has been executed and passed on
+the current design, as recorded in the run records.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One pick a cycle for every operation, exponential and divide included,
+       needs 42 issues a limb and overruns the 1,350-cycle deadline at 32
+       limbs.
+     - serious
+     - Exponentials and divides are chained behind a multiply-add and take
+       no pick slot. The operation list has exactly 36 issues.
+     - ``workload`` run (``norton_cycles``, ``limbs_per_step``) and the
+       sequencer's assertion on issues per limb.
+   * - R2
+     - With every input straight into a flop, ``ahb_hreadyout`` and the
+       Norton valid learn of a transfer a cycle late, giving stale reads or
+       repeated beats.
+     - serious
+     - Inputs may pass through logic before their first flop. Outputs come
+       from flops and no input reaches an output combinationally.
+     - ``ahb`` run (zero-wait OKAY to IDLE, bridged read wait states,
+       two-cycle ERROR) and ``streams`` run (``norton_ready`` toggling every
+       cycle, no repeated or lost beat).
+   * - R3
+     - Tied-on bit masks let a 32-bit write to one half of a 64-bit word
+       overwrite the other half, and byte writes to tables overwrite whole
+       entries.
+     - serious
+     - Masks come from the half-word and byte-lane decode. Sizes above a word
+       and misaligned accesses get ERROR.
+     - ``ahb`` run (both halves in either order, byte and halfword writes to
+       the tables).
+   * - R4
+     - A transfer in the first cycles after a reset's pin release reaches
+       logic still held by its synchronizer and is lost.
+     - serious
+     - No port accepts a transfer in the release window. The slave inserts
+       wait states, the streams hold ready and valid low, and a strobe is
+       counted as an overrun.
+     - ``window`` run (an AHB access and a strobe in each cycle of the window
+       after each reset alone and both together).
+   * - R5
+     - Bank selects that flip at every strobe send last beats from the wrong
+       bank and retire limbs into the bank they read.
+     - serious
+     - Each select advances when its own work is finished. An early strobe
+       is an overrun and the step is skipped.
+     - ``streams`` run (``norton_ready`` held low across the next strobe,
+       ``volt_valid`` paused mid-step, strobe in mid-step).
+   * - R6
+     - One coupling lane with two dependent issues per winding starts the
+       last contexts late and ends the step near cycle 1,400.
+     - serious
+     - Trapezoidal intake with the history term, one issue per winding for
+       the flux linkage. Two lanes, core by core.
+     - ``workload`` run.
+   * - R7
+     - Norton sums started after the last limbs retire end near cycle 1,397.
+     - serious
+     - Each limb's Norton terms are added when it retires.
+     - ``workload`` run.
+   * - R8
+     - The coupling unit writes a Norton bank while the port reads it, and
+       the macro writes through.
+     - minor
+     - The writer has priority and the port reads in free cycles.
+     - Assertions in the coupling unit, active in every bench run.
+   * - R9
+     - The ECO configuration would be judged at the base's 1.2 ns and 40 ps.
+     - serious
+     - The ECO's SDC carries 60 ps and 0.8 ns.
+     - ECO sign-off run (not built yet).
+   * - R10
+     - An early macro clock does not remove input hold, and pins left near
+       40 ps reopen at 60 ps beyond the ECO's change limit.
+     - minor
+     - Macro input hold is repaired with budgeted delay, and fast-corner hold
+       is measured at 60 ps before the freeze.
+     - Base routed run (not built yet).
+   * - R11
+     - A box sized by a utilization setting gives arms narrower than a macro.
+     - minor
+     - The box is set by coordinates and utilization is computed over the L.
+     - CI floorplan check.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - An asynchronous core reset clears the flops at the macro pins inside
+       the macros' hold window and can corrupt host-loaded contents.
+     - serious
+     - The core domain resets synchronously from a two-flop synchronizer, so
+       macro pins change only at clock edges. The minimum reset length
+       counts the synchronizer cycles.
+     - ``reset_core`` run (core resets at random phases while the engine
+       runs, then every host-loaded memory is read back).
+   * - S2
+     - After a core reset mid-stream or a skipped step, voltage beats are
+       taken for the wrong windings, since beats are identified only by
+       order.
+     - serious
+     - ``volt_first`` and ``norton_first`` mark the first beat of a step.
+       With no intake open, beats are discarded. After an accepted strobe,
+       beats are discarded until the mark.
+     - ``reset_core`` and ``streams`` runs (reset after ten beats, and an
+       overrun step, each followed by a checked step).
+   * - S3
+     - Measuring only fast-corner hold at 60 ps before the freeze misses
+       slow-corner hold of the macro inputs and the 0.8 ns transition limit.
+     - serious
+     - A trial ECO at 60 ps and 0.8 ns, at both corners and in both modes,
+       is run before the freeze, and the base is improved until all changes
+       fit 4%.
+     - Trial ECO run before RTL freeze (not built yet).
+   * - S4
+     - An AHB address phase in the first cycle after ``fab_rst_n`` release,
+       with ``ahb_hready`` high, is not recorded, and the transfer is lost.
+     - serious
+     - The address-phase registers and ``ahb_hreadyout`` have no reset and
+       are cleared by the idle bus. A transfer captured in the window is
+       answered with wait states and carried out after release.
+     - ``window`` run (address phase in each window cycle with
+       ``ahb_hready`` driven high by another slave).
+   * - S5
+     - A host write during a step splits one step's calculation or is lost
+       to the ping-pong.
+     - serious
+     - Host writes to any memory are held while a step computes, and state
+       writes go to the bank that the next step reads.
+     - ``collide`` run (writes during a step, checked against the step and
+       the next).

@@ -1,0 +1,1 @@
+# Arowana-HME reference model
