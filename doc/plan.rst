@@ -146,35 +146,44 @@ dividend.
 ====== ============================================== ==========================
 Issue  Operation                                      Meaning
 ====== ============================================== ==========================
-0      ``K = fma(MIRR, P5, -P2)``                     (1 - c) Mirr_old - c Ms
-1      ``K = fma(PHI, -P6, K)``                       constant part of f
-2      ``Q = fma(Q, -P1, +0)``                        -(2 alpha / a) M_old
-3+7i   ``X = exp(fma(H, -P0, Q))``                    exp(-y)
-4+7i   ``X = div(2.0, fma(X, 1.0, 1.0))``             s
-5+7i   ``T = fma(X, -P4, P3)``                        w - (w/2) s
-6+7i   ``R = fma(H, 1.0, K)``                         H + constant part
-7+7i   ``R = fma(X, P2, R)``                          f(H)
-8+7i   ``T = div(R, fma(X, T, 1.0))``                 Newton step f / f'
-9+7i   ``H = fma(T, -1.0, H)``                        new field
+0      ``Q = fma(Q, -P1, +0)``                        -(2 alpha / a) M_old
+1      ``K = fma(MIRR, P5, -P2)``                     (1 - c) Mirr_old - c Ms
+2      ``X = exp(fma(H, -P0, Q))``                    exp(-y)
+3      ``K = fma(PHI, -P6, K)``                       constant part of f
+4      ``R = fma(H, 1.0, K)``                         H + constant part
+5      ``X = div(2.0, fma(X, 1.0, 1.0))``             s
+6      ``T = fma(X, -P4, P3)``                        w - (w/2) s
+7      ``R = fma(X, P2, R)``                          f(H)
+8      ``T = div(R, fma(X, T, 1.0))``                 Newton step f / f'
+9      ``H = fma(T, -1.0, H)``                        new field
+10+7i  ``X = exp(fma(H, -P0, Q))``                    exp(-y)
+11+7i  ``R = fma(H, 1.0, K)``                         H + constant part
+12+7i  ``X = div(2.0, fma(X, 1.0, 1.0))``             s
+13+7i  ``T = fma(X, -P4, P3)``                        w - (w/2) s
+14+7i  ``R = fma(X, P2, R)``                          f(H)
+15+7i  ``T = div(R, fma(X, T, 1.0))``                 Newton step f / f'
+16+7i  ``H = fma(T, -1.0, H)``                        new field
 24     ``X = exp(fma(H, -P0, Q))``                    exp(-y) at the solution
-25     ``X = div(2.0, fma(X, 1.0, 1.0))``             s
-26     ``T = fma(X, -P4, P3)``                        w - (w/2) s
-27     ``T = div(P7, fma(X, T, 1.0))``                g
-28     ``R = fma(X, P8, -P8)``                        Man
-29     ``Q = fma(MIRR, -1.0, R)``                     Man - Mirr_old
-30     ``K = fma(H0, -1.0, H)``                       H - H_old
-31     ``K = fma(|K|, P9, +0)``                       |H - H_old| / k
-32     ``MIRR = fma(Q, K, MIRR)``                     Mirr
-33     ``R = fma(R, P10, +0)``                        c Man
+25     ``K = fma(H0, -1.0, H)``                       H - H_old
+26     ``K = fma(|K|, P9, +0)``                       |H - H_old| / k
+27     ``X = div(2.0, fma(X, 1.0, 1.0))``             s
+28     ``T = fma(X, -P4, P3)``                        w - (w/2) s
+29     ``R = fma(X, P8, -P8)``                        Man
+30     ``T = div(P7, fma(X, T, 1.0))``                g
+31     ``Q = fma(MIRR, -1.0, R)``                     Man - Mirr_old
+32     ``R = fma(R, P10, +0)``                        c Man
+33     ``MIRR = fma(Q, K, MIRR)``                     Mirr
 34     ``R = fma(MIRR, P5, R)``                       M
 35     ``K = fma(T, -PHI, H)``                        j
 ====== ============================================== ==========================
 
-Issues 3 to 23 are the three Newton iterations (``i`` = 0, 1, 2). At retire
-the context writes ``H``, ``M`` (from ``R``), ``Mirr`` (from ``MIRR``) and
-the flux to the limb state, and passes ``g`` (from ``T``) and ``j`` (from
-``K``) to the Norton sums. A limb takes exactly 36 issues, so 32 limbs take
-1,152 issue slots of the 1,400 cycles of a step.
+Issues 2 to 23 are the three Newton iterations (``i`` = 0, 1 for the
+second and third). The order starts every exponential and divide as early as
+its operands allow, which shortens a limb's dependency chain. At retire the context writes
+``H``, ``M`` (from ``R``), ``Mirr`` (from ``MIRR``) and the flux to the limb
+state, and passes ``g`` (from ``T``) and ``j`` (from ``K``) to the Norton
+sums. A limb takes exactly 36 issues, so 32 limbs take 1,152 issue slots of
+the 1,400 cycles of a step.
 
 Arithmetic
 ----------

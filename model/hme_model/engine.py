@@ -24,36 +24,40 @@ CONSTANTS = {"+0": ZERO, "1.0": ONE, "2.0": TWO}
 # multiply-add is "fma" (none), "exp" or "div", and the divide takes the
 # multiply-add result as its divisor.
 
-def newton_iteration():
-    return [
-        ("X", "H", "-P0", "Q", "exp", None),
+def newton_iteration(first):
+    # the first iteration also finishes the constant part of f
+    head = [("K", "PHI", "-P6", "K", "fma", None)] if first else []
+    return [("X", "H", "-P0", "Q", "exp", None)] + head + [
+        ("R", "H", "1.0", "K", "fma", None),
         ("X", "X", "1.0", "1.0", "div", "2.0"),
         ("T", "X", "-P4", "P3", "fma", None),
-        ("R", "H", "1.0", "K", "fma", None),
         ("R", "X", "P2", "R", "fma", None),
         ("T", "X", "T", "1.0", "div", "R"),
         ("H", "T", "-1.0", "H", "fma", None),
     ]
 
 
+# The order starts each long chain (exponential, divide) as early as its
+# operands allow, which shortens a limb's dependency chain in the sequencer.
 PROGRAM = (
     [
-        ("K", "MIRR", "P5", "-P2", "fma", None),
-        ("K", "PHI", "-P6", "K", "fma", None),
         ("Q", "Q", "-P1", "+0", "fma", None),
+        ("K", "MIRR", "P5", "-P2", "fma", None),
     ]
-    + newton_iteration() * 3
+    + newton_iteration(True)
+    + newton_iteration(False)
+    + newton_iteration(False)
     + [
         ("X", "H", "-P0", "Q", "exp", None),
-        ("X", "X", "1.0", "1.0", "div", "2.0"),
-        ("T", "X", "-P4", "P3", "fma", None),
-        ("T", "X", "T", "1.0", "div", "P7"),
-        ("R", "X", "P8", "-P8", "fma", None),
-        ("Q", "MIRR", "-1.0", "R", "fma", None),
         ("K", "H0", "-1.0", "H", "fma", None),
         ("K", "|K|", "P9", "+0", "fma", None),
-        ("MIRR", "Q", "K", "MIRR", "fma", None),
+        ("X", "X", "1.0", "1.0", "div", "2.0"),
+        ("T", "X", "-P4", "P3", "fma", None),
+        ("R", "X", "P8", "-P8", "fma", None),
+        ("T", "X", "T", "1.0", "div", "P7"),
+        ("Q", "MIRR", "-1.0", "R", "fma", None),
         ("R", "R", "P10", "+0", "fma", None),
+        ("MIRR", "Q", "K", "MIRR", "fma", None),
         ("R", "MIRR", "P5", "R", "fma", None),
         ("K", "T", "-PHI", "H", "fma", None),
     ]
