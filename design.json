@@ -63,7 +63,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=cases",
+      "+test=streams +seed=1",
+      "+test=streams +seed=2",
+      "+test=ahb",
+      "+test=collide +seed=3",
+      "+test=reset_core +seed=1",
+      "+test=reset_core +seed=2",
+      "+test=reset_fab +seed=4",
+      "+test=reset_both +seed=5",
+      "+test=bridge +seed=6",
+      "+test=window +seed=7"
     ]
   },
   "spec": "doc/plan.rst",

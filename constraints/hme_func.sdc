@@ -1,0 +1,50 @@
+# Arowana-HME functional mode
+
+# Clocks
+create_clock -name core_clk -period 7.142 [get_ports core_clk]
+create_clock -name fab_clk -period 14.285 [get_ports fab_clk]
+set_clock_uncertainty -setup 0.215 [get_clocks core_clk]
+set_clock_uncertainty -setup 0.429 [get_clocks fab_clk]
+set_clock_uncertainty -hold 0.04 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Hold test mode off
+# test_mode is a static pin that is low in every functional mode.
+set_case_analysis 0 [get_ports test_mode]
+
+# Hold scan shift off at sign-off only
+# The flow leaves scan_en free, so that shift paths also get hold repair. Its fan-out reaches both clock domains, so there it is bounded as a whole instead of against either clock.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  set_max_delay 7.142 -from [get_ports scan_en]
+}
+
+source constraints/hme_common.tcl
+source /opt/signoff/sdc.tcl
+
+# Solver streams and step strobe
+set core_outside [at_mean_arrival core_clk]
+set_input_delay {*}$core_outside -max 2.6 $stream_inputs
+set_input_delay {*}$core_outside -min 0.0 $stream_inputs
+set_output_delay {*}$core_outside -max 2.6 $stream_outputs
+set_output_delay {*}$core_outside -min 0.0 $stream_outputs
+set_input_delay {*}$core_outside -max 3.2 [get_ports step_strobe]
+set_input_delay {*}$core_outside -min 0.0 [get_ports step_strobe]
+
+# Scan ports in functional mode
+set_input_delay {*}$core_outside -max 2.6 $scan_inputs
+set_input_delay {*}$core_outside -min 0.0 $scan_inputs
+set_output_delay {*}$core_outside -max 2.6 $scan_outputs
+set_output_delay {*}$core_outside -min 0.0 $scan_outputs
+
+# AHB-Lite slave
+set fab_outside [at_mean_arrival fab_clk]
+set_input_delay {*}$fab_outside -max 7.0 $ahb_inputs
+set_input_delay {*}$fab_outside -min 0.0 $ahb_inputs
+set_output_delay {*}$fab_outside -max 7.0 $ahb_outputs
+set_output_delay {*}$fab_outside -min 0.0 $ahb_outputs
+
+source constraints/hme_crossings.tcl

@@ -1,0 +1,69 @@
+# Arowana-HME flow settings
+
+export HME_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# Design
+export DESIGN_NAME = hme
+export DESIGN_NICKNAME = hme
+export PLATFORM = ihp-sg13g2
+HME_RTL ?= design
+ifeq ($(HME_RTL),stub)
+  export VERILOG_FILES = $(HME_ROOT)/build/flow/stub/hme_stub.sv
+else
+  export VERILOG_FILES = $(addprefix $(HME_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(HME_ROOT)/design.json'))['files']))"))
+endif
+export SDC_FILE = $(HME_ROOT)/constraints/hme_func.sdc
+export HME_SHIFT_SDC = $(HME_ROOT)/constraints/hme_shift.sdc
+
+# Kit memories, with slow and fast views
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_NAMES = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef)
+export ADDITIONAL_GDS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)
+export ADDITIONAL_TYP_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_typ_1p20V_25C.lib)
+export ADDITIONAL_SLOW_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_fast_1p32V_m55C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+export CORNERS = slow fast
+
+# Run
+export NUM_CORES ?= 8
+export SKIP_REPORT_METRICS ?= 1
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+# Flat synthesis gives fewer cells once ABC's buffers are removed at the floorplan:
+# 70,000 cells and 1.12 mm2, against 83,000 and about 1.23 mm2 from hierarchical synthesis.
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7142
+export REMOVE_ABC_BUFFERS = 1
+
+# Floorplan
+# The die is the L: the box with its northeast quarter cut away at the notch corner.
+# The box gives 52% starting utilization over the L's core, from the first synthesis:
+# (1,118,901 um2 of cells without ABC's buffers + 632,995 um2 of macros) / 3,369,134 um2.
+export HME_BOX_WIDTH ?= 2139.84
+export HME_BOX_HEIGHT ?= 2139.48
+export HME_NOTCH_X ?= 1069.92
+export HME_NOTCH_Y ?= 1069.74
+export HME_CORE_MARGIN ?= 7.56
+export DIE_AREA := $(shell echo $(HME_BOX_WIDTH) $(HME_BOX_HEIGHT) $(HME_NOTCH_X) $(HME_NOTCH_Y) 0 | \
+  awk '{w=$$1; h=$$2; x=$$3; y=$$4; m=$$5; print m, m, w-m, m, w-m, y-m, x-m, y-m, x-m, h-m, m, h-m}')
+export CORE_AREA := $(shell echo $(HME_BOX_WIDTH) $(HME_BOX_HEIGHT) $(HME_NOTCH_X) $(HME_NOTCH_Y) $(HME_CORE_MARGIN) | \
+  awk '{w=$$1; h=$$2; x=$$3; y=$$4; m=$$5; print m, m, w-m, m, w-m, y-m, x-m, y-m, x-m, h-m, m, h-m}')
+export MAKE_TRACKS = $(HME_ROOT)/flow/make_tracks.tcl
+export FASTROUTE_TCL = $(HME_ROOT)/flow/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(HME_ROOT)/flow/floorplan.tcl
+export MACRO_PLACE_HALO = 10 10
+export PRE_PDN_TCL = $(HME_ROOT)/flow/scan_replace.tcl
+export PDN_TCL = $(HME_ROOT)/flow/pdn.tcl
+
+# Placement
+export PLACE_DENSITY ?= 0.65
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(HME_ROOT)/flow/place.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,64 @@
+include = "signoff/hme.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/hme/design/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/hme/design/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/hme/design/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hme_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hme_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# Every port in scan shift, at a fifth of the shift period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones at the floorplan and the chains are stitched after global placement"
+
+# Reset pins in functional modes
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n"]
+modes = ["func"]
+reason = "each reset pin enters both clock domains through two-flop synchronizers, and fab_rst_n clears its own synchronizer at once"
+
+# Reset pins in scan shift
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fab_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the pins reach the flops directly while the tester holds them"
+
+# Bridge handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request", "u_bridge.acknowledge"]
+reason = "four-phase request and acknowledge, each held until the other side answers"
+
+# Bridge bundled data
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.core_address", "u_bridge.core_write_data", "u_bridge.core_byte_mask", "u_bridge.core_write", "u_bridge.fab_read_data"]
+reason = "request fields are loaded before the request rises and read data before the acknowledge rises, and both hold until the handshake returns"
