@@ -43,11 +43,11 @@ export REMOVE_ABC_BUFFERS = 1
 # Floorplan
 # The die is the L: the box with its northeast quarter cut away at the notch corner.
 # The box gives 52% starting utilization over the L's core, from the first synthesis:
-# (1,118,901 um2 of cells without ABC's buffers + 632,995 um2 of macros) / 3,369,134 um2.
-export HME_BOX_WIDTH ?= 2139.84
-export HME_BOX_HEIGHT ?= 2139.48
-export HME_NOTCH_X ?= 1069.92
-export HME_NOTCH_Y ?= 1069.74
+# (1,282,037 um2 of cells without ABC's buffers at 11 contexts + 632,995 um2 of macros) / 3,685,243 um2.
+export HME_BOX_WIDTH ?= 2236.80
+export HME_BOX_HEIGHT ?= 2236.92
+export HME_NOTCH_X ?= 1118.40
+export HME_NOTCH_Y ?= 1118.46
 export HME_CORE_MARGIN ?= 7.56
 export DIE_AREA := $(shell echo $(HME_BOX_WIDTH) $(HME_BOX_HEIGHT) $(HME_NOTCH_X) $(HME_NOTCH_Y) 0 | \
   awk '{w=$$1; h=$$2; x=$$3; y=$$4; m=$$5; print m, m, w-m, m, w-m, y-m, x-m, y-m, x-m, h-m, m, h-m}')

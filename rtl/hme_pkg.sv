@@ -3,7 +3,7 @@
 package hme_pkg;
 
   // sizes
-  localparam int NUM_CONTEXTS = 8;
+  localparam int NUM_CONTEXTS = 11;
   localparam int CONTEXT_WIDTH = 4;
   localparam int LIMB_WIDTH = 5;
   localparam int OPERATION_COUNT = 36;

@@ -1257,7 +1257,7 @@ module hme_tb;
   endtask
 
   // Run the file steps of a case at the step rate
-  task automatic run_case_steps();
+  task automatic run_case_steps(input bit step_rate);
     longint next_strobe;
     compare_files = 1;
     ready_mode = READY_ALWAYS;
@@ -1266,8 +1266,10 @@ module hme_tb;
     for (int step = 0; step < case_steps; step++) begin
       run_file_step(step, ACCEPTED);
       next_strobe = step_records[$].strobe_cycle + STEP_CYCLES - 1;
-      if (step + 1 < case_steps)
+      if (step + 1 < case_steps && step_rate)
         wait_until_cycle(next_strobe);
+      else if (!step_rate)
+        wait_beats(4000);
     end
     wait_beats(3000);
     compare_files = 0;
@@ -1294,7 +1296,7 @@ module hme_tb;
     start("workload");
     if (case_cores != 8)
       fail("the workload case must use 8 cores");
-    run_case_steps();
+    run_case_steps(1);
     report_step_times(1);
     check_case_end("workload");
   endtask
@@ -1305,13 +1307,13 @@ module hme_tb;
 
   task automatic test_cases();
     start("two_cores");
-    run_case_steps();
+    run_case_steps(0);
     report_step_times(0);
     check_case_end("two_cores");
     read_case("random");
     load_memories();
     configure(case_cores, case_half_dt, 1);
-    run_case_steps();
+    run_case_steps(0);
     report_step_times(0);
     check_state("random final state against the model files", 1);
     check_norton_memory("random Norton outputs");

@@ -1,0 +1,66 @@
+2026-12-23 bench and the number of contexts
+===========================================
+
+The top-level bench (``tb/hme_tb.sv``) was run with ``tb/run_bench.sh``
+(Verilator 5.046, ``--assert``, kit SRAM models) and through
+``signoff run signoff/hme.toml --only lock,design,bench``.
+
+At 8 contexts
+-------------
+
+On commit ``8f11680`` (``NUM_CONTEXTS`` 8), eleven of the twelve runs pass.
+Values are bit-exact against the reference model wherever a step completes,
+no RTL assertion fired, and the review cases that the bench covers passed:
+reads of every memory kind during a step, writes held until the step ends
+(462 to 630 wait states, seen by the next step and not the running one),
+resets in each cycle of a bridged transfer (63 cases), strobes and AHB
+accesses in both release windows, core resets at random phases with every
+host-loaded memory read back intact, and realignment on ``volt_first`` after
+a core reset ten beats into a step.
+
+``+test=workload`` fails on throughput::
+
+    last Norton beat 1400 cycles after the strobe, 24 limbs in time,
+    core ends 495 568 800 873 1045 1118 1384 1400
+    FIGURE limbs_per_step 24
+    FIGURE norton_cycles 1400
+
+The last cores finish about 50 cycles after the 1,350-cycle deadline. With
+strobes exactly 1,400 cycles apart, the next strobe then arrives before the
+last beat and is an overrun, the step is skipped, and every later beat
+differs from the model (``step 1 Norton beat 0: got 41fd0a353efdb775,
+expected 41fe7c643eff1a0a``). That overrun is the specified behaviour. Its
+cause is the schedule.
+
+Choice of ``NUM_CONTEXTS``
+--------------------------
+
+The sequencer's unit bench measured the cycles from the strobe to the last
+retire with limbs offered as fast as the coupling unit forms them: 8 contexts
+gave 1,321 with the reordered operation list, and 9 and 10 were slower than
+8, because 32 limbs leave them a short last round. The top-level workload
+run at 11 contexts (the same bench, built with ``NUM_CONTEXTS`` 11) gave::
+
+    FIGURE limbs_per_step 32
+    FIGURE norton_cycles 1346
+    BENCH PASS
+
+11 is therefore the smallest value, and the one nearest 32,000 cells, that
+meets the 1,350-cycle deadline. It is the default from this run on. Its
+margin is 4 cycles, so any stage added to the multiply-add, exponential or
+divide pipelines breaks the deadline.
+
+=============== ======================= =================
+Contexts        Logic cells (synthesis) Workload
+=============== ======================= =================
+8               about 70,000            24 limbs, 1,400 cycles
+11              see the run table       32 limbs, 1,346 cycles
+=============== ======================= =================
+
+Open
+----
+
+* The twelve runs take 62 s together, over the 40 s that the sign-off
+  command allows for them. The reset runs are the longest.
+* The bench's C++ compile takes about 9 minutes in the bench's own build.
+* Mutants and coverage have not been run.

@@ -1,0 +1,43 @@
+Run table
+=========
+
+Every run that decided something has a record in this folder. Figures are
+from the run named in the first column, on the commit given in its record.
+Slack is at the slow corner (setup) and the fast corner (hold) unless the
+record says otherwise. A dash means that the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC count
+     - Area
+   * - `2026-12-23-first-synthesis <2026-12-23-first-synthesis.rst>`_
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1,118,901 um2 of cells, about 70,000 logic cells
+   * - `2026-12-23-placed-trial <2026-12-23-placed-trial.rst>`_
+     - detailed placement
+     - -8.79
+     - -5,688.37
+     - -0.25
+     - -
+     - -
+     - 92,542 cells, 62.3% over the L
+   * - `2026-12-23-bench <2026-12-23-bench.rst>`_
+     - RTL bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
