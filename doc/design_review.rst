@@ -9,8 +9,7 @@ come from the first review and S1 to S5 from a second review of the plan. F
 rows are faults found by the project's own work.
 
 The bench runs named below are the ``+test=`` runs of ``tb/hme_tb.sv``.
-Status says whether the covering test or run has been executed and passed on
-the current design, as recorded in the run records.
+Which of them pass on the current design is recorded in the run records.
 
 First review
 ------------

@@ -290,9 +290,14 @@ its limb, in limb order: it writes two state words to the other bank and
 passes ``g`` and ``j`` to the coupling unit. Retiring in limb order keeps the
 Norton chains in a fixed order.
 
-A dependency chain of one limb, from load to retire, is about 250 cycles. The
-pipeline stays busy only if ``NUM_CONTEXTS * 36`` exceeds that chain, so 8
-contexts are the least that carry 32 limbs.
+A dependency chain of one limb, from load to retire, is about 243 cycles
+alone and about 280 when contexts compete for the pick. The pipeline stays
+busy only if ``NUM_CONTEXTS * 36`` clearly exceeds that chain, and 32 limbs
+should fill the contexts in whole rounds. ``NUM_CONTEXTS`` is 11, the
+smallest value that meets the 1,350-cycle deadline in the workload run (8
+contexts reach 24 limbs in time, 9 and 10 are slower than 8). The margin is
+4 cycles, so no stage may be added to the multiply-add, exponential or divide
+pipelines without adding contexts.
 
 Coupling unit
 ~~~~~~~~~~~~~
@@ -317,9 +322,20 @@ does not access it.
 Step schedule
 ~~~~~~~~~~~~~
 
-At 8 contexts, 32 limbs, 64 windings and 8 coefficients a limb, the first limb
-is loaded about 60 cycles after the strobe, and the sequencer then issues in
-almost every cycle. The measured figures are in the run records.
+At 11 contexts, 32 limbs, 64 windings and 8 coefficients a limb, the first
+flux is ready 64 cycles after the strobe, and the sequencer then issues in
+almost every cycle. The last Norton beat is accepted 1,346 cycles after the
+strobe with the solver always ready, 4 cycles inside the deadline.
+
+Size
+~~~~
+
+The first synthesis gave about 70,000 logic cells at 8 contexts and 79,137
+at 11, with 1,282,037 um2 of standard cells. The plan's estimate of 32,000
+cells is replaced by these figures. Each multiply-add pipeline is about
+6,100 cells, and each context about 2,800. At 52% starting utilization over
+the L, cells and the 632,995 um2 of macros need 3,685,243 um2 of core, which
+is a box of 2,236.80 um by 2,236.92 um with its northeast quarter removed.
 
 Memories
 --------
@@ -410,3 +426,17 @@ Scan uses eight chains balanced to within one flop, stitched by placement.
 ``test_mode`` bypasses both reset synchronizers and ``scan_en`` enables every
 clock gate. The one chain that holds the ``fab_clk`` flops passes into the
 ``core_clk`` flops through a lockup latch (``sg13g2_dllrq_1``).
+
+ECO revision
+------------
+
+The ECO revision raises the hold uncertainty to 60 ps and lowers the
+transition limit to 0.8 ns on the routed base, with the RTL unchanged. It
+may add, resize or move at most 4% of the instances, and hold buffers stay
+within 10% of cell area. Before the RTL freeze, a trial ECO is run on the
+routed base at 60 ps and 0.8 ns, at the slow and the fast corner and in both
+modes, and it counts every change that it needs: hold at the macro inputs
+(1.03 ns slow and about 0.4 ns fast for ``A_DIN``), hold on the bank selects,
+and every net between 0.8 ns and 1.2 ns of transition. The base is improved
+until that count fits 4%. The ECO's own constraints carry 60 ps and 0.8 ns,
+so that the sign-off judges the ECO by them and not by the base figures.
