@@ -7,18 +7,15 @@ SIGNOFF_JOBS ?= 8
 include model/Makefile.inc
 include flow/flow.mk
 
-.PHONY: bench function mutants early check-floorplan check-floorplan-selftest ci
+.PHONY: bench function early check-floorplan check-floorplan-selftest ci
 
 # Bench runs through the sign-off command
 bench:
 	signoff run signoff/hme.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench
 
-# Mutants join once the bench passes
+# Bench and mutants, as CI runs them
 function:
-	signoff run signoff/hme.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/function
-
-mutants:
-	signoff run signoff/hme.toml -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/mutants
+	signoff run signoff/hme.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function
 
 # Constraints and taps on the placed database
 early:

@@ -1,6 +1,7 @@
 {
   "top": "hme",
   "files": [
+    "rtl/hme_arith_pkg.sv",
     "rtl/hme_pkg.sv",
     "rtl/hme_regs_pkg.sv",
     "rtl/clock_gate.sv",

@@ -50,17 +50,54 @@ meets the 1,350-cycle deadline. It is the default from this run on. Its
 margin is 4 cycles, so any stage added to the multiply-add, exponential or
 divide pipelines breaks the deadline.
 
-=============== ======================= =================
+=============== ======================= =========================
 Contexts        Logic cells (synthesis) Workload
-=============== ======================= =================
-8               about 70,000            24 limbs, 1,400 cycles
-11              see the run table       32 limbs, 1,346 cycles
-=============== ======================= =================
+=============== ======================= =========================
+8               70,343                  24 limbs, 1,400 cycles
+11              79,137                  32 limbs, 1,346 cycles
+=============== ======================= =========================
+
+At 11 contexts
+--------------
+
+On commit ``82bd8ca`` (``NUM_CONTEXTS`` 11), ``signoff run signoff/hme.toml
+--only lock,design,bench`` passed every one of the twelve runs::
+
+    PASS  design       14 of 14 items passed, 5 s
+    bench              16 of 17 items passed, 136 s
+            note: the runs took 44 s in all; over 40 s makes gatesim and mutants slow
+    figures: bench_limbs_per_step=32 bench_norton_cycles=1347
+
+The one item that failed was the pending row for the bench itself, which
+was then removed. The command counts 1,347 cycles where the bench's own
+build counted 1,346, because the fabric clock starts at a random phase.
 
 Open
 ----
 
-* The twelve runs take 62 s together, over the 40 s that the sign-off
-  command allows for them. The reset runs are the longest.
+* The twelve runs take 44 s together in the sign-off command, over the 40 s
+  it asks for. The reset runs are the longest.
 * The bench's C++ compile takes about 9 minutes in the bench's own build.
-* Mutants and coverage have not been run.
+* Coverage has not been run.
+
+Mutants
+-------
+
+``signoff run signoff/hme.toml --only mutants`` on the 11-context RTL of
+``82bd8ca`` passed both bars in 592 s on 6 cores (``PASS mutants 2 of 2
+items``). Eight mutants survived, and each needs a better test:
+
+* ``hme_microcode.sv:91``: a source-pending bit of a context's decoded
+  operation stuck at 1 (the scoreboard then waits longer, which changes
+  timing but not values).
+* ``hme_leading_zeros.sv:27`` in lane B and ``hme_fma_multiplier.sv:82`` in
+  lane B: single bits in the normalizer and multiplier tree that the Norton
+  sums never exercise.
+* ``hme_exp.sv:81``: one carry-tree term of the exponential's adder.
+* ``hme_divide.sv:121``: the divide's pipeline valid bits not cleared by the
+  core reset.
+* ``hme_sequencer.sv:496``: the parameter capture enable on a write cycle.
+* ``hme_coupling.sv:295``: lane A's activity bit reset value.
+* ``hme_exp.sv:414``: the exponential table enable stuck at 1.
+
+CI runs the mutants from this run on.

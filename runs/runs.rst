@@ -34,7 +34,7 @@ record says otherwise. A dash means that the stage did not produce the figure.
      - -
      - 92,542 cells, 62.3% over the L
    * - `2026-12-23-bench <2026-12-23-bench.rst>`_
-     - RTL bench
+     - RTL bench, 12 of 12 runs at 11 contexts
      - -
      - -
      - -

@@ -17,19 +17,22 @@ table.
 
 ## Status
 
-Figures are from commit `8f11680` and the runs named in the table. The
-design is **not signed off**. It is placed at full size on its designed
-floorplan and its RTL bench runs, but the bench does not pass and placed
-timing is far from the clock.
+Figures are from commits `8f11680` (placement, 8 contexts) and `82bd8ca`
+(bench, 11 contexts) and the runs named in the table. The design is **not
+signed off**. Its bench passes at full size with the step deadline met, and
+it is placed on its designed floorplan, but placed timing is far from the
+clock and nothing after placement is built.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Limbs per step (workload) | 32 | 24 | `runs/2026-12-23-bench.rst` |
-| Strobe to last Norton beat | at most 1,350 cycles | above 1,350 | `runs/2026-12-23-bench.rst` |
+| Limbs per step (workload) | 32 | 32 | `runs/2026-12-23-bench.rst` |
+| Strobe to last Norton beat | at most 1,350 cycles | 1,347 | `runs/2026-12-23-bench.rst` |
+| Bench runs | 12 pass | 12 pass | `runs/2026-12-23-bench.rst` |
+| Mutants caught | 26 of 30, 14 of 20 in control | both bars passed, 8 survivors | `runs/2026-12-23-bench.rst` |
 | Core clock, slow corner, placed | 7.142 ns, WNS no worse than -0.36 ns | WNS -8.79 ns | `runs/2026-12-23-placed-trial.rst` |
 | Fast-corner hold, placed, ideal clocks | 0 ns | -0.25 ns | `runs/2026-12-23-placed-trial.rst` |
 | Starting utilization over the L | 52% | 52% (62.3% after placement) | `runs/2026-12-23-first-synthesis.rst` |
-| Cells | about 32,000 planned | about 70,000 logic cells | `runs/2026-12-23-first-synthesis.rst` |
+| Cells | about 32,000 planned | 79,137 logic cells at 11 contexts | `runs/2026-12-23-bench.rst` |
 | Macro area | at least 632,900 um2 | 632,995 um2 | `runs/2026-12-23-first-synthesis.rst` |
 | Static IR drop, transition, scan, DRC, LVS | see the specification | not built yet | |
 
@@ -39,9 +42,10 @@ model with its tables and cases, full-size RTL of every unit, the floorplan
 scan flop replacement and placement, the floorplan check, and an early
 sign-off run on the placed database with no failure.
 
-Open: the bench's failing runs (listed in `runs/2026-12-23-bench.rst`), the
-step deadline at 8 contexts, placed timing, mutants and coverage (after the
-bench passes), scan stitching, clock trees, routing and everything after it.
+Open: placed timing (the retire path of the sequencer, see
+`runs/2026-12-23-placed-trial.rst`; the placed run predates the change to 11
+contexts), the bench's run time (44 s against 40 s), eight surviving mutants that need better tests, coverage,
+scan stitching, clock trees, routing and everything after it.
 Every open sign-off item is listed in `signoff/pending`.
 
 ## Tools
@@ -56,7 +60,7 @@ also uses OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
     make ci
 
 This runs the model and its fault check, `signoff run signoff/hme.toml --only
-lock,design,bench`, the flow through placement, `signoff run --early` on the
+lock,design,bench,mutants`, the flow through placement, `signoff run --early` on the
 placed database, and the floorplan check with its bad-input test. CI calls it
 through `.ci/run`. Other targets: `make model`, `make synth`, `make
-floorplan`, `make place`, `make check-floorplan`, `make mutants`.
+floorplan`, `make place`, `make check-floorplan`, `make bench`.
