@@ -85,7 +85,9 @@ Mutants
 
 ``signoff run signoff/hme.toml --only mutants`` on the 11-context RTL of
 ``82bd8ca`` passed both bars in 592 s on 6 cores (``PASS mutants 2 of 2
-items``). Eight mutants survived, and each needs a better test:
+items``). CI's run on ``751d2db`` passed again in 564 s, with seven of the
+same survivors (the exponential adder term was not drawn there). Eight
+mutants survived in one run or the other, and each needs a better test:
 
 * ``hme_microcode.sv:91``: a source-pending bit of a context's decoded
   operation stuck at 1 (the scoreboard then waits longer, which changes

@@ -33,6 +33,14 @@ record says otherwise. A dash means that the stage did not produce the figure.
      - -
      - -
      - 92,542 cells, 62.3% over the L
+   * - `2026-12-23-placed-ci <2026-12-23-placed-ci.rst>`_
+     - detailed placement, 11 contexts
+     - -8.22
+     - -9,167.44
+     - -0.24
+     - -
+     - -
+     - 105,395 instances, 63.2% over the L
    * - `2026-12-23-bench <2026-12-23-bench.rst>`_
      - RTL bench, 12 of 12 runs at 11 contexts
      - -
