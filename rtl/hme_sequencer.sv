@@ -67,7 +67,6 @@ module hme_sequencer #(
   logic [N-1:0]                  accept_target;
   logic [N-1:0]                  load_target;
   logic [N-1:0]                  retire_candidate;
-  logic [N-1:0]                  retire_target;
   logic [N-1:0]                  retire_select;
   logic [31:0]                   operand_a [N];
   logic [31:0]                   operand_b [N];
@@ -263,9 +262,31 @@ module hme_sequencer #(
   // find the context holding the next limb in order
   assign retiring_limb = retired_count[LIMB_WIDTH-1:0];
 
-  always_comb begin
-    for (int i = 0; i < N; i++) begin
-      retire_candidate[i] = context_finished[i] && limb[i] == retiring_limb && !retire_busy;
+  // Decide the retiring context one cycle ahead from the next count and busy
+  // state, so that the wide result multiplexer starts from flops. A finished
+  // context stays finished until its retire, so the early decision holds.
+  logic [5:0] retired_count_next;
+  logic       retire_busy_next;
+
+  assign retired_count_next = step_start ? '0 : retire_complete ? retired_count + 6'd1 : retired_count;
+  assign retire_busy_next = retire_start | (retire_busy & ~retire_complete);
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      retire_candidate <= '0;
+    end else begin
+      for (int i = 0; i < N; i++) begin
+        retire_candidate[i] <= context_finished[i] && limb[i] == retired_count_next[LIMB_WIDTH-1:0] && !retire_busy_next;
+      end
+    end
+  end
+
+  // hold the select through the retire
+  always_ff @(posedge core_clk) begin
+    if (!retire_busy_next) begin
+      for (int i = 0; i < N; i++) begin
+        retire_select[i] <= context_finished[i] && limb[i] == retired_count_next[LIMB_WIDTH-1:0];
+      end
     end
   end
 
@@ -273,7 +294,6 @@ module hme_sequencer #(
   // in the next cycle, which is safe because a new limb overwrites them at the
   // end of that cycle at the earliest.
   assign retire_start = |retire_candidate;
-  assign retire_select = retire_busy ? retire_target : retire_candidate;
   assign retire_complete = retire_busy && (retire_written || retire_stage[1]) && (!retire_valid || retire_ready);
   assign retire_write = retire_start | retire_stage[0];
 
@@ -341,7 +361,6 @@ module hme_sequencer #(
 
   always_ff @(posedge core_clk) begin
     if (retire_start) begin
-      retire_target <= retire_candidate;
       retire_limb <= retiring_limb;
       retire_g <= retire_conductance;
       retire_j <= retire_current;
