@@ -65,7 +65,9 @@ package hme_arith_pkg;
   function automatic rows_t square_rows(input logic [15:0] value);
     rows_t rows;
     int target;
-    rows = '{default: '0};
+    for (int row = 0; row < MAX_ROWS; row++) begin
+      rows[row] = '0;
+    end
     for (int row = 0; row < 16; row++) begin
       target = (row < 9) ? row : row - 9;
       if (value[row]) begin
