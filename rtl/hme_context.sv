@@ -110,13 +110,12 @@ module hme_context
   always_ff @(posedge core_clk) begin
     if (accept || issue) begin
       operation <= upcoming;
-      needs <= upcoming_needs;
-      last_issued <= upcoming_pc == PC_WIDTH'(OPERATION_COUNT);
     end
+    needs <= needs_next;
+    last_issued <= last_issued_next;
   end
 
   assign running = state == STATE_RUNNING;
-  assign ready = running & ~last_issued & ~|(needs & pending);
   assign finished = running & last_issued & ~|pending;
   assign free = state == STATE_FREE;
 
@@ -130,6 +129,27 @@ module hme_context
   assign result_target = fma_target | exp_target | divide_target;
   assign issue_target = issue ? 9'(1) << operation.destination : '0;
 
+  // next control state
+  logic [1:0] state_next;
+  logic [8:0] pending_next;
+  logic [8:0] needs_next;
+  logic       last_issued_next;
+
+  always_comb begin
+    state_next = state;
+    if (accept) begin
+      state_next = STATE_LOADING;
+    end else if (load_second) begin
+      state_next = STATE_RUNNING;
+    end else if (retire_done) begin
+      state_next = STATE_FREE;
+    end
+  end
+
+  assign pending_next = (pending | issue_target) & ~result_target;
+  assign needs_next = (accept || issue) ? upcoming_needs : needs;
+  assign last_issued_next = (accept || issue) ? upcoming_pc == PC_WIDTH'(OPERATION_COUNT) : last_issued;
+
   // control state
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -137,17 +157,23 @@ module hme_context
       pc <= '0;
       pending <= '0;
     end else begin
+      state <= state_next;
       if (accept) begin
-        state <= STATE_LOADING;
         pc <= '0;
-      end else if (load_second) begin
-        state <= STATE_RUNNING;
-      end else if (retire_done) begin
-        state <= STATE_FREE;
-      end else if (issue) begin
+      end else if (!load_second && !retire_done && issue) begin
         pc <= pc + PC_WIDTH'(1);
       end
-      pending <= (pending | issue_target) & ~result_target;
+      pending <= pending_next;
+    end
+  end
+
+  // Register the ready flag from the next state, so that the pick starts
+  // from a flop. It equals the flag formed from the current state.
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= state_next == STATE_RUNNING && !last_issued_next && !(|(needs_next & pending_next));
     end
   end
 

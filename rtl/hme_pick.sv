@@ -17,9 +17,8 @@ module hme_pick #(
 
   function automatic logic [WIDTH-1:0] lowest(input logic [WIDTH-1:0] bits);
     logic [WIDTH-1:0] below;
-    below = '0;
-    for (int i = 1; i < WIDTH; i++) begin
-      below[i] = below[i-1] | bits[i-1];
+    for (int i = 0; i < WIDTH; i++) begin
+      below[i] = |(bits & ((WIDTH'(1) << i) - WIDTH'(1)));
     end
     return bits & ~below;
   endfunction
