@@ -10,7 +10,7 @@ package hme_arith_pkg;
   localparam int MAX_ROWS = 20;
 
   typedef logic [63:0] row_t;
-  typedef row_t rows_t [MAX_ROWS];
+  typedef row_t [MAX_ROWS-1:0] rows_t;
 
   // reduce three rows to two until two are left
   function automatic rows_t compress(input rows_t rows, input int count);
@@ -65,9 +65,7 @@ package hme_arith_pkg;
   function automatic rows_t square_rows(input logic [15:0] value);
     rows_t rows;
     int target;
-    for (int row = 0; row < MAX_ROWS; row++) begin
-      rows[row] = '0;
-    end
+    rows = '0;
     for (int row = 0; row < 16; row++) begin
       target = (row < 9) ? row : row - 9;
       if (value[row]) begin

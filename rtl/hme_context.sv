@@ -93,6 +93,11 @@ module hme_context
   logic [31:0] p9;
   logic [31:0] p10;
 
+  logic [1:0]          state_next;
+  logic [8:0]          pending_next;
+  logic [8:0]          needs_next;
+  logic                last_issued_next;
+
   // decode the operation after the current one
   logic [PC_WIDTH-1:0] upcoming_pc;
   operation_t          upcoming;
@@ -130,11 +135,6 @@ module hme_context
   assign issue_target = issue ? 9'(1) << operation.destination : '0;
 
   // next control state
-  logic [1:0] state_next;
-  logic [8:0] pending_next;
-  logic [8:0] needs_next;
-  logic       last_issued_next;
-
   always_comb begin
     state_next = state;
     if (accept) begin

@@ -202,9 +202,7 @@ module hme_divide #(
   assign divisor_complement = ~{8'd0, 1'b1, stage4_divisor};
 
   always_comb begin
-    for (int row = 0; row < MAX_ROWS; row++) begin
-      error_rows[row] = '0;
-    end
+    error_rows = '0;
     for (int bit_index = 0; bit_index < 16; bit_index++) begin
       error_rows[bit_index] = table_value[bit_index] ? row_t'(divisor_complement) << bit_index : '0;
     end
@@ -261,9 +259,7 @@ module hme_divide #(
   end
 
   always_comb begin
-    for (int row = 0; row < MAX_ROWS; row++) begin
-      quotient_rows[row] = '0;
-    end
+    quotient_rows = '0;
     for (int bit_index = 0; bit_index < 16; bit_index++) begin
       quotient_rows[bit_index] = stage5_seed[bit_index] ? row_t'({1'b1, stage5_dividend}) << bit_index : '0;
     end
@@ -309,9 +305,7 @@ module hme_divide #(
   assign quotient_extended = row_t'(stage6_quotient);
 
   always_comb begin
-    for (int row = 0; row < MAX_ROWS; row++) begin
-      refine_rows[row] = '0;
-    end
+    refine_rows = '0;
     for (int bit_index = 0; bit_index < 16; bit_index++) begin
       refine_rows[bit_index] = stage6_correction[bit_index] ? quotient_extended << bit_index : '0;
     end

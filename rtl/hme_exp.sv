@@ -139,9 +139,7 @@ module hme_exp #(
   // the last row next to the missing one of the complement
   always_comb begin
     int count;
-    for (int row = 0; row < MAX_ROWS; row++) begin
-      scaled_rows[row] = '0;
-    end
+    scaled_rows = '0;
     count = 0;
     for (int bit_index = 0; bit_index < 31; bit_index++) begin
       if (LOG2E[bit_index]) begin
@@ -186,9 +184,7 @@ module hme_exp #(
 
   always_comb begin
     int count;
-    for (int row = 0; row < MAX_ROWS; row++) begin
-      product_rows[row] = '0;
-    end
+    product_rows = '0;
     count = 0;
     for (int bit_index = 0; bit_index < 16; bit_index++) begin
       if (LN2[bit_index]) begin
@@ -265,9 +261,7 @@ module hme_exp #(
   logic [TAG_WIDTH-1:0] stage6_tag;
 
   always_comb begin
-    for (int row = 0; row < MAX_ROWS; row++) begin
-      mantissa_rows[row] = '0;
-    end
+    mantissa_rows = '0;
     for (int bit_index = 0; bit_index < 16; bit_index++) begin
       mantissa_rows[bit_index] = stage5_p[bit_index] ? row_t'(table_value) << bit_index : '0;
     end

@@ -1,7 +1,8 @@
 // Two-entry skid buffer
 
 module hme_skid_buffer #(
-  parameter int WIDTH = 64
+  parameter int WIDTH = 64,
+  parameter bit RESET_TOP_BIT = 1'b0
 ) (
   input  logic             core_clk,
   input  logic             core_reset,
@@ -61,9 +62,31 @@ module hme_skid_buffer #(
   );
 
   // drain the skid entry first
+  logic [WIDTH-1:0] out_next;
+
+  assign out_next = skid_valid ? skid_data : in_data;
+
   always_ff @(posedge out_clock) begin
-    out_data <= skid_valid ? skid_data : in_data;
+    out_data[WIDTH-2:0] <= out_next[WIDTH-2:0];
   end
+
+  // Reset the top bit where it is a control output, so that it is known
+  // from reset on. It then needs the ungated clock and the load enable.
+  generate
+    if (RESET_TOP_BIT) begin : g_top_reset
+      always_ff @(posedge core_clk) begin
+        if (core_reset) begin
+          out_data[WIDTH-1] <= 1'b0;
+        end else if (out_load) begin
+          out_data[WIDTH-1] <= out_next[WIDTH-1];
+        end
+      end
+    end else begin : g_top_plain
+      always_ff @(posedge out_clock) begin
+        out_data[WIDTH-1] <= out_next[WIDTH-1];
+      end
+    end
+  endgenerate
 
   always_ff @(posedge skid_clock) begin
     skid_data <= in_data;

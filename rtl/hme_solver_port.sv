@@ -301,7 +301,8 @@ module hme_solver_port (
   end
 
   hme_skid_buffer #(
-    .WIDTH(65)
+    .WIDTH(65),
+    .RESET_TOP_BIT(1'b1)
   ) u_norton_buffer (
     .core_clk(core_clk),
     .core_reset(core_reset),
