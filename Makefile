@@ -6,8 +6,9 @@ SIGNOFF_JOBS ?= 8
 
 include model/Makefile.inc
 include flow/flow.mk
+include flow/checks.mk
 
-.PHONY: bench function early check-floorplan check-floorplan-selftest ci
+.PHONY: bench function early ci signoff project-checks
 
 # Bench runs through the sign-off command
 bench:
@@ -22,6 +23,26 @@ early:
 	signoff run signoff/hme.toml -j $(SIGNOFF_JOBS) --early $(PLACED_ODB)
 
 # Everything that CI runs
-ci: model model-fault function
+ci: model model-fault function fourstate fourstate-selftest
 	$(MAKE) place
-	$(MAKE) early check-floorplan check-floorplan-selftest
+	$(MAKE) early check-floorplan check-floorplan-selftest check-layout check-layout-selftest
+
+# The project's own checks on the final database
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+project-checks:
+	status=0; \
+	for target in fourstate fourstate-selftest check-floorplan check-floorplan-selftest check-layout check-layout-selftest \
+	  check-hold-share check-hold-share-selftest scan-shift scan-shift-selftest; do \
+	  $(MAKE) --no-print-directory $$target CHECK_ODB=$(FINAL_ODB) PLACED_ODB=$(FINAL_ODB) || { echo "project check $$target FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+# Every result from a clean checkout to GDS, the sign-off command and the project's checks
+# This takes hours and stays out of CI.
+signoff:
+	rm -rf build/flow build/signoff/hme
+	$(MAKE) model layout
+	status=0; \
+	signoff run signoff/hme.toml -j $(SIGNOFF_JOBS) --out build/signoff/hme || status=1; \
+	$(MAKE) project-checks || status=1; \
+	exit $$status

@@ -99,6 +99,33 @@ puts [format "  %d cells, %.0f um2; %d macros, %.0f um2; L core %.0f um2" $cells
 expect {[llength $macros] == 13} "13 macros ([llength $macros] found)"
 expect {$utilization >= 45.0 && $utilization <= 65.0} [format "utilization over the L is %.1f%% (45 to 65%%)" $utilization]
 
+# Print the starting figure from the synthesized netlist
+# The first floorplan database holds the synthesized cells without ABC's buffers, the area that
+# the box is sized from.
+if {[info exists ::env(HME_START_DB)]} {
+  set start_path $::env(HME_START_DB)
+} else {
+  set start_path [file join [file dirname $::env(HME_CHECK_DB)] 2_1_floorplan.odb]
+}
+if {[file readable $start_path]} {
+  set start_db [odb::dbDatabase_create]
+  odb::read_db $start_db $start_path
+  set start_cells 0
+  set start_area 0.0
+  foreach inst [[[$start_db getChip] getBlock] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![$master isFiller]} {
+      set start_area [expr {$start_area + [$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
+      incr start_cells
+    }
+  }
+  odb::dbDatabase_destroy $start_db
+  puts [format "  starting utilization over the L is %.1f%% from %d synthesized cells of %.0f um2 in %s (not judged here)" \
+    [expr {100.0 * ($start_area + $macro_area) / $l_area}] $start_cells $start_area $start_path]
+} else {
+  puts "  starting utilization not computed: no synthesized floorplan database at $start_path"
+}
+
 puts "Keep-outs"
 set placed_in_notch {}
 set unplaced 0
@@ -242,7 +269,12 @@ foreach net [$block getNets] {
     incr wired
   }
 }
-expect {$wired == 0} "no signal net is routed yet ($wired are), so none lies above [dict get $settings MAX_ROUTING_LAYER]"
+# Leave the layers of a routed database to the layout check, which decodes every wire
+if {$wired == 0} {
+  expect {$wired == 0} "no signal net is routed yet ($wired are), so none lies above [dict get $settings MAX_ROUTING_LAYER]"
+} else {
+  puts "  $wired signal nets are routed: scripts/check_layout.tcl judges their layers"
+}
 
 puts "Scan"
 set scan_flops 0
