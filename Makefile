@@ -16,11 +16,11 @@ bench:
 
 # Bench and mutants, as CI runs them
 function:
-	signoff run signoff/hme.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/hme.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Constraints and taps on the placed database
 early:
-	signoff run signoff/hme.toml -j $(SIGNOFF_JOBS) --early $(PLACED_ODB)
+	signoff run signoff/hme.toml -j $(SIGNOFF_JOBS) --early $(PLACED_ODB) --out build/signoff/early
 
 # Everything that CI runs
 ci: model model-fault function fourstate fourstate-selftest

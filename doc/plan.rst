@@ -296,7 +296,7 @@ busy only if ``NUM_CONTEXTS * 36`` clearly exceeds that chain, and 32 limbs
 should fill the contexts in whole rounds. ``NUM_CONTEXTS`` is 11, the
 smallest value that meets the 1,350-cycle deadline in the workload run (8
 contexts reach 24 limbs in time, 9 and 10 are slower than 8). The margin is
-4 cycles, so no stage may be added to the multiply-add, exponential or divide
+2 cycles, so no stage may be added to the multiply-add, exponential or divide
 pipelines without adding contexts.
 
 Coupling unit
@@ -324,18 +324,24 @@ Step schedule
 
 At 11 contexts, 32 limbs, 64 windings and 8 coefficients a limb, the first
 flux is ready 64 cycles after the strobe, and the sequencer then issues in
-almost every cycle. The last Norton beat is accepted 1,346 cycles after the
-strobe with the solver always ready, 4 cycles inside the deadline.
+almost every cycle. The last Norton beat is accepted 1,348 cycles after the
+strobe with the solver always ready, 2 cycles inside the deadline. The
+retire starts one cycle after its context finishes, which moved the figure
+from 1,347 to 1,348.
 
 Size
 ~~~~
 
 The first synthesis gave about 70,000 logic cells at 8 contexts and 79,137
-at 11, with 1,282,037 um2 of standard cells. The plan's estimate of 32,000
-cells is replaced by these figures. Each multiply-add pipeline is about
-6,100 cells, and each context about 2,800. At 52% starting utilization over
-the L, cells and the 632,995 um2 of macros need 3,685,243 um2 of core, which
-is a box of 2,236.80 um by 2,236.92 um with its northeast quarter removed.
+at 11. The plan's estimate of 32,000 cells is replaced by these figures. Each
+multiply-add pipeline is about 6,100 cells, and each context about 2,800.
+Without the buffers that ABC inserts, and with the tie cells that the flops
+without reset need, the synthesized cells take 1,380,853 um2 (measured on the
+first floorplan database of commit 955a39d). At 52% starting utilization over
+the L, cells and the 632,995 um2 of macros need 3,872,000 um2 of core, which
+is a box of 2,292.48 um by 2,292.36 um with its northeast quarter removed.
+An earlier box of 2,236.80 um by 2,236.92 um was sized from the cell area
+without tie cells and gave 54.7%.
 
 Memories
 --------
@@ -426,6 +432,68 @@ Scan uses eight chains balanced to within one flop, stitched by placement.
 ``test_mode`` bypasses both reset synchronizers and ``scan_en`` enables every
 clock gate. The one chain that holds the ``fab_clk`` flops passes into the
 ``core_clk`` flops through a lockup latch (``sg13g2_dllrq_1``).
+
+Floorplan
+---------
+
+The die is the 2,292.48 um by 2,292.36 um box with its northeast quarter
+removed at (1,146.24, 1,146.18), carried through the flow as a rectilinear
+polygon, so the notch has no rows, cells or grid. The core is 7.56 um inside
+the die on every edge. The box is set by coordinates and not by a
+utilization setting, and the project's floorplan check computes utilization
+over the L (see Size).
+
+=================== ====================================================
+Region              Contents
+=================== ====================================================
+West arm, north     limb-state pair, parameter pair and the third
+                    parameter macro, flush with the west edge
+South arm, east     Norton, coupling and winding-state pairs, flush with
+                    the east edge, the Norton pair nearest the notch
+Southwest quadrant  exponential and reciprocal tables on the south edge,
+                    the multiply-add, divide and exponential logic above
+                    them, the contexts toward the centre
+Inner corner        solver port and coupling unit, density capped at 45%
+                    within 240 um of the corner
+=================== ====================================================
+
+The two macros of a pair face each other across an 80 um channel with
+their pins toward it, and each pair has the same bit at the same x. Pairs
+are 20 um apart back to back. The third parameter macro faces south, toward
+the datapath, and the tables face north. The macros block Metal1 to Metal4,
+so a vertical route leaves a channel only at its open end. A 30 um soft
+blockage keeps each channel mouth free of cells in global placement, and
+the channels and the strip above the tables are capped at 50% density to
+leave room for the hold delay at the macro inputs. Rows are cut 10 um
+around every macro.
+
+Pins are placed by script on the track grid, 3.84 um apart, from the inner
+corner outward.
+
+================================== ===========================================
+Pins                               Edge and layer
+================================== ===========================================
+``volt_*``                         vertical inner edge of the notch, Metal3
+``norton_*``                       horizontal inner edge of the notch, Metal2
+``ahb_*``, ``fab_clk``,            south edge east of the tables, Metal2
+``fab_rst_n``
+``core_clk``, ``core_rst_n``,      west edge below the sequencer macros,
+``step_strobe``, ``test_mode``,    Metal3, 7.56 um apart
+``scan_*``
+================================== ===========================================
+
+Power grid
+----------
+
+VDD and VSS run on Metal1 rails along the rows and on vertical TopMetal1
+straps 4 um wide at a 75.6 um pitch, which are the block's supply pins. Over
+every macro, horizontal Metal5 straps 2 um wide at a 20 um pitch cross the
+macro's upright Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and
+join the TopMetal1 straps. Metal5 straps across the standard-cell area were
+tried and removed, because each one cut the via stacks of the rails within
+two rows of it, and those rails were then left without any connection
+(``PDN-0179``). TopMetal2 is left empty for the chip. The static drop must stay within
+3% on each rail at the workload's power.
 
 ECO revision
 ------------

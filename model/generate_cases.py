@@ -10,7 +10,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from hme_model import fp32
-from hme_model.engine import Engine, LIMBS, WINDINGS, LIMBS_PER_CORE, WINDINGS_PER_CORE, PARAMETER_SLOTS
+from hme_model.engine import Engine, solve_limb, LIMBS, WINDINGS, LIMBS_PER_CORE, WINDINGS_PER_CORE, PARAMETER_SLOTS
 from hme_model.tables import exp_table, recip_table
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -440,27 +440,32 @@ def converged_field(parameters, field, magnetization, irreversible, flux):
 
 
 class Figures:
-    def __init__(self):
+    def __init__(self, finite=True):
+        self.finite = finite
         self.residual = 0.0
         self.field_error = 0.0
         self.ranges = {}
 
     def limb(self, parameters, old_state, result):
-        field, magnetization, irreversible, _ = (value(w) for w in old_state)
-        flux = value(result.flux)
-        new_field = value(result.field)
-        residual, _ = limb_function(parameters, new_field, magnetization, irreversible, flux)
-        scale = max(1.0, abs(new_field), abs(value(parameters[2])), abs(value(parameters[6]) * flux))
-        self.residual = max(self.residual, abs(residual) / scale)
-        exact = converged_field(parameters, field, magnetization, irreversible, flux)
-        self.field_error = max(self.field_error, abs(new_field - exact) / max(1.0, abs(exact)))
+        # the Newton check needs finite values
+        if self.finite:
+            field, magnetization, irreversible, _ = (value(w) for w in old_state)
+            flux = value(result.flux)
+            new_field = value(result.field)
+            residual, _ = limb_function(parameters, new_field, magnetization, irreversible, flux)
+            scale = max(1.0, abs(new_field), abs(value(parameters[2])), abs(value(parameters[6]) * flux))
+            self.residual = max(self.residual, abs(residual) / scale)
+            exact = converged_field(parameters, field, magnetization, irreversible, flux)
+            self.field_error = max(self.field_error, abs(new_field - exact) / max(1.0, abs(exact)))
         for name, word in (("H", result.field), ("M", result.magnetization), ("Mirr", result.irreversible),
                            ("flux", result.flux), ("g", result.conductance), ("j", result.current)):
             self.observe(name, word)
 
     def observe(self, name, word):
         if fp32.is_nan(word) or fp32.is_inf(word):
-            raise ArithmeticError(f"{name} is not finite: {word:08x}")
+            if self.finite:
+                raise ArithmeticError(f"{name} is not finite: {word:08x}")
+            return
         low, high = self.ranges.get(name, (math.inf, -math.inf))
         number = value(word)
         self.ranges[name] = (min(low, number), max(high, number))
@@ -476,7 +481,7 @@ class Figures:
 # Case files
 
 def run_case(name, cores, steps, parameters, coupling, limb_state, winding_state, half_dt, voltages, warmup=0,
-             converging=True):
+             converging=True, finite=True):
     print(f"case {name}: {cores} cores, {steps} steps")
     engine = Engine(parameters, coupling, limb_state, winding_state)
 
@@ -487,7 +492,7 @@ def run_case(name, cores, steps, parameters, coupling, limb_state, winding_state
     initial_windings = engine.winding_state()
     engine = Engine(parameters, coupling, initial_limbs, initial_windings)
 
-    figures = Figures()
+    figures = Figures(finite)
     volt_words, norton_words = [], []
     for step in range(steps):
         old_limbs = engine.limb_state()
@@ -555,11 +560,124 @@ def random_case(name, cores, steps, seed):
                     lambda step: voltage_table[step], converging=False)
 
 
+# Norton lane cancellation
+
+def saturated_limb(conductance_scale, field):
+    # P0 = 0 and M = -1000 hold exp(-y) at +inf, so s = 0 in every iteration,
+    # H stays at its loaded value P2 and j = H exactly. g is div(P7, 1.0).
+    parameters = [0, bits(1.0), field, bits(1.0), bits(0.5), 0, bits(1.0), conductance_scale, bits(1000.0), 0,
+                  bits(1.0), 0]
+    state = [field, bits(-1000.0), bits(0.5), 0]
+    return parameters, state
+
+
+def product_residual(first, second):
+    # signed distance of the exact product of two significands from its rounded value
+    product = fp32.significand_of(first) * fp32.significand_of(second)
+    dropped = 24 if product >= 1 << 47 else 23
+    rest = product & ((1 << dropped) - 1)
+    return rest if rest < 1 << (dropped - 1) else rest - (1 << dropped)
+
+
+def cancelling_coefficient(rng, term, target):
+    # coefficient whose product with term lies target units of the product's
+    # last bit from its rounded value
+    significand = fp32.significand_of(term)
+    for _ in range(200):
+        exponent = rng.randint(125, 128)
+        wanted = target % (1 << 23)
+        inverse = pow(significand, -1, 1 << 23)
+        fraction = (wanted * inverse) % (1 << 23)
+        coefficient = word(rng.getrandbits(1), exponent, fraction)
+        if product_residual(coefficient, term) == target:
+            return coefficient
+        target = target + 1 if target > 0 else target - 1
+    raise ArithmeticError(f"no coefficient for {term:08x}")
+
+
+def odd_word(rng, low, high):
+    # a value whose significand is odd, so it has an inverse modulo 2^23
+    return word(rng.getrandbits(1), rng.randint(low, high), rng.getrandbits(22) << 1 | 1)
+
+
+def special_limbs(rng):
+    # The last core drives the units into their special results. Limb 28 has
+    # g near 2^100, so its Norton terms overflow, and limb 29 has g = inf and
+    # j = NaN. Limbs 30 and 31 hold exp(-y) at +0, so s = 2 and the Newton
+    # divisor is 1 + 2 P3: 2^-24 overflows the first divide, 0 gives inf, and
+    # the next iteration meets -inf * 0.
+    parameters, state, coupling = [], [], []
+    for conductance_scale in (word(0, 227, rng.getrandbits(22) << 1 | 1), fp32.INFINITY):
+        limb_parameters, limb_state = saturated_limb(conductance_scale, odd_word(rng, 126, 132))
+        parameters.append(limb_parameters)
+        state.append(limb_state)
+        coupling.append([word(rng.getrandbits(1), rng.randint(165, 170), rng.getrandbits(23)) for _ in range(8)])
+    for divisor_term in (bits(-0.5 + 2.0 ** -25), bits(-0.5)):
+        field = bits(2.0 ** 120)
+        parameters.append([0, bits(1.0), field, divisor_term, 0, 0, bits(1.0), bits(1.0), bits(1000.0), 0,
+                           bits(1.0), 0])
+        state.append([field, bits(1000.0), bits(0.5), 0])
+        coupling.append([word(rng.getrandbits(1), rng.randint(125, 128), rng.getrandbits(23)) for _ in range(8)])
+    return parameters, state, coupling
+
+
+def tiny_voltages(rng):
+    # with HALF_DT = 2^-10 every intake product is below 2^-126 and flushes
+    words = [word(rng.getrandbits(1), rng.randint(1, 8), rng.getrandbits(23)) for _ in range(WINDINGS)]
+    for winding in range(0, WINDINGS, 9):
+        words[winding] = rng.getrandbits(1) << 31 | rng.getrandbits(23)
+    return words
+
+
+def norton_case(name, seed):
+    # Each core holds two limb pairs with equal g and j and coupling rows of
+    # opposite sign, so the second limb of a pair cancels the first in lane B
+    # down to the last bits of the product. Positions 0 to 3 set the residual
+    # of the conductance chain, positions 4 to 7 that of the current chain.
+    # In cores 0 to 3 the second pair has zero coefficients, so the residual
+    # itself reaches the port. Elsewhere the second pair adds its own
+    # cancellation, in which the first residual only decides rounding.
+    rng = random.Random(seed)
+    parameters, limb_state, coupling = [], [], []
+    targets = [1, 2, 3, 5, 17, 31, 32, 33, 47, 63, -1, -7, -32, -40, -63, 0]
+    for pair in range(LIMBS // 2 - 2):
+        # keep the divide's quotient odd
+        while True:
+            pair_parameters, pair_state = saturated_limb(odd_word(rng, 124, 129), odd_word(rng, 126, 132))
+            result = solve_limb(pair_parameters, *pair_state)
+            if fp32.significand_of(result.conductance) & 1:
+                break
+        if result.current != pair_parameters[2]:
+            raise ArithmeticError("saturated limb moved its field")
+        row = []
+        for position in range(WINDINGS_PER_CORE):
+            if pair % 2 == 0:
+                term = result.conductance if position < 4 else result.current
+                row.append(cancelling_coefficient(rng, term, targets[(pair // 2 * 8 + position) % len(targets)]))
+            elif pair < 8:
+                row.append(0)
+            else:
+                row.append(word(rng.getrandbits(1), rng.randint(125, 128), rng.getrandbits(23)))
+        for negated in (False, True):
+            parameters.append(list(pair_parameters))
+            limb_state.append(list(pair_state))
+            coupling.append([fp32.negate(w) if negated else w for w in row])
+    special_parameters, special_state, special_coupling = special_limbs(rng)
+    parameters += special_parameters
+    limb_state += special_state
+    coupling += special_coupling
+    winding_state = [[0, 0] for _ in range(WINDINGS)]
+    voltages = tiny_voltages(rng)
+    return run_case(name, 8, 1, parameters, coupling, limb_state, winding_state, bits(2.0 ** -10),
+                    lambda step: voltages, converging=False, finite=False)
+
+
 def main():
     write_unit_vectors()
     workload_case("workload", cores=8, steps=6, seed=1)
     workload_case("two_cores", cores=2, steps=3, seed=2)
     random_case("random", cores=8, steps=2, seed=3)
+    norton_case("norton_sums", seed=4)
 
 
 if __name__ == "__main__":

@@ -31,6 +31,13 @@ modes = ["shift"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 
+# Scan ports in functional mode, at the solver streams' budget
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.6]
+output_ns = [0.0, 2.6]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -62,3 +69,20 @@ reason = "four-phase request and acknowledge, each held until the other side ans
 scheme = "qualified"
 from = ["u_bridge.core_address", "u_bridge.core_write_data", "u_bridge.core_byte_mask", "u_bridge.core_write", "u_bridge.fab_read_data"]
 reason = "request fields are loaded before the request rises and read data before the acknowledge rises, and both hold until the handshake returns"
+
+# Scan lockup latch
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch"]
+reason = "the one chain that holds the fab_clk flops passes into the core_clk flops through a lockup latch that holds the last fab_clk bit for half a shift cycle"
+
+# Default arms that no input reaches
+[[coverage.exclude]]
+module = "hme_context"
+text = ["default: operand_c = FP_ZERO;"]
+reason = "the operation list takes c only from the ten sources that the case lists, and a program counter past issue 35 decodes to an operation with c = +0"
+
+[[coverage.exclude]]
+module = "hme_coupling"
+text = ["default: host_target = TARGET_NONE;"]
+reason = "the host register block sets host_select only to the values 0 to 3"

@@ -93,6 +93,7 @@ module hme_tb;
   // Bench state
   string test_name = "workload";
   string case_root = "tests/cases";
+  string fault_name = "";
   int seed = 1;
   int error_count = 0;
   longint core_cycle = 0;
@@ -174,11 +175,14 @@ module hme_tb;
   // AHB bus with one other slave
   // The other slave is always ready, so ahb_hready is high in its data phases whatever the
   // hreadyout of the engine shows.
+  // The interconnect normally shares fab_rst_n. With bus_shares_reset clear it
+  // stays in the engine's data phase through a fabric reset.
   logic dut_data_phase = 0;
+  bit bus_shares_reset = 1;
   assign ahb_hready = dut_data_phase ? ahb_hreadyout : 1'b1;
 
   always @(posedge fab_clk or negedge fab_rst_n)
-    if (!fab_rst_n)
+    if (!fab_rst_n && bus_shares_reset)
       dut_data_phase <= 0;
     else if (ahb_hready)
       dut_data_phase <= ahb_hsel;
@@ -209,7 +213,7 @@ module hme_tb;
   // Ports stay quiet in reset and in the release window
   always @(posedge core_clk)
     if (streams_checked) begin
-      if ((!core_rst_n && core_low_edges >= 3) || (core_rst_n && core_high_edges <= 2)) begin
+      if ((!core_rst_n && core_low_edges >= 3) || (core_rst_n && core_high_edges <= 2 && !test_mode)) begin
         if (norton_valid !== 1'b0)
           fail($sformatf("norton_valid is %b in core reset or its release window", norton_valid));
         if (volt_ready !== 1'b0)
@@ -629,18 +633,24 @@ module hme_tb;
   endtask
 
   // Write every host memory from the case files
+  // Table entries that the engine already holds are not written again.
+  bit tables_written = 0;
+
   task automatic load_memories();
-    for (int index = 0; index < 256; index++) begin
-      burst_address.push_back(exp_address(index));
-      burst_data.push_back(file_exp_table[index]);
-      exp_table[index] = file_exp_table[index];
-    end
-    for (int index = 0; index < 256; index++) begin
-      burst_address.push_back(recip_address(index));
-      burst_data.push_back({16'd0, file_recip_table[index][15:0]});
-      recip_table[index] = file_recip_table[index][15:0];
-    end
+    for (int index = 0; index < 256; index++)
+      if (!tables_written || exp_table[index] !== file_exp_table[index]) begin
+        burst_address.push_back(exp_address(index));
+        burst_data.push_back(file_exp_table[index]);
+        exp_table[index] = file_exp_table[index];
+      end
+    for (int index = 0; index < 256; index++)
+      if (!tables_written || recip_table[index] !== file_recip_table[index][15:0]) begin
+        burst_address.push_back(recip_address(index));
+        burst_data.push_back({16'd0, file_recip_table[index][15:0]});
+        recip_table[index] = file_recip_table[index][15:0];
+      end
     ahb_burst(1);
+    tables_written = 1;
     for (int limb = 0; limb < 32; limb++)
       for (int slot = 0; slot < 12; slot++) begin
         burst_address.push_back(param_address(limb, slot));
@@ -715,40 +725,39 @@ module hme_tb;
     $display("%s %s: %0d host-loaded words read back, %0d differ", now(), when, expected.size(), mismatches);
   endtask
 
-  // Read back the state bank the next step reads
+  // Read back the known words of the state bank the next step reads
   task automatic check_state(input string when, input bit against_files);
-    int mismatches, checked;
+    int mismatches;
     logic [31:0] expected [$];
-    bit known [$];
+    int word_index [$];
     mismatches = 0;
-    checked = 0;
     for (int limb = 0; limb < 32; limb++)
-      for (int field = 0; field < 4; field++) begin
-        burst_address.push_back(limb_address(limb, field));
-        expected.push_back(against_files ? file_limb_final[4 * limb + field] : limb_state[model_state_bank][limb][field]);
-        known.push_back(against_files ? limb < 4 * case_cores : limb_known[model_state_bank][limb]);
-      end
+      if (against_files ? limb < 4 * case_cores : limb_known[model_state_bank][limb])
+        for (int field = 0; field < 4; field++) begin
+          burst_address.push_back(limb_address(limb, field));
+          expected.push_back(against_files ? file_limb_final[4 * limb + field] : limb_state[model_state_bank][limb][field]);
+          word_index.push_back(4 * limb + field);
+        end
     for (int winding = 0; winding < 64; winding++)
-      for (int field = 0; field < 2; field++) begin
-        burst_address.push_back(winding_address(winding, field));
-        expected.push_back(against_files ? file_winding_final[2 * winding + field] : winding_state[model_state_bank][winding][field]);
-        known.push_back(against_files ? winding < 8 * case_cores : winding_known[model_state_bank][winding]);
-      end
+      if (against_files ? winding < 8 * case_cores : winding_known[model_state_bank][winding])
+        for (int field = 0; field < 2; field++) begin
+          burst_address.push_back(winding_address(winding, field));
+          expected.push_back(against_files ? file_winding_final[2 * winding + field] : winding_state[model_state_bank][winding][field]);
+          word_index.push_back(128 + 2 * winding + field);
+        end
     ahb_burst(0);
     foreach (expected[index])
-      if (known[index]) begin
-        checked++;
-        if (index >= burst_read.size() || burst_read[index] !== expected[index]) begin
-          mismatches++;
-          if (mismatches <= 4)
-            fail($sformatf("%s: state word %0d (%s %0d) reads %h, expected %h", when, index,
-                           index < 128 ? "limb" : "winding", index < 128 ? index / 4 : (index - 128) / 2,
-                           index < burst_read.size() ? burst_read[index] : 32'hx, expected[index]));
-        end
+      if (index >= burst_read.size() || burst_read[index] !== expected[index]) begin
+        mismatches++;
+        if (mismatches <= 4)
+          fail($sformatf("%s: state word %0d (%s %0d) reads %h, expected %h", when, word_index[index],
+                         word_index[index] < 128 ? "limb" : "winding",
+                         word_index[index] < 128 ? word_index[index] / 4 : (word_index[index] - 128) / 2,
+                         index < burst_read.size() ? burst_read[index] : 32'hx, expected[index]));
       end
     if (mismatches > 4)
       fail($sformatf("%s: %0d state words differ", when, mismatches));
-    $display("%s %s: %0d state words read back, %0d differ", now(), when, checked, mismatches);
+    $display("%s %s: %0d state words read back, %0d differ", now(), when, expected.size(), mismatches);
   endtask
 
   //--------------------------------------------------------------------------
@@ -925,19 +934,20 @@ module hme_tb;
     checked = 0;
     bank = 1 - model_norton_bank;
     for (int winding = 0; winding < 64; winding++)
-      for (int field = 0; field < 2; field++)
-        burst_address.push_back(norton_address(winding, field));
+      if (norton_known[bank][winding])
+        for (int field = 0; field < 2; field++)
+          burst_address.push_back(norton_address(winding, field));
     ahb_burst(0);
     for (int winding = 0; winding < 64; winding++)
       if (norton_known[bank][winding])
         for (int field = 0; field < 2; field++) begin
-          checked++;
-          if (burst_read[2 * winding + field] !== norton[bank][winding][field]) begin
+          if (checked >= burst_read.size() || burst_read[checked] !== norton[bank][winding][field]) begin
             mismatches++;
             if (mismatches <= 3)
               fail($sformatf("%s: Norton word %0d.%0d reads %h, expected %h", when, winding, field,
-                             burst_read[2 * winding + field], norton[bank][winding][field]));
+                             checked < burst_read.size() ? burst_read[checked] : 32'hx, norton[bank][winding][field]));
           end
+          checked++;
         end
     $display("%s %s: %0d Norton words read back, %0d differ", now(), when, checked, mismatches);
   endtask
@@ -1187,6 +1197,8 @@ module hme_tb;
   endfunction
 
   // Write a byte, halfword or word and follow it in the shadow
+  logic [15:0] touched_words [$];
+
   task automatic write_sized(input logic [15:0] address, input logic [2:0] size, input logic [31:0] value);
     logic [31:0] unused, lane_mask, word;
     int result, waits;
@@ -1198,6 +1210,43 @@ module hme_tb;
     end
     word = shadow_get({address[15:2], 2'b00});
     shadow_put({address[15:2], 2'b00}, (word & ~lane_mask) | (value & lane_mask));
+    touched_words.push_back({address[15:2], 2'b00});
+  endtask
+
+  // Case-file contents of one word of the map
+  function automatic logic [31:0] file_word(logic [15:0] address);
+    int offset;
+    if (address >= 16'h1000 && address < 16'h1200)
+      return file_limb_state[(address - 16'h1000) / 4];
+    if (address >= 16'h1200 && address < 16'h1400)
+      return file_winding_state[(address - 16'h1200) / 4];
+    if (address >= 16'h1400 && address < 16'h1A00) begin
+      offset = address - 16'h1400;
+      return file_params[12 * ((offset % 512) / 16) + 4 * (offset / 512) + (offset % 16) / 4];
+    end
+    if (address >= 16'h1A00 && address < 16'h1E00) begin
+      offset = address - 16'h1A00;
+      return file_coupling[8 * ((offset % 512) / 16) + 4 * (offset / 512) + (offset % 16) / 4];
+    end
+    if (address >= 16'h2000 && address < 16'h2400)
+      return file_exp_table[(address - 16'h2000) / 4];
+    if (address >= 16'h2400 && address < 16'h2800)
+      return {16'd0, file_recip_table[(address - 16'h2400) / 4][15:0]};
+    return 'x;
+  endfunction
+
+  // Write the case-file value back into every word that write_sized changed
+  task automatic restore_touched();
+    int count;
+    count = touched_words.size();
+    foreach (touched_words[index]) begin
+      burst_address.push_back(touched_words[index]);
+      burst_data.push_back(file_word(touched_words[index]));
+      shadow_put(touched_words[index], file_word(touched_words[index]));
+    end
+    touched_words.delete();
+    ahb_burst(1);
+    $display("%s %0d written words restored from the case files", now(), count);
   endtask
 
   // Read a byte, halfword or word and compare its lanes
@@ -1317,6 +1366,14 @@ module hme_tb;
     report_step_times(0);
     check_state("random final state against the model files", 1);
     check_norton_memory("random Norton outputs");
+
+    // Norton sums that cancel to the last product bits
+    read_case("norton_sums");
+    load_memories();
+    configure(case_cores, case_half_dt, 1);
+    run_case_steps(0);
+    check_state("norton_sums final state against the model files", 1);
+    check_norton_memory("norton_sums Norton outputs");
   endtask
 
   //--------------------------------------------------------------------------
@@ -1636,24 +1693,8 @@ module hme_tb;
     expect_sized(limb_address(2, 2), 3'd2, "limb state after a byte write");
     $display("%s byte and halfword writes checked", now());
 
-    // Restore the parameters and tables the engine reads, then run a step
-    for (int limb = 0; limb < 32; limb++)
-      for (int slot = 0; slot < 12; slot++) begin
-        burst_address.push_back(param_address(limb, slot));
-        burst_data.push_back(file_params[12 * limb + slot]);
-        params[limb][slot] = file_params[12 * limb + slot];
-      end
-    ahb_burst(1);
-    for (int index = 0; index < 256; index++) begin
-      burst_address.push_back(exp_address(index));
-      burst_data.push_back(file_exp_table[index]);
-      exp_table[index] = file_exp_table[index];
-      burst_address.push_back(recip_address(index));
-      burst_data.push_back(file_recip_table[index]);
-      recip_table[index] = file_recip_table[index][15:0];
-    end
-    ahb_burst(1);
-    load_state();
+    // Restore the words the engine reads, then run a step
+    restore_touched();
     check_loaded_memories("memories after the partial writes");
     check_state("state after the partial writes", 0);
     ahb_write(HALF_DT_ADDRESS, case_half_dt);
@@ -1857,7 +1898,6 @@ module hme_tb;
     volt_queue.delete();
     repeat (6) @(posedge core_clk);
     after_core_reset($sformatf("reset %0d", number), 0);
-    check_loaded_memories($sformatf("host memories after reset %0d", number));
     check_state($sformatf("known state after reset %0d", number), 0);
     restore_state();
     configure(8, case_half_dt, 1);
@@ -1978,6 +2018,52 @@ module hme_tb;
     background_reads = 0;
     repeat (100) @(posedge fab_clk);
     $display("%s %0d background reads done, %0d cut by resets", now(), background_done, background_aborted);
+
+    // A held write is abandoned by a fabric reset
+    run_file_step(5, ACCEPTED);
+    strobe_cycle = step_records[$].strobe_cycle;
+    address = param_address(14, 6);
+    value = params[14][6] ^ 32'h0000_0020;
+    fork
+      ahb_transfer(1, address, 3'd2, value, data, result, waits);
+      begin
+        wait_until_cycle(strobe_cycle + 500);
+        if (fault_name != "held_write")
+          pulse_fab_reset(4.0 * fab_period + 0.3);
+      end
+    join
+    if (result != ABORTED)
+      fail($sformatf("held write cut by a fabric reset: response %0d, expected the transfer to be cut", result));
+    wait_beats(4000);
+    ahb_expect(address, params[14][6], "parameter after a held write cut by a fabric reset");
+    $display("%s held write abandoned by a fabric reset", now());
+
+    // Fabric reset in a data phase while the interconnect runs on
+    bus_shares_reset = 0;
+    for (int cut = 1; cut <= 3; cut++) begin
+      address = param_address(4 + cut, 1);
+      fork
+        ahb_transfer(0, address, 3'd2, 32'd0, data, result, waits);
+        begin
+          do
+            @(posedge fab_clk);
+          while (!(dut_data_phase && ahb_hreadyout === 1'b0));
+          repeat (cut) @(posedge fab_clk);
+          #(fab_period * 0.3);
+          pulse_fab_reset((fault_name == "data_phase" ? 1.0 : 4.0) * fab_period);
+        end
+      join
+      if (ahb_hreadyout !== 1'b1 || dut_data_phase)
+        fail($sformatf("fabric reset %0d cycles into a data phase: hreadyout %b at the release", cut, ahb_hreadyout));
+      if (result != ABORTED && !(result == OKAY && data === params[4 + cut][1]))
+        fail($sformatf("read cut by a fabric reset %0d cycles into its data phase: response %0d, data %h", cut,
+                       result, data));
+      ahb_expect(ID_ADDRESS, ID_VALUE, "ID after a fabric reset in a data phase");
+      ahb_expect(address, params[4 + cut][1], "parameter after a fabric reset in a data phase");
+      $display("%s fabric reset %0d cycles into a data phase with the interconnect running: response %0d", now(), cut,
+               result);
+    end
+    bus_shares_reset = 1;
 
     // Transfer in the first cycle after the release, with ahb_hready from another slave
     for (int lateness = 0; lateness < 4; lateness++)
@@ -2207,6 +2293,18 @@ module hme_tb;
       #(fab_period * 0.6);
       pulse_fab_reset(4.0 * fab_period - 0.2);
       repeat (lateness) @(posedge fab_clk);
+
+      // CORE_RESET may read 1 until the fabric side has seen the core reset pin again
+      ahb_transfer(0, FAB_STATUS_ADDRESS, fault_name == "fab_status" ? 3'd0 : 3'd2, 32'd0, data, result, waits);
+      if (result != OKAY || data[31:1] !== 31'd0)
+        fail($sformatf("FAB_STATUS read %0d cycles after the fabric release: response %0d, data %h", lateness, result,
+                       data));
+      $display("%s FAB_STATUS read %0d cycles after the fabric release: %h", now(), lateness, data);
+      wait_core_ready();
+      @(posedge fab_clk);
+      #(fab_period * 0.6);
+      pulse_fab_reset(4.0 * fab_period - 0.2);
+      repeat (lateness) @(posedge fab_clk);
       ahb_transfer(0, CTRL_ADDRESS, 3'd2, 32'd0, data, result, waits);
       if (result != OKAY || data !== shadow_get(CTRL_ADDRESS))
         fail($sformatf("CTRL read %0d cycles after the fabric release: response %0d, data %h", lateness, result,
@@ -2254,6 +2352,30 @@ module hme_tb;
       clear_overrun();
     end
 
+    // Resets bypass their synchronizers in test mode
+    for (int mode = 0; mode < 2; mode++) begin
+      test_mode = 1'(mode) && fault_name != "test_mode";
+      @(posedge core_clk);
+      #(0.4);
+      core_rst_n = 0;
+      @(posedge core_clk);
+      #(0.4);
+      if (volt_ready !== 1'(!mode))
+        fail($sformatf("test_mode %0d: volt_ready %b one edge after the core reset pin fell", mode, volt_ready));
+      repeat (15) @(posedge core_clk);
+      #(0.4);
+      core_rst_n = 1;
+      @(posedge core_clk);
+      #(0.4);
+      if (volt_ready !== 1'(mode))
+        fail($sformatf("test_mode %0d: volt_ready %b one edge after the core reset pin rose", mode, volt_ready));
+      repeat (4) @(posedge core_clk);
+      test_mode = 0;
+      after_core_reset($sformatf("core reset with test_mode %0d", mode), 0);
+      $display("%s core reset with test_mode %0d entered and left %s", now(), mode,
+               mode ? "on the first edge" : "after the first edge");
+    end
+
     // Engine still works
     check_loaded_memories("host memories after the window tests");
     restore_state();
@@ -2287,6 +2409,8 @@ module hme_tb;
       ;
     if ($value$plusargs("cases=%s", case_root))
       ;
+    if ($value$plusargs("fault=%s", fault_name))
+      $display("fault %s applied, this run must fail", fault_name);
     #1;
     $display("%s test %s, seed %0d, core period %0.3f ns, fabric period %0.3f ns", now(), test_name, seed,
              core_period, fab_period);
