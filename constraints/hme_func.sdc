@@ -40,6 +40,12 @@ set_input_delay {*}$core_outside -min 0.0 $scan_inputs
 set_output_delay {*}$core_outside -max 2.6 $scan_outputs
 set_output_delay {*}$core_outside -min 0.0 $scan_outputs
 
+# Bound the scan data inputs in the flow only
+# The first chain starts on fab_clk flops, so while the flow leaves scan_en free, scan_in has no single clock to count from. At sign-off scan_en is held at 0 and these paths do not exist.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_max_delay 7.142 -from [get_ports {scan_in[*]}]
+}
+
 # AHB-Lite slave
 set fab_outside [at_mean_arrival fab_clk]
 set_input_delay {*}$fab_outside -max 7.0 $ahb_inputs

@@ -160,3 +160,29 @@ Second review
        writes go to the bank that the next step reads.
      - ``collide`` run (writes during a step, checked against the step and
        the next).
+   * - S6
+     - ``norton_first`` was unknown from reset to the first Norton beat,
+       because it was the top bit of the skid buffer's gated data register,
+       which has no reset.
+     - minor
+     - That bit has its own reset flop on the ungated clock with the load
+       enable.
+     - Four-state Icarus simulation (``make fourstate``).
+   * - S7
+     - A beat marked ``volt_first`` in the same cycle as the strobe is taken
+       as beat 0 of the new step, while the interface guide says that beats
+       with no intake open are discarded. The guide does not define that
+       cycle.
+     - minor
+     - Open. The interface guide must state the outcome, and the bench then
+       tests it.
+     - None yet.
+   * - S8
+     - ``FAB_STATUS.CORE_RESET`` reads 1 for up to three ``fab_clk`` cycles
+       after a fabric reset while the core runs, because the core's reset
+       state reaches the fabric through a synchronizer that the fabric reset
+       clears.
+     - minor
+     - Open. The interface guide must state how soon the bit clears, and
+       the bench then tests it; the bench accepts either value today.
+     - ``window`` run (accepts either value).

@@ -433,6 +433,67 @@ Scan uses eight chains balanced to within one flop, stitched by placement.
 clock gate. The one chain that holds the ``fab_clk`` flops passes into the
 ``core_clk`` flops through a lockup latch (``sg13g2_dllrq_1``).
 
+Scan chains
+^^^^^^^^^^^
+
+Every flop is replaced by ``sg13g2_sdfrbpq_1`` before the power grid is
+built. The chains are stitched after global placement and before detailed
+placement by ``flow/scan_stitch.tcl``. It sorts the ``core_clk`` flops by
+height into eight bands of equal count, one for each chain, and orders each
+band as a serpentine over rows about 30 um high. Of the four ways through a
+band, the one whose ends lie nearest the chain's pins is taken. At 11
+contexts the 13,443 flops give chains of 1,681 and 1,680 flops.
+
+All ``fab_clk`` flops lead chain 0 in a serpentine of their own. The last of
+them passes into the ``core_clk`` flops through ``scan_lockup_latch``
+(``sg13g2_dllrq_1``), which is placed at that flop, is clocked by its clock
+net and is open while the clock is low. Its ``RESET_B`` is tied high. The
+latch adds no shift cycle and holds the bit for half a shift period against
+skew between the two clock trees.
+
+A chain, and the ``fab_clk`` run ahead of the latch, must never end on the
+first stage of a synchronizer (``first_stage`` in ``sync_cell`` or
+``stages[0]`` in ``reset_sync``), because the crossing check fails it. Such
+a flop changes place with the nearest earlier flop that is not a first stage.
+
+Each ``scan_in`` pin drives its chain through a buffer at the pin, and the
+last flop drives ``scan_out`` through a buffer that replaces the tie cell
+left by synthesis. The scan enable pins of a chain hang on a buffer tree of
+their own, eight loads to a buffer, built in chain order from the buffered
+``scan_en`` pin.
+
+The stitching stops the flow if a flop is left off the chains, if a scan
+input is already driven, if a ``scan_out`` pin is not tied, or if a flop is
+clocked from anything but ``core_clk`` or ``fab_clk``. It writes the order
+of every chain to ``scan_chains.txt`` in the flow's results folder, for
+reports only. ``make scan-stitch-selftest`` runs it again on the placed
+database, which it must refuse.
+
+Shift simulation
+^^^^^^^^^^^^^^^^
+
+You run ``make scan-shift`` to check the chains of the final netlist, or
+``scripts/scan_shift_sim.py NETLIST`` for any other netlist. The script
+traces each chain from ``scan_in`` to ``scan_out`` through scan data pins,
+buffers, inverters and latches in the netlist alone. It fails if a scan flop
+is on no chain, if two lengths differ by more than one, or if a run ends on
+a synchronizer's first stage. It then builds the netlist with the bench
+``tb/scan_shift_tb.sv`` in Verilator. Yosys writes the cell models from the
+kit's typical Liberty at run time, the bench holds the model of the clock
+gate, and the SRAM macros are black boxes.
+
+With ``test_mode`` and ``scan_en`` at 1 and both clock pins on one 25 MHz
+clock, 4,096 bits are shifted into all eight chains at once. They start with
+64 ones, 64 zeros and 32 alternations, and go on with pseudo-random bits and
+runs of 8 to 80 equal bits. Every ``scan_out`` must return its chain's bits
+exactly one chain length later, and the script ends with ``SCAN SHIFT PASS``
+or ``SCAN SHIFT FAIL``. ``make scan-shift-selftest`` ties the scan input of
+the middle flop of chain 3 to 0 in a copy of the netlist, and passes only if
+chain 3 and no other fails.
+
+The simulation has no delays, so shift timing and hold are left to the
+static timing of the shift mode. It does not test capture.
+
 Floorplan
 ---------
 

@@ -13,6 +13,7 @@ else
   export VERILOG_FILES = $(addprefix $(HME_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(HME_ROOT)/design.json'))['files']))"))
 endif
 export SDC_FILE = $(HME_ROOT)/constraints/hme_func.sdc
+export HME_FUNC_SDC = $(SDC_FILE)
 export HME_SHIFT_SDC = $(HME_ROOT)/constraints/hme_shift.sdc
 
 # Kit memories, with slow and fast views
@@ -42,12 +43,13 @@ export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
 # The die is the L: the box with its northeast quarter cut away at the notch corner.
-# The box gives 52% starting utilization over the L's core, from the first synthesis:
-# (1,282,037 um2 of cells without ABC's buffers at 11 contexts + 632,995 um2 of macros) / 3,685,243 um2.
-export HME_BOX_WIDTH ?= 2236.80
-export HME_BOX_HEIGHT ?= 2236.92
-export HME_NOTCH_X ?= 1118.40
-export HME_NOTCH_Y ?= 1118.46
+# The box gives 52% starting utilization over the L's core:
+# (1,380,853 um2 of synthesized cells without ABC's buffers, tie cells included, at 11 contexts + 632,995 um2 of macros)
+# / 3,872,000 um2. Edges lie on the 0.48 um site grid in x and the 0.42 um track grid in y.
+export HME_BOX_WIDTH ?= 2292.48
+export HME_BOX_HEIGHT ?= 2292.36
+export HME_NOTCH_X ?= 1146.24
+export HME_NOTCH_Y ?= 1146.18
 export HME_CORE_MARGIN ?= 7.56
 export DIE_AREA := $(shell echo $(HME_BOX_WIDTH) $(HME_BOX_HEIGHT) $(HME_NOTCH_X) $(HME_NOTCH_Y) 0 | \
   awk '{w=$$1; h=$$2; x=$$3; y=$$4; m=$$5; print m, m, w-m, m, w-m, y-m, x-m, y-m, x-m, h-m, m, h-m}')
@@ -62,8 +64,29 @@ export PDN_TCL = $(HME_ROOT)/flow/pdn.tcl
 
 # Placement
 export PLACE_DENSITY ?= 0.65
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven placement weights the nets of the pick and the operand bus, which span the context array.
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(HME_ROOT)/flow/place.tcl
+export POST_DETAIL_PLACE_TCL = $(HME_ROOT)/flow/place_repair.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Clock tree
+# The kit's fanout limit of 8 binds the tree too, so leaf clusters hold at most 8 sinks and the trunk is buffered every 100 um.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+# The flow's own repair after the tree would time the ports against ideal clocks, so the project's hook reads the constraints again first.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(HME_ROOT)/flow/cts.tcl
+export SETUP_SLACK_MARGIN = 0.05
+# Hold is repaired to 50 ps above zero, so the base also holds most endpoints at the ECO's 60 ps uncertainty.
+export HOLD_SLACK_MARGIN = 0.05
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(HME_ROOT)/flow/route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+# Decap cells break the kit's rule M1.b, so the rows are filled with plain fill cells.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -8,7 +8,8 @@ PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(HME_RTL) HME_RTL=$(HME_RTL) NUM_CORES=$(or $(NUM_CORES),8) TMPDIR=/tmp
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-selftest
+.PHONY: synth floorplan place cts grt route finish layout check-floorplan check-floorplan-selftest \
+  scan-shift scan-shift-selftest scan-stitch-selftest scan-shift-placed
 
 # Each stage starts again from the database of the stage before
 synth:
@@ -23,9 +24,31 @@ place:
 	$(FLOW_MAKE) clean_place
 	$(FLOW_MAKE) place
 
+# Later stages run the flow's steps directly, so that a stage starts from the
+# database before it and never rebuilds earlier stages by file dates.
+cts:
+	$(FLOW_MAKE) clean_cts
+	$(FLOW_MAKE) do-cts
+
+grt:
+	rm -f $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW_MAKE) do-5_1_grt
+
+route:
+	rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+finish:
+	rm -f $(FLOW_RESULTS)/6_*
+	$(FLOW_MAKE) do-finish
+	$(FLOW_MAKE) do-gds
+
+# Every stage from synthesis to GDS
+layout: synth floorplan place cts grt route finish
+
 # Floorplan and scan targets on the placed design
 check-floorplan:
-	HME_CHECK_DB=$(PLACED_ODB) openroad -no_splash -exit scripts/check_floorplan.tcl
+	HME_CHECK_DB=$(or $(CHECK_ODB),$(PLACED_ODB)) openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # The check must fail on a cell moved into the notch
 SELFTEST_ODB = $(FLOW_WORK)/selftest/notch_cell.odb
@@ -38,4 +61,31 @@ check-floorplan-selftest:
 	  echo "check-floorplan-selftest: the check caught the cell in the notch"; \
 	else \
 	  echo "check-floorplan-selftest: the check missed the cell in the notch"; exit 1; \
+	fi
+
+# Scan shift on the final netlist, and its self-test on a cut chain
+FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
+
+scan-shift:
+	$(PYTHON) scripts/scan_shift_sim.py $(FINAL_NETLIST) --build $(FLOW_WORK)/scan_shift
+
+scan-shift-selftest:
+	$(PYTHON) scripts/scan_shift_sim.py $(FINAL_NETLIST) --build $(FLOW_WORK)/scan_shift_selftest --break-chain 3
+
+# Scan shift on the placed netlist, until a final netlist exists
+scan-shift-placed:
+	mkdir -p $(FLOW_WORK)/scan_shift_placed
+	openroad -no_splash -exit <(printf 'read_db %s\nwrite_verilog %s\n' $(PLACED_ODB) $(FLOW_WORK)/scan_shift_placed/3_place.v)
+	$(PYTHON) scripts/scan_shift_sim.py $(FLOW_WORK)/scan_shift_placed/3_place.v --build $(FLOW_WORK)/scan_shift_placed
+
+# The stitching must refuse a database whose chains are already stitched
+scan-stitch-selftest:
+	mkdir -p $(FLOW_WORK)/selftest
+	RESULTS_DIR=$(FLOW_WORK)/selftest HME_ROOT=$(CURDIR) openroad -no_splash -exit \
+	  <(printf 'read_db %s\nsource flow/scan_stitch.tcl\n' $(PLACED_ODB)) > $(FLOW_WORK)/selftest/stitch.log 2>&1; \
+	status=$$?; tail -1 $(FLOW_WORK)/selftest/stitch.log; \
+	if [ $$status -ne 0 ] && grep -q "Scan stitching: SCD of .* is already driven" $(FLOW_WORK)/selftest/stitch.log; then \
+	  echo "scan-stitch-selftest: the stitching refused a database that is already stitched"; \
+	else \
+	  echo "scan-stitch-selftest: the stitching did not refuse a database that is already stitched"; exit 1; \
 	fi

@@ -64,7 +64,8 @@ module hme #(
     .reset_n_out(fab_reset_n)
   );
 
-  // tie the scan outputs until the chains are stitched
+  // Tie the scan outputs low. The flow stitches the chains after placement
+  // and drives these ports from the last flop of each chain.
   assign scan_out = 8'd0;
 
   // AHB-Lite slave

@@ -1,0 +1,20 @@
+# Timing repair after the clock tree
+
+# Read the constraints again with the tree built
+# The port budgets then count from the mean clock arrival at the registers, and the clocks are propagated.
+set ::clock_tree_built 1
+read_sdc $::env(HME_FUNC_SDC)
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair setup and hold at both corners
+repair_timing_helper
+
+# Legalize the repair
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
