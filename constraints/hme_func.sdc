@@ -15,11 +15,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 0 [get_ports test_mode]
 
 # Hold scan shift off at sign-off only
-# The flow leaves scan_en free, so that shift paths also get hold repair. Its fan-out reaches both clock domains, so there it is bounded as a whole instead of against either clock.
+# The flow leaves scan_en free, so that shift paths also get hold repair. Its fan-out reaches both clock domains, so there it is bounded as a whole instead of against either clock, by the shift mode's 40 ns period less its 8 ns input budget.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  set_max_delay 7.142 -from [get_ports scan_en]
+  set_max_delay 32.0 -from [get_ports scan_en]
 }
 
 source constraints/hme_common.tcl
@@ -41,9 +41,9 @@ set_output_delay {*}$core_outside -max 2.6 $scan_outputs
 set_output_delay {*}$core_outside -min 0.0 $scan_outputs
 
 # Bound the scan data inputs in the flow only
-# The first chain starts on fab_clk flops, so while the flow leaves scan_en free, scan_in has no single clock to count from. At sign-off scan_en is held at 0 and these paths do not exist.
+# The first chain starts on fab_clk flops, so while the flow leaves scan_en free, scan_in has no single clock to count from. It gets the same bound as scan_en. At sign-off scan_en is held at 0 and these paths do not exist.
 if {![info exists ::env(SIGNOFF_MODE)]} {
-  set_max_delay 7.142 -from [get_ports {scan_in[*]}]
+  set_max_delay 32.0 -from [get_ports {scan_in[*]}]
 }
 
 # AHB-Lite slave

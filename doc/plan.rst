@@ -336,10 +336,12 @@ The first synthesis gave about 70,000 logic cells at 8 contexts and 79,137
 at 11. The plan's estimate of 32,000 cells is replaced by these figures. Each
 multiply-add pipeline is about 6,100 cells, and each context about 2,800.
 Without the buffers that ABC inserts, and with the tie cells that the flops
-without reset need, the synthesized cells take 1,380,853 um2 (measured on the
-first floorplan database of commit 955a39d). At 52% starting utilization over
-the L, cells and the 632,995 um2 of macros need 3,872,000 um2 of core, which
-is a box of 2,292.48 um by 2,292.36 um with its northeast quarter removed.
+without reset need, the synthesized cells took 1,380,853 um2 on the RTL of commit cfb64f1. At 52%
+starting utilization over the L, cells and the 632,995 um2 of macros need
+3,872,000 um2 of core, which is a box of 2,292.48 um by 2,292.36 um with its
+northeast quarter removed. The RTL of commit 04cbe8f synthesizes to 94,645
+cells of 1,389,520 um2 in the first floorplan database, which gives 52.3%
+in that box.
 An earlier box of 2,236.80 um by 2,236.92 um was sized from the cell area
 without tie cells and gave 54.7%.
 
