@@ -512,7 +512,8 @@ Region              Contents
 West arm, north     limb-state pair, parameter pair and the third
                     parameter macro, flush with the west edge
 South arm, east     Norton, coupling and winding-state pairs, flush with
-                    the east edge, the Norton pair nearest the notch
+                    the east and south edges, the Norton pair nearest
+                    the notch
 Southwest quadrant  exponential and reciprocal tables on the south edge,
                     the multiply-add, divide and exponential logic above
                     them, the contexts toward the centre
@@ -529,6 +530,9 @@ blockage keeps each channel mouth free of cells in global placement, and
 the channels and the strip above the tables are capped at 50% density to
 leave room for the hold delay at the macro inputs. Rows are cut 10 um
 around every macro.
+
+The Norton, coupling and winding-state pairs sit in the southeast corner,
+flush with the east and south edges, so that no cell lies below them.
 
 Pins are placed by script on the track grid, 3.84 um apart, from the inner
 corner outward.

@@ -69,6 +69,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(HME_ROOT)/flow/place.tcl
 export POST_DETAIL_PLACE_TCL = $(HME_ROOT)/flow/place_repair.tcl
+# Repair buffers on wires that cross a macro stack land over the macro, up to 400 um from a free row outside the fences.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
@@ -86,6 +87,8 @@ export HOLD_SLACK_MARGIN = 0.05
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(HME_ROOT)/flow/route.tcl
+# Overflow over the macro stacks falls slowly, by about a fifth every five rounds, so global routing gets more rounds.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 80 -congestion_report_iter_step 10 -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 # Decap cells break the kit's rule M1.b, so the rows are filled with plain fill cells.

@@ -74,21 +74,20 @@ set y [expr {$y - $back_gap - $memory_height}]
 put_macro $memory u_param 2 $core_left $y R0
 set west_bottom $y
 
-# Place the coupling memories flush with the east edge
-# The Norton pair is nearest the notch. A strip below the notch edge is kept for the stream pins' wiring.
+# Place the coupling memories in the southeast corner, flush with the east and south edges
+# Nothing is placed below the stack, so no route has to cross it. The Norton pair is nearest the notch, and the rows between the stack and the notch edge hold the solver port and the stream wiring.
 puts "Coupling memories"
-set stream_strip 60.0
 set east_x [expr {$core_right - $memory_width}]
-set y [expr {$notch_y - $margin - $stream_strip - $memory_height}]
+set y $core_bottom
 set south_channels {}
-foreach unit {u_norton u_coupling u_winding_state} {
-  put_macro $memory $unit 0 $east_x $y R0
-  lappend south_channels [expr {$y - $channel}] $y
-  set y [expr {$y - $channel - $memory_height}]
+foreach unit {u_winding_state u_coupling u_norton} {
   put_macro $memory $unit 1 $east_x $y MX
-  set y [expr {$y - $back_gap - $memory_height}]
+  set channel_bottom [expr {$y + $memory_height}]
+  set y [expr {$channel_bottom + $channel}]
+  lappend south_channels $channel_bottom $y
+  put_macro $memory $unit 0 $east_x $y R0
+  set y [expr {$y + $memory_height + $back_gap}]
 }
-set south_bottom [expr {$y + $back_gap + $memory_height}]
 
 # Place the tables on the south edge, pins facing north
 puts "Tables"

@@ -49,3 +49,19 @@ record says otherwise. A dash means that the stage did not produce the figure.
      - -
      - -
      - -
+   * - `2026-12-23-placed-repair <2026-12-23-placed-repair.rst>`_
+     - detailed placement with setup repair, scan stitched
+     - -0.04
+     - -0.06
+     - -0.22 (ideal clocks)
+     - -
+     - -
+     - 60.9% over the L, box 2,292.48 x 2,292.36 um
+   * - `2026-12-23-first-full-pass <2026-12-23-first-full-pass.rst>`_
+     - clock tree, global routing with overflow
+     - -0.08 (after the tree)
+     - -0.08
+     - +0.02 (fast, after the tree)
+     - 2,387 grid cells at iteration 15, not converged
+     - -
+     - 4,920 clock buffers, 1,962 hold cells

@@ -8,59 +8,80 @@ a Norton conductance and history current for up to 64 windings. It is one flat
 block, `hme`, in IHP SG13G2 at 140 MHz, with 13 single-port SRAM macros in an
 L-shaped outline.
 
-<img src="runs/images/placed_ci.png" width="320" alt="Placed hme on its L-shaped die">
+<img src="runs/images/placed_pass.png" width="320" alt="Placed hme on its L-shaped die">
 
 The specification is in `doc/plan.rst` (function, arithmetic, memories,
-clocks and resets) and `doc/interface.rst` (ports, streams, registers and
-the outcome where requests meet). `doc/design_review.rst` keeps the review
-table.
+clocks, resets, scan, floorplan and power grid) and `doc/interface.rst`
+(ports, streams, registers and the outcome where requests meet).
+`doc/design_review.rst` keeps the review table. Run records are in `runs/`.
 
 ## Status
 
-Figures are from commit `82bd8ca` and its CI run (11 contexts; the
-arithmetic-helper move in `751d2db` does not change function) and the runs
-named in the table. The design is **not
-signed off**. Its bench passes at full size with the step deadline met, and
-it is placed on its designed floorplan, but placed timing is far from the
-clock and nothing after placement is built.
+The design is **not signed off**, and no full `signoff run` has been made
+yet. Figures are from commit `04cbe8f` and the runs named in the table.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Limbs per step (workload) | 32 | 32 | `runs/2026-12-23-bench.rst` |
-| Strobe to last Norton beat | at most 1,350 cycles | 1,347 | `runs/2026-12-23-bench.rst` |
-| Bench runs | 12 pass | 12 pass | `runs/2026-12-23-bench.rst` |
-| Mutants caught | 26 of 30, 14 of 20 in control | both bars passed, 8 survivors | `runs/2026-12-23-bench.rst` |
-| Core clock, slow corner, placed | 7.142 ns, WNS no worse than -0.36 ns | WNS -8.22 ns | `runs/2026-12-23-placed-ci.rst` |
-| Fast-corner hold, placed, ideal clocks | 0 ns | -0.24 ns | `runs/2026-12-23-placed-ci.rst` |
-| Starting utilization over the L | 52% | 52% (63.2% after placement) | `runs/2026-12-23-placed-ci.rst` |
+| Limbs per step (workload) | 32 | 32 | CI run of `04cbe8f` |
+| Strobe to last Norton beat | at most 1,350 cycles | 1,348 | CI run of `04cbe8f` |
+| Bench runs | 12 pass, under 40 s together | 12 pass, 12.8 s | `runs/2026-12-23-bench.rst` |
+| Mutants caught | 26 of 30, 14 of 20 in control | both bars passed, 6 survivors | CI run of `04cbe8f` |
+| Line and branch coverage | 90% | 99.86% and 99.67% | CI run of `04cbe8f` |
+| Control outputs known after reset (Icarus) | no X or Z | pass, 17 checks | `make fourstate` |
+| Core clock, slow corner, placed | 7.142 ns, WNS no worse than -0.36 ns | WNS -0.04 ns | `runs/2026-12-23-placed-repair.rst` |
+| Starting utilization over the L | 52% | 52.3% | `runs/2026-12-23-placed-repair.rst` |
+| Scan chains | 8, balanced within one flop | 8 of 1,681 and 1,680 flops, shift simulation passes on the placed netlist | `runs/2026-12-23-placed-repair.rst` |
 | Cells | about 32,000 planned | 79,137 logic cells at 11 contexts | `runs/2026-12-23-bench.rst` |
 | Macro area | at least 632,900 um2 | 632,995 um2 | `runs/2026-12-23-first-synthesis.rst` |
-| Static IR drop, transition, scan, DRC, LVS | see the specification | not built yet | |
+| Routing, DRC, LVS, IR drop, hold after the tree | see the specification | not reached | `runs/2026-12-23-first-full-pass.rst` |
 
 Closed: the specification and interface guide, the bit-accurate reference
-model with its tables and cases, full-size RTL of every unit, the floorplan
-(a rectilinear L die set by coordinates, macros placed by query), the grid,
-scan flop replacement and placement, the floorplan check, and an early
-sign-off run on the placed database with no failure.
+model with its tables and cases, full-size RTL of every unit, the bench with
+its workload figures, coverage and mutants, the four-state simulation, the
+floorplan, grid, scan stitching and placement with the placed timing bar
+met, and the flow stages and sign-off configuration through GDS.
 
-Open: placed timing (the retire path of the sequencer, see
-`runs/2026-12-23-placed-ci.rst`), the bench's run time (44 s against 40 s), eight surviving mutants that need better tests (listed in `runs/2026-12-23-bench.rst`), coverage,
-scan stitching, clock trees, routing and everything after it.
-Every open sign-off item is listed in `signoff/pending`.
+Open:
+- Global routing overflows over the macro stacks, so detailed routing,
+  GDS and the full sign-off run have not been reached
+  (`runs/2026-12-23-first-full-pass.rst`). Every open sign-off item is
+  listed in `signoff/pending`.
+- The clock tree reaches the macros about 0.5 ns after most registers at the
+  slow corner, the opposite of the early macro clock that review finding R10
+  asks to consider. The hold slack at 60 ps is not measured yet.
+- Six mutants survive (listed in the CI log and `runs/2026-12-23-bench.rst`);
+  two of them touch cases that the interface guide does not define (review
+  items S7 and S8).
+- Core Metal5 straps were tried and removed (see the plan, Power grid).
+- The design is about 2.5 times the planned cell count; the locked limits
+  still state the planned 32,000 with a ceiling of 64,000, which the
+  sign-off size bar (1.5 times) still allows.
+- RTL freeze is not declared.
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` from `signoff run signoff/hme.toml` means signed off. It
 also uses OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
-`read_slang`, Verilator 5, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
+`read_slang`, Verilator 5, Icarus Verilog, Python 3 and the IHP SG13G2 kit
+in `$PDK_ROOT`.
+
+The design is one flat level, so there is no script for flat timing across
+levels.
 
 ## Test command
 
     make ci
 
 This runs the model and its fault check, `signoff run signoff/hme.toml --only
-lock,design,bench,mutants`, the flow through placement, `signoff run --early` on the
-placed database, and the floorplan check with its bad-input test. CI calls it
-through `.ci/run`. Other targets: `make model`, `make synth`, `make
-floorplan`, `make place`, `make check-floorplan`, `make bench`.
+lock,design,bench,coverage,mutants`, the four-state simulation with its
+bad-input test, the flow through placement, `signoff run --early` on the
+placed database, and the floorplan and layout checks with their bad-input
+tests. CI calls it through `.ci/run`.
+
+Other targets: `make model`, `make synth`, `make floorplan`, `make place`,
+`make cts`, `make grt`, `make route`, `make finish` (fill, final report and
+GDS), `make layout` (all of them), `make bench`, `make scan-shift-placed`,
+and `make signoff`, which rebuilds everything from a clean checkout to GDS,
+runs the full sign-off and then the project's own checks
+(`make project-checks`). It takes hours and stays out of CI.
