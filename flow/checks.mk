@@ -67,3 +67,23 @@ check-hold-share-selftest:
 	else \
 	  echo "check-hold-share-selftest: the check missed the delay cells"; exit 1; \
 	fi
+
+# Hold slack at 40 ps and at the ECO's 60 ps on the final database
+HOLD_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+.PHONY: hold-margin hold-margin-selftest
+hold-margin:
+	mkdir -p $(CHECKS_BUILD)
+	set -o pipefail; HME_REPORT_DB=$(CHECK_ODB) HME_REPORT_SPEF=$(HOLD_SPEF) $(CHECK_OPENROAD) scripts/measure_hold_margin.tcl 2>&1 | tee $(CHECKS_BUILD)/hold_margin.log
+	grep -q "^HOLD MARGIN PASS" $(CHECKS_BUILD)/hold_margin.log
+
+# The check must fail where far more endpoints miss hold than the ECO may change
+hold-margin-selftest:
+	mkdir -p $(CHECKS_BUILD)
+	HME_HOLD_UNCERTAINTIES="0.040 0.600" HME_REPORT_DB=$(CHECK_ODB) HME_REPORT_SPEF=$(HOLD_SPEF) $(CHECK_OPENROAD) scripts/measure_hold_margin.tcl \
+	  > $(CHECKS_BUILD)/hold_margin_selftest.log 2>&1; \
+	status=$$?; grep -E "HOLD MARGIN" $(CHECKS_BUILD)/hold_margin_selftest.log; \
+	if [ $$status -ne 0 ] && grep -q "^HOLD MARGIN FAIL" $(CHECKS_BUILD)/hold_margin_selftest.log; then \
+	  echo "hold-margin-selftest: the check failed at 600 ps as it must"; \
+	else \
+	  echo "hold-margin-selftest: the check passed at 600 ps"; exit 1; \
+	fi

@@ -41,6 +41,18 @@ Worst macro read path, slow corner              +0.42 ns
 Worst macro input hold, slow corner             +0.07 ns after repair
 ============================================== =============
 
+``scripts/measure_hold_margin.tcl`` on the same database, with wires
+estimated from placement (no routed database exists), gave at the fast
+corner::
+
+    hold at 40 ps: worst slack 0.023 ns, 0 endpoints below zero
+    hold at 60 ps: worst slack 0.003 ns, 0 endpoints below zero
+    4% of the 117101 instances is 4684 changes
+    HOLD MARGIN PASS: 0 endpoints fail hold at 0.060 ns, at most 4684
+
+The hold repair's 50 ps margin covers the ECO's 60 ps on this estimate. Its
+bad-input run, at 600 ps, failed as it must (22,305 endpoints).
+
 The tree clocks the macros about 0.5 ns after most registers. That is the
 opposite of the earlier macro clock that review finding R10 considers: it
 eats into the read path (+0.42 ns left) and adds input hold that the repair
