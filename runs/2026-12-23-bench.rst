@@ -103,3 +103,32 @@ mutants survived in one run or the other, and each needs a better test:
 * ``hme_exp.sv:414``: the exponential table enable stuck at 1.
 
 CI runs the mutants from this run on.
+
+Later the same day
+------------------
+
+On commit ``fba2dbb`` the bench reads back only what it knows and restores
+only what it changed, and the twelve runs took 12.8 s together in the
+sign-off command (27.4 s before on this machine). A generated case,
+``norton_sums``, now catches the two lane B mutants. CI's run of
+``ab5634c`` passed coverage (99.86% of lines, 99.67% of branches) and both
+mutant bars, with six survivors:
+
+* ``hme_pick.sv:21``: one context's ready bit in the pick's priority mask,
+  which matters only when context 10 is the only one ready, or contexts 1
+  and 10 are. No run reaches that state.
+* ``hme_microcode.sv:91``: a pending bit stuck at 1 on an operand that every
+  such operation waits for anyway, so issue order and timing are unchanged.
+* ``hme_divide.sv:50``: the divide's valid bits not cleared by the core
+  reset, which a reset of the specified 16-cycle minimum empties anyway.
+* ``hme_sequencer.sv:515``: the parameter capture enable on a write cycle;
+  the kit's RAM model holds its output during a write.
+* ``hme_coupling.sv:295``: lane A's activity bit after reset, seen only for
+  a marked beat in the strobe's own cycle, which the interface guide does
+  not define (review item S7).
+* ``hme_exp.sv:343``: the exponential table enable, seen only in
+  ``ahb_hrdata`` after a table write, which the interface guide does not
+  define.
+
+The first two need a test that reaches the state, and the last two need the
+interface guide to define the outcome first.

@@ -61,7 +61,7 @@ fills with delay cells. The offset was not chosen on purpose in this pass.
 Global routing
 --------------
 
-Global routing did not reach zero overflow in four tries, so detailed
+Global routing did not reach zero overflow in five tries, so detailed
 routing was not started.
 
 1. Layer adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 above (the
@@ -116,10 +116,47 @@ routing was not started.
      - channel fences
      - 15,240 (5)
 
-The third try was still falling when it was stopped, by about a fifth every
-five rounds. The run now under way keeps the southeast corner, lowers the
-adjustments to 0.25, 0.25 and 0.05, and gives global routing 80 rounds
-instead of 30.
+5. The southeast corner as in try 3, adjustments of 0.25, 0.25 and 0.05,
+   and 80 rounds (commit ``ab5634c``, with its own placement and tree:
+   setup WNS -0.74 ns and TNS -3.63 ns after the tree). Overflow fell to
+   1,300 at round 10 and then held at about 700 to 840. At each stall the
+   router dropped the non-default rule of one clock net and started its
+   rounds again (``GRT-0273``). The west stack was then clean but for 17
+   cells, and the rest lay over the upper half of the south stack::
+
+       Counter({('V', capacity 0): 639, ('H', capacity 0): 40, ('H'): 23})
+
+   These are nets between the coupling and Norton channels and cells above
+   the stack, which placement put there because it does not count the
+   detour through the channel's open end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Change
+     - Overflowing grid cells (round)
+   * - 1
+     - adjustments 0.65, 0.5, 0.15
+     - over 6,000 (10)
+   * - 2
+     - adjustments 0.3, 0.3, 0.1
+     - 5,550 (5), 4,723 (15), 4,327 (25)
+   * - 3
+     - south stack in the southeast corner
+     - 5,312 (5), 3,028 (10), 2,387 (15)
+   * - 4
+     - channel fences
+     - 15,240 (5)
+   * - 5
+     - southeast corner, adjustments 0.25, 0.25, 0.05, 80 rounds
+     - 1,300 (10), 693 (20), about 700 to 840 after that
+
+The next step is to keep the cells that a channel's macros talk to near the
+channel's open end in placement, for example with an inclusive region over
+each channel and the area in front of its mouth, so that no net has a
+reason to cross a stack. Detailed routing starts only once global routing
+shows no overflow.
 
 Not reached in this pass: detailed routing, antennas, fill, GDS, the full
 ``signoff run`` in both modes at every corner, DRC, LVS, IR drop, the scan

@@ -62,6 +62,6 @@ record says otherwise. A dash means that the stage did not produce the figure.
      - -0.08 (after the tree)
      - -0.08
      - +0.02 (fast, after the tree)
-     - 2,387 grid cells at iteration 15, not converged
+     - about 700 grid cells after 20 rounds, not converged
      - -
      - 4,920 clock buffers, 1,962 hold cells

@@ -18,22 +18,26 @@ clocks, resets, scan, floorplan and power grid) and `doc/interface.rst`
 ## Status
 
 The design is **not signed off**, and no full `signoff run` has been made
-yet. Figures are from commit `04cbe8f` and the runs named in the table.
+yet. Figures are from commits `04cbe8f` (placement) and `ab5634c` (CI, clock
+tree and global routing) and the runs named in the table. CI passed on
+`ab5634c` in a fresh clone in 17 minutes.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Limbs per step (workload) | 32 | 32 | CI run of `04cbe8f` |
-| Strobe to last Norton beat | at most 1,350 cycles | 1,348 | CI run of `04cbe8f` |
+| Limbs per step (workload) | 32 | 32 | CI run of `ab5634c` |
+| Strobe to last Norton beat | at most 1,350 cycles | 1,348 | CI run of `ab5634c` |
 | Bench runs | 12 pass, under 40 s together | 12 pass, 12.8 s | `runs/2026-12-23-bench.rst` |
-| Mutants caught | 26 of 30, 14 of 20 in control | both bars passed, 6 survivors | CI run of `04cbe8f` |
-| Line and branch coverage | 90% | 99.86% and 99.67% | CI run of `04cbe8f` |
+| Mutants caught | 26 of 30, 14 of 20 in control | both bars passed, 6 survivors | CI run of `ab5634c` |
+| Line and branch coverage | 90% | 99.86% and 99.67% | CI run of `ab5634c` |
 | Control outputs known after reset (Icarus) | no X or Z | pass, 17 checks | `make fourstate` |
 | Core clock, slow corner, placed | 7.142 ns, WNS no worse than -0.36 ns | WNS -0.04 ns | `runs/2026-12-23-placed-repair.rst` |
 | Starting utilization over the L | 52% | 52.3% | `runs/2026-12-23-placed-repair.rst` |
 | Scan chains | 8, balanced within one flop | 8 of 1,681 and 1,680 flops, shift simulation passes on the placed netlist | `runs/2026-12-23-placed-repair.rst` |
 | Cells | about 32,000 planned | 79,137 logic cells at 11 contexts | `runs/2026-12-23-bench.rst` |
 | Macro area | at least 632,900 um2 | 632,995 um2 | `runs/2026-12-23-first-synthesis.rst` |
-| Routing, DRC, LVS, IR drop, hold after the tree | see the specification | not reached | `runs/2026-12-23-first-full-pass.rst` |
+| Hold at the fast corner, 40 and 60 ps, after the tree | 0 | +0.023 and +0.003 ns (placement estimates) | `runs/2026-12-23-first-full-pass.rst` |
+| Global routing overflow | 0 | about 700 grid cells over the south macro stack | `runs/2026-12-23-first-full-pass.rst` |
+| Routing, DRC, LVS, IR drop, transition | see the specification | not reached | `runs/2026-12-23-first-full-pass.rst` |
 
 Closed: the specification and interface guide, the bit-accurate reference
 model with its tables and cases, full-size RTL of every unit, the bench with
@@ -42,21 +46,22 @@ floorplan, grid, scan stitching and placement with the placed timing bar
 met, and the flow stages and sign-off configuration through GDS.
 
 Open:
-- Global routing overflows over the macro stacks, so detailed routing,
-  GDS and the full sign-off run have not been reached
-  (`runs/2026-12-23-first-full-pass.rst`). Every open sign-off item is
-  listed in `signoff/pending`.
+- Global routing still overflows in about 700 grid cells over the south
+  macro stack after five tries, so detailed routing, GDS and the full
+  sign-off run have not been reached (`runs/2026-12-23-first-full-pass.rst`).
+  Every open sign-off item and project check is listed in `signoff/pending`.
 - The clock tree reaches the macros about 0.5 ns after most registers at the
   slow corner, the opposite of the early macro clock that review finding R10
   asks to consider. The hold slack at 60 ps is not measured yet.
-- Six mutants survive (listed in the CI log and `runs/2026-12-23-bench.rst`);
-  two of them touch cases that the interface guide does not define (review
-  items S7 and S8).
+- Six mutants survive (listed in `runs/2026-12-23-bench.rst`); two of them
+  touch cases that the interface guide does not define (review items S7
+  and S8).
 - Core Metal5 straps were tried and removed (see the plan, Power grid).
 - The design is about 2.5 times the planned cell count; the locked limits
   still state the planned 32,000 with a ceiling of 64,000, which the
   sign-off size bar (1.5 times) still allows.
-- RTL freeze is not declared.
+- RTL freeze is not declared, because the first full pass has not reached
+  detailed routing and its reports may still call for RTL changes.
 
 ## Tools
 
