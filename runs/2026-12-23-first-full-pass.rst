@@ -158,6 +158,17 @@ each channel and the area in front of its mouth, so that no net has a
 reason to cross a stack. Detailed routing starts only once global routing
 shows no overflow.
 
+Scan chains
+-----------
+
+``make scan-shift-placed`` on the placed database of try 5 traced eight
+chains of 1,681 and 1,680 flops (13,443 in all, the lockup latch in chain 0)
+and shifted 4,096 bits through all of them::
+
+    scan shift: chain 0: pass, 4096 bits returned after 1681 cycles
+    ...
+    SCAN SHIFT PASS
+
 Not reached in this pass: detailed routing, antennas, fill, GDS, the full
 ``signoff run`` in both modes at every corner, DRC, LVS, IR drop, the scan
 shift simulation of the routed netlist, the hold-buffer share and the hold
