@@ -510,10 +510,11 @@ over the L (see Size).
 Region              Contents
 =================== ====================================================
 West arm, north     limb-state pair, parameter pair and the third
-                    parameter macro, flush with the west edge
-South arm, east     Norton, coupling and winding-state pairs, flush with
-                    the east and south edges, the Norton pair nearest
-                    the notch
+                    parameter macro, flush with the north edge, 60 um
+                    from the west edge
+South arm, east     winding-state, coupling and Norton pairs, flush with
+                    the south edge, 60 um from the east edge, the
+                    Norton pair nearest the notch
 Southwest quadrant  exponential and reciprocal tables on the south edge,
                     the multiply-add, divide and exponential logic above
                     them, the contexts toward the centre
@@ -521,18 +522,26 @@ Inner corner        solver port and coupling unit, density capped at 45%
                     within 240 um of the corner
 =================== ====================================================
 
-The two macros of a pair face each other across an 80 um channel with
-their pins toward it, and each pair has the same bit at the same x. Pairs
-are 20 um apart back to back. The third parameter macro faces south, toward
-the datapath, and the tables face north. The macros block Metal1 to Metal4,
-so a vertical route leaves a channel only at its open end. A 30 um soft
-blockage keeps each channel mouth free of cells in global placement, and
-the channels and the strip above the tables are capped at 50% density to
-leave room for the hold delay at the macro inputs. Rows are cut 10 um
-around every macro.
+The two macros of a pair face each other across a channel with their pins
+toward it, and each pair has the same bit at the same x. Pairs are 20 um
+apart back to back. The third parameter macro faces south, toward the
+datapath, and the tables face north.
 
-The Norton, coupling and winding-state pairs sit in the southeast corner,
-flush with the east and south edges, so that no cell lies below them.
+The macros block Metal1 to Metal4. Global routing also takes each macro to
+block Metal5, the layer above its top obstruction, so no signal crosses a
+macro in this flow, and every route leaves a channel through one of its
+ends. Each stack therefore stands 60 um from the edge that it faces, and
+the corridor of rows there gives every channel a second mouth. The west
+arm's channels are 80 um high. The south arm's pairs carry more nets, so
+their channels are 100 um high. Nothing is placed above the west stack or
+below the south stack.
+
+A 30 um soft blockage keeps each channel mouth free of cells in global
+placement, and the channels and the strip above the tables are capped at
+50% density to leave room for the hold delay at the macro inputs. Rows are
+cut 10 um around every macro. The cells that tie a macro's unused test
+inputs are moved next to their pins after global placement, because the
+placer would otherwise spread them to the far side of the macro.
 
 Pins are placed by script on the track grid, 3.84 um apart, from the inner
 corner outward.
@@ -553,14 +562,20 @@ Power grid
 ----------
 
 VDD and VSS run on Metal1 rails along the rows and on vertical TopMetal1
-straps 4 um wide at a 75.6 um pitch, which are the block's supply pins. Over
-every macro, horizontal Metal5 straps 2 um wide at a 20 um pitch cross the
-macro's upright Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and
-join the TopMetal1 straps. Metal5 straps across the standard-cell area were
-tried and removed, because each one cut the via stacks of the rails within
-two rows of it, and those rails were then left without any connection
-(``PDN-0179``). TopMetal2 is left empty for the chip. The static drop must stay within
-3% on each rail at the workload's power.
+straps 2.5 um wide, one net every 18.9 um (37.8 um between straps of one
+net), which are the block's supply pins. The stacks from the rails up to
+TopMetal1 use two cuts a level, so each blocks few vertical routing tracks.
+Straps narrower than 2.5 um take no via from the macros' Metal5 straps.
+
+Over every macro, horizontal Metal5 straps 2 um wide at a 20 um pitch cross
+the macro's upright Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``)
+and join the TopMetal1 straps.
+
+Metal5 straps across the standard-cell area were tried and removed, because
+each one cut the via stacks of the rails within two rows of it, and those
+rails were then left without any connection (``PDN-0179``). TopMetal2 is
+left empty for the chip. The static drop must stay within 3% on each rail at
+the workload's power.
 
 ECO revision
 ------------

@@ -64,6 +64,9 @@ export PDN_TCL = $(HME_ROOT)/flow/pdn.tcl
 
 # Placement
 export PLACE_DENSITY ?= 0.65
+# Every repair_design holds slews 35% under the 1.2 ns limit, near the ECO's 0.8 ns. With no margin,
+# size-1 gates of the operand multiplexer drove 240 um wires at 1.18 ns and cost the pick path 0.8 ns.
+export SLEW_MARGIN = 35
 # Timing-driven placement weights the nets of the pick and the operand bus, which span the context array.
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -46,7 +46,9 @@ proc find_macro {master unit index} {
 # Place one macro at its lower-left corner
 proc put_macro {master unit index x y orientation} {
   set inst [find_macro $master $unit $index]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setOrient $orientation
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
   puts [format "  %-48s %-4s at (%8.2f, %8.2f)" [$inst getName] $orientation $x $y]
 }
@@ -57,33 +59,42 @@ set memory_height 64.36
 set channel 80.0
 set back_gap 20.0
 
-# Place the sequencer memories flush with the west edge
+# Place the sequencer memories flush with the north edge, 60 um from the west edge
 # Each pair faces its shared channel. The third parameter memory faces south, toward the datapath.
+# The corridor of rows west of the stack gives each channel a second mouth, since no route crosses a macro.
 puts "Sequencer memories"
+set west_corridor 60.0
+set west_x [expr {$core_left + $west_corridor}]
 set y [expr {$core_top - $memory_height}]
-put_macro $memory u_limb_state 0 $core_left $y R0
+put_macro $memory u_limb_state 0 $west_x $y R0
 set west_channels [list [expr {$y - $channel}] $y]
 set y [expr {$y - $channel - $memory_height}]
-put_macro $memory u_limb_state 1 $core_left $y MX
+put_macro $memory u_limb_state 1 $west_x $y MX
 set y [expr {$y - $back_gap - $memory_height}]
-put_macro $memory u_param 0 $core_left $y R0
+put_macro $memory u_param 0 $west_x $y R0
 lappend west_channels [expr {$y - $channel}] $y
 set y [expr {$y - $channel - $memory_height}]
-put_macro $memory u_param 1 $core_left $y MX
+put_macro $memory u_param 1 $west_x $y MX
 set y [expr {$y - $back_gap - $memory_height}]
-put_macro $memory u_param 2 $core_left $y R0
+put_macro $memory u_param 2 $west_x $y R0
 set west_bottom $y
 
-# Place the coupling memories in the southeast corner, flush with the east and south edges
-# Nothing is placed below the stack, so no route has to cross it. The Norton pair is nearest the notch, and the rows between the stack and the notch edge hold the solver port and the stream wiring.
+# Place the coupling memories in the southeast corner, flush with the south edge
+# Global routing takes a macro to block the layer above its top obstruction too, so no signal
+# crosses a macro there, and every route leaves a channel at one of its ends. Nothing is placed
+# below the stack, a corridor of rows east of it gives every channel a second mouth, and the
+# channels are wider than in the west arm, because these pairs carry more nets. The Norton pair
+# is nearest the notch.
 puts "Coupling memories"
-set east_x [expr {$core_right - $memory_width}]
+set south_channel 100.0
+set east_corridor 60.0
+set east_x [expr {$core_right - $east_corridor - $memory_width}]
 set y $core_bottom
 set south_channels {}
 foreach unit {u_winding_state u_coupling u_norton} {
   put_macro $memory $unit 1 $east_x $y MX
   set channel_bottom [expr {$y + $memory_height}]
-  set y [expr {$channel_bottom + $channel}]
+  set y [expr {$channel_bottom + $south_channel}]
   lappend south_channels $channel_bottom $y
   put_macro $memory $unit 0 $east_x $y R0
   set y [expr {$y + $memory_height + $back_gap}]
@@ -105,29 +116,33 @@ set halo 10.0
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # Keep the macro channels' mouths free in global placement
-# Vertical routes leave a channel only at its open end, so the placer must not fill it.
+# Routes leave a channel mostly through its open end, so the placer must not fill it.
 set mouth 30.0
-set west_mouth_x [expr {$core_left + $memory_width + $halo}]
+set west_mouths [list [expr {$west_x - $halo - $mouth}] [expr {$west_x + $memory_width + $halo}]]
 foreach {bottom top} $west_channels {
-  set blockage [odb::dbBlockage_create $block [expr {round($west_mouth_x * $dbu)}] [expr {round($bottom * $dbu)}] \
-    [expr {round(($west_mouth_x + $mouth) * $dbu)}] [expr {round($top * $dbu)}]]
-  $blockage setSoft
+  foreach left $west_mouths {
+    set blockage [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+      [expr {round(($left + $mouth) * $dbu)}] [expr {round($top * $dbu)}]]
+    $blockage setSoft
+  }
 }
-set south_mouth_x [expr {$east_x - $halo}]
+set south_mouths [list [expr {$east_x - $halo - $mouth}] [expr {$east_x + $memory_width + $halo}]]
 foreach {bottom top} $south_channels {
-  set blockage [odb::dbBlockage_create $block [expr {round(($south_mouth_x - $mouth) * $dbu)}] [expr {round($bottom * $dbu)}] \
-    [expr {round($south_mouth_x * $dbu)}] [expr {round($top * $dbu)}]]
-  $blockage setSoft
+  foreach left $south_mouths {
+    set blockage [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+      [expr {round(($left + $mouth) * $dbu)}] [expr {round($top * $dbu)}]]
+    $blockage setSoft
+  }
 }
 
 # Leave room for hold buffers at macro inputs
 # Every macro input needs about 0.4 ns of hold delay at the fast corner, placed next to its pin.
 set input_density 50
 foreach {bottom top} $west_channels {
-  create_blockage -region [list $core_left $bottom [expr {$core_left + $memory_width}] $top] -max_density $input_density
+  create_blockage -region [list $west_x $bottom [expr {$west_x + $memory_width}] $top] -max_density $input_density
 }
 foreach {bottom top} $south_channels {
-  create_blockage -region [list $east_x $bottom $core_right $top] -max_density $input_density
+  create_blockage -region [list $east_x $bottom [expr {$east_x + $memory_width}] $top] -max_density $input_density
 }
 set table_top [expr {$core_bottom + $table_height}]
 create_blockage -region [list $table_x $table_top [expr {$divide_x + $divide_width}] [expr {$table_top + 40.0}]] \

@@ -14,8 +14,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TopMetal2 is left to the chip.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 20.0
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Narrower TopMetal1 straps take no via from the memories' Metal5 straps (PDN-0110).
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.5 -pitch 37.8 -offset 20.0
+# Keep the stacks from the rails to two cuts a level, so each blocks few vertical tracks.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 
 # Build the memory grid
 # Horizontal Metal5 straps cross the memories' upright Metal4 supply pins and join the TopMetal1 straps.

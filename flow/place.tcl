@@ -37,5 +37,53 @@ foreach inst [$block getInsts] {
 }
 puts "Placement: pulled $pulled cells out of the notch"
 
+# Move tie cells to the macro pins they hold
+# Each macro's unused test inputs are tied by cells of their own, and global placement spreads
+# those out of the capped channel, often to the far side of the macro, where the router cannot
+# reach them. Each tie cell that drives pins of one macro only is set just outside its first pin.
+set halo 10.0
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set macro_pin {}
+  set other 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load eq $iterm} {
+        continue
+      }
+      if {[[[$load getInst] getMaster] isBlock]} {
+        if {$macro_pin eq ""} {
+          set macro_pin $load
+        }
+      } else {
+        incr other
+      }
+    }
+  }
+  if {$macro_pin eq "" || $other > 0} {
+    continue
+  }
+  set pin [$macro_pin getBBox]
+  set macro [[$macro_pin getInst] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set below [expr {[$pin yMin] - [$macro yMin]}]
+  set above [expr {[$macro yMax] - [$pin yMax]}]
+  set gap [expr {round(($halo + 1.0) * $dbu)}]
+  if {$below < $above} {
+    set y [expr {[$macro yMin] - $gap - [[$inst getMaster] getHeight]}]
+  } else {
+    set y [expr {[$macro yMax] + $gap}]
+  }
+  $inst setLocation $x $y
+  incr moved
+}
+puts "Placement: moved $moved tie cells to their macro pins"
+
 # Stitch the scan chains by location
 source $::env(HME_ROOT)/flow/scan_stitch.tcl

@@ -97,25 +97,6 @@ routing was not started.
    fell to -10.10 ns. Global routing gave 15,240 overflowing cells at
    iteration 5, now also at the channel mouths. The fences were removed.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Try
-     - Change
-     - Overflowing grid cells (iteration)
-   * - 1
-     - adjustments 0.65, 0.5, 0.15
-     - over 6,000 (10)
-   * - 2
-     - adjustments 0.3, 0.3, 0.1
-     - 5,550 (5), 4,723 (15), 4,327 (25)
-   * - 3
-     - south stack in the southeast corner
-     - 5,312 (5), 3,028 (10), 2,387 (15)
-   * - 4
-     - channel fences
-     - 15,240 (5)
-
 5. The southeast corner as in try 3, adjustments of 0.25, 0.25 and 0.05,
    and 80 rounds (commit ``ab5634c``, with its own placement and tree:
    setup WNS -0.74 ns and TNS -3.63 ns after the tree). Overflow fell to

@@ -156,6 +156,8 @@ proc pin_edge {inst} {
   switch [$inst getOrient] {
     R0 - MY { return south }
     MX - R180 { return north }
+    R90 - MYR90 { return east }
+    R270 - MXR90 { return west }
     default { return other }
   }
 }
@@ -169,19 +171,21 @@ foreach inst $macros {
     continue
   }
   if {$left < $notch_x} {
-    set region "west arm"
-    set flush [expr {abs($left - $core_left) < 0.01 && $bottom > $notch_y}]
+    set region "west arm's north part"
+    set flush [expr {$left - $core_left <= 100.0 && $bottom > $notch_y && $edge in {north south}}]
   } else {
-    set region "south arm"
-    set flush [expr {abs($right - $core_right) < 0.01 && $top < $notch_y}]
+    set region "south arm's east part"
+    set flush [expr {$core_right - $right <= 100.0 && $top < $notch_y && $edge in {north south}}]
   }
-  expect {$flush} "$name is flush with the $region's outer edge"
+  expect {$flush} "$name lies flat in the $region"
 
   # The strip in front of the pins must be a channel free of macros
-  if {$edge eq "south"} {
-    set front [list $left [expr {$bottom - 60.0}] $right $bottom]
-  } else {
-    set front [list $left $top $right [expr {$top + 60.0}]]
+  switch $edge {
+    south { set front [list $left [expr {$bottom - 60.0}] $right $bottom] }
+    north { set front [list $left $top $right [expr {$top + 60.0}]] }
+    east { set front [list $right $bottom [expr {$right + 60.0}] $top] }
+    west { set front [list [expr {$left - 60.0}] $bottom $left $top] }
+    default { set front [list $left $bottom $right $top] }
   }
   set blocked {}
   foreach other $macros {
@@ -193,6 +197,23 @@ foreach inst $macros {
   }
   expect {$edge ne "other" && [llength $blocked] == 0} "$name ([$inst getOrient]) faces a channel of 60 um or more to the $edge"
 }
+
+set stack_bottom $core_top
+foreach inst $macros {
+  lassign [microns [$inst getBBox]] left bottom right top
+  if {$left >= $notch_x && $bottom < $stack_bottom} {
+    set stack_bottom $bottom
+  }
+}
+expect {abs($stack_bottom - $core_bottom) < 0.01} [format "the south arm's stack is flush with the south edge (bottom edge %.2f um)" $stack_bottom]
+set stack_top $core_bottom
+foreach inst $macros {
+  lassign [microns [$inst getBBox]] left bottom right top
+  if {$right <= $notch_x && $top > $stack_top} {
+    set stack_top $top
+  }
+}
+expect {abs($stack_top - $core_top) < 0.01} [format "the west arm's stack is flush with the north edge (top edge %.2f um)" $stack_top]
 
 puts "Pins"
 # Name the edge that a pin lies on
