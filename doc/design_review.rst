@@ -140,9 +140,10 @@ Second review
        slow-corner hold of the macro inputs and the 0.8 ns transition limit.
      - serious
      - A trial ECO at 60 ps and 0.8 ns, at both corners and in both modes,
-       is run before the freeze, and the base is improved until all changes
-       fit 4%.
-     - Trial ECO run before RTL freeze (not built yet).
+       is run on the routed base before hand-off, and the base is improved
+       until all changes fit 4%.
+     - Trial ECO on the routed base (not built yet). The RTL freeze was
+       declared without it, because the ECO changes no RTL.
    * - S4
      - An AHB address phase in the first cycle after ``fab_rst_n`` release,
        with ``ahb_hready`` high, is not recorded, and the transfer is lost.

@@ -583,10 +583,27 @@ ECO revision
 The ECO revision raises the hold uncertainty to 60 ps and lowers the
 transition limit to 0.8 ns on the routed base, with the RTL unchanged. It
 may add, resize or move at most 4% of the instances, and hold buffers stay
-within 10% of cell area. Before the RTL freeze, a trial ECO is run on the
+within 10% of cell area. Before the base is handed off, a trial ECO is run on the
 routed base at 60 ps and 0.8 ns, at the slow and the fast corner and in both
 modes, and it counts every change that it needs: hold at the macro inputs
 (1.03 ns slow and about 0.4 ns fast for ``A_DIN``), hold on the bank selects,
 and every net between 0.8 ns and 1.2 ns of transition. The base is improved
 until that count fits 4%. The ECO's own constraints carry 60 ps and 0.8 ns,
 so that the sign-off judges the ECO by them and not by the base figures.
+
+RTL freeze
+----------
+
+The RTL is frozen with its files as of commit ``04cbe8f``, the last commit
+that changed them. From the freeze on, an RTL change needs a reason from a
+report, a review finding or a failing test, and its commit names that
+reason. The freeze was declared after global routing closed without
+overflow and before detailed routing converged, and before the trial ECO
+(see ECO revision), which changes no RTL.
+
+The freeze fixes the outline: the 2,292.48 um by 2,292.36 um box
+(5,255,189 um2, or 3,941,392 um2 for the L), at 52.3% starting utilization
+over the L-shaped core. That is 1,389,520 um2 of synthesized cells without
+ABC's buffers, tie cells included, and 632,995 um2 of macros, over
+3,869,989 um2 of core, in the floorplan of commit ``83a602c`` (run record
+2026-12-24 channel mouths).

@@ -65,3 +65,19 @@ record says otherwise. A dash means that the stage did not produce the figure.
      - about 700 grid cells after 20 rounds, not converged
      - -
      - 4,920 clock buffers, 1,962 hold cells
+   * - `2026-12-24-channel-mouths <2026-12-24-channel-mouths.rst>`_, try 6
+     - clock tree, global routing stopped
+     - -0.71 (after the tree)
+     - -2.09
+     - +0.05 (fast, after the tree)
+     - 4,949 edges after 20 rounds, stopped
+     - -
+     - upright south pairs
+   * - `2026-12-24-channel-mouths <2026-12-24-channel-mouths.rst>`_, try 9
+     - global routing with repair
+     - -0.09 (global-routing wires)
+     - -0.2 (endpoint TNS)
+     - -0.79 (fast, global-routing wires)
+     - 0 after 16 rounds
+     - -
+     - 61.0% over the L after placement

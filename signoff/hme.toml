@@ -2,10 +2,14 @@ include = "signoff/hme.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's work folder; a trial layout in another folder is judged with -D flow=FOLDER
+[vars]
+flow = "flow"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/hme/design/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/hme/design/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/hme/design/6_final.gds"
+synth = "build/$flow/results/ihp-sg13g2/hme/design/1_2_yosys.v"
+odb = "build/$flow/results/ihp-sg13g2/hme/design/6_final.odb"
+gds = "build/$flow/results/ihp-sg13g2/hme/design/6_final.gds"
 
 [[mode]]
 name = "func"

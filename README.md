@@ -8,7 +8,7 @@ a Norton conductance and history current for up to 64 windings. It is one flat
 block, `hme`, in IHP SG13G2 at 140 MHz, with 13 single-port SRAM macros in an
 L-shaped outline.
 
-<img src="runs/images/placed_pass.png" width="320" alt="Placed hme on its L-shaped die">
+<img src="runs/images/clock_tree_mouths.png" width="320" alt="hme after the clock tree on its L-shaped die">
 
 The specification is in `doc/plan.rst` (function, arithmetic, memories,
 clocks, resets, scan, floorplan and power grid) and `doc/interface.rst`
@@ -17,42 +17,52 @@ clocks, resets, scan, floorplan and power grid) and `doc/interface.rst`
 
 ## Status
 
-The design is **not signed off**, and no full `signoff run` has been made
-yet. Figures are from commits `04cbe8f` (placement) and `ab5634c` (CI, clock
-tree and global routing) and the runs named in the table. CI passed on
-`ab5634c` in a fresh clone in 17 minutes.
+The design is **not signed off**. Figures are from commit `83a602c`
+(floorplan, placement, clock tree and global routing) and the runs named in
+the table. CI passed on `83a602c` in a fresh clone in 23 minutes, beside a
+detailed routing run.
+
+The RTL is frozen (see the plan, RTL freeze). Its files are unchanged since
+commit `04cbe8f`.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Limbs per step (workload) | 32 | 32 | CI run of `ab5634c` |
-| Strobe to last Norton beat | at most 1,350 cycles | 1,348 | CI run of `ab5634c` |
+| Limbs per step (workload) | 32 | 32 | CI run of `83a602c` |
+| Strobe to last Norton beat | at most 1,350 cycles | 1,348 | CI run of `83a602c` |
 | Bench runs | 12 pass, under 40 s together | 12 pass, 12.8 s | `runs/2026-12-23-bench.rst` |
-| Mutants caught | 26 of 30, 14 of 20 in control | both bars passed, 6 survivors | CI run of `ab5634c` |
-| Line and branch coverage | 90% | 99.86% and 99.67% | CI run of `ab5634c` |
+| Mutants caught | 26 of 30, 14 of 20 in control | both bars passed, 6 survivors | CI run of `83a602c` |
+| Line and branch coverage | 90% | 99.86% and 99.67% | CI run of `83a602c` |
 | Control outputs known after reset (Icarus) | no X or Z | pass, 17 checks | `make fourstate` |
-| Core clock, slow corner, placed | 7.142 ns, WNS no worse than -0.36 ns | WNS -0.04 ns | `runs/2026-12-23-placed-repair.rst` |
-| Starting utilization over the L | 52% | 52.3% | `runs/2026-12-23-placed-repair.rst` |
+| Core clock, slow corner, placed | 7.142 ns, WNS no worse than -0.36 ns | WNS 0.00 ns | `runs/2026-12-24-channel-mouths.rst` |
+| Core clock, slow corner, after the tree | 7.142 ns | WNS 0.00 ns (placement wires) | `runs/2026-12-24-channel-mouths.rst` |
+| Starting utilization over the L | 52% | 52.3% | `runs/2026-12-24-channel-mouths.rst` |
 | Scan chains | 8, balanced within one flop | 8 of 1,681 and 1,680 flops, shift simulation passes on the placed netlist | `runs/2026-12-23-placed-repair.rst` |
 | Cells | about 32,000 planned | 79,137 logic cells at 11 contexts | `runs/2026-12-23-bench.rst` |
 | Macro area | at least 632,900 um2 | 632,995 um2 | `runs/2026-12-23-first-synthesis.rst` |
-| Hold at the fast corner, 40 and 60 ps, after the tree | 0 | +0.023 and +0.003 ns (placement estimates) | `runs/2026-12-23-first-full-pass.rst` |
-| Global routing overflow | 0 | about 700 grid cells over the south macro stack | `runs/2026-12-23-first-full-pass.rst` |
-| Routing, DRC, LVS, IR drop, transition | see the specification | not reached | `runs/2026-12-23-first-full-pass.rst` |
+| Global routing overflow | 0 | 0 after 16 rounds | `runs/2026-12-24-channel-mouths.rst` |
+| Setup and hold with global-routing wires | 0 | setup -0.09 ns (8 endpoints), hold -0.79 ns (fast) | `runs/2026-12-24-channel-mouths.rst` |
+| Detailed routing, DRC, LVS, IR drop, transition, routed slack | see the specification | not reached, see below | `runs/2026-12-24-channel-mouths.rst` |
 
 Closed: the specification and interface guide, the bit-accurate reference
 model with its tables and cases, full-size RTL of every unit, the bench with
 its workload figures, coverage and mutants, the four-state simulation, the
-floorplan, grid, scan stitching and placement with the placed timing bar
-met, and the flow stages and sign-off configuration through GDS.
+floorplan, grid, scan stitching, placement and clock tree with the timing
+bar met, global routing without overflow, and the flow stages and sign-off
+configuration through GDS.
 
 Open:
-- Global routing still overflows in about 700 grid cells over the south
-  macro stack after five tries, so detailed routing, GDS and the full
-  sign-off run have not been reached (`runs/2026-12-23-first-full-pass.rst`).
-  Every open sign-off item and project check is listed in `signoff/pending`.
-- The clock tree reaches the macros about 0.5 ns after most registers at the
-  slow corner, the opposite of the early macro clock that review finding R10
-  asks to consider. The hold slack at 60 ps is not measured yet.
+- Detailed routing had not converged when this was written: 715
+  violations after 11 rounds, most of them Metal2 spacing and shorts among
+  the dense cells between the contexts and the multiply-add (run record).
+  So no GDS and no full sign-off run exist yet. Every open sign-off item and
+  project check is listed in `signoff/pending`.
+- The clock tree was built on straight-line wires, and its routed nets
+  detour round the macros, so after global routing some flops and the third
+  parameter macro are clocked up to 1 ns late at the fast corner. The flow's
+  repair left hold at -0.79 ns on one scan input.
+- The tree reaches the macros about 0.5 ns after most registers at the slow
+  corner, the opposite of the early macro clock that review finding R10 asks
+  to consider. The hold slack at 60 ps on a routed base is not measured yet.
 - Six mutants survive (listed in `runs/2026-12-23-bench.rst`); two of them
   touch cases that the interface guide does not define (review items S7
   and S8).
@@ -60,8 +70,7 @@ Open:
 - The design is about 2.5 times the planned cell count; the locked limits
   still state the planned 32,000 with a ceiling of 64,000, which the
   sign-off size bar (1.5 times) still allows.
-- RTL freeze is not declared, because the first full pass has not reached
-  detailed routing and its reports may still call for RTL changes.
+- The trial ECO at 60 ps and 0.8 ns is not built.
 
 ## Tools
 
