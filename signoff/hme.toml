@@ -11,6 +11,11 @@ synth = "build/$flow/results/ihp-sg13g2/hme/design/1_2_yosys.v"
 odb = "build/$flow/results/ihp-sg13g2/hme/design/6_final.odb"
 gds = "build/$flow/results/ihp-sg13g2/hme/design/6_final.gds"
 
+# The kit's extra DRC rules run on one core and take over an hour on this die;
+# a release run of a block this size leaves them out too
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hme_func.sdc"]
