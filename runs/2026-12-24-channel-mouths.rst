@@ -124,7 +124,7 @@ Detailed routing
 ``make route`` started from this database at 12 threads. The violations
 after each round were::
 
-    96607 57827 53531 8100 3743 2154 1485 955 798 715
+    96607 57827 53531 8100 3743 2154 1485 955 798 715 571 563 505
 
 The first rounds took 15 to 17 minutes each and the later ones 5 to 10, on
 fewer threads, since few regions were left. The 2,154 left after round 5
@@ -134,10 +134,30 @@ contexts and the multiply-add. The global-routing adjustments (0.25 on
 Metal2 and Metal3, 0.05 above) had left Metal2 56% full there, and the
 kit's notes suggest more room on Metal2 for a faster detailed route.
 
-The run had not converged when this record was written. A second run of
-the same database with six rounds and no antenna repair after routing was
-started beside it, to give a complete, if dirty, layout for the full
-sign-off run.
+The run was stopped at the end of the session with 505 violations after
+round 14, so it never converged. A second run of the same database, with six
+rounds and no antenna repair after routing, ran beside it. It ended with
+1,485 violations and wrote ``5_route.odb`` and ``6_final.odb``. Its final
+report step then stopped at the flow's own deletion of routing obstructions::
+
+    [ERROR ODB-1111] You cannot delete a system created obstruction (isSystemReserved).
+    Error: final_report.tcl, 16 ODB-1111
+
+That deletion reaches the notch's obstructions, which OpenROAD makes for
+the rectilinear die. So the step wrote no ``6_final.def``, and without it
+the GDS merge failed (``Unable to open file ... 6_final.def``). Neither run
+produced a GDS, and the full sign-off run was not started.
+
+Next steps:
+
+* Give Metal2 more room in global routing, in steps between 0.25 and the
+  kit notes' 0.65, judged in short global-routing trials, so that detailed
+  routing converges.
+* Write the final DEF without the flow's obstruction deletion (a step of
+  the project's own in place of the stock report step), then stream the
+  GDS.
+* Balance the clock tree against the routed detours round the macros, and
+  repair the remaining hold on the routed database as a scripted ECO stage.
 
 Utilization
 -----------

@@ -81,3 +81,11 @@ record says otherwise. A dash means that the stage did not produce the figure.
      - 0 after 16 rounds
      - -
      - 61.0% over the L after placement
+   * - `2026-12-24-channel-mouths <2026-12-24-channel-mouths.rst>`_, detailed routing
+     - detailed routing, not converged
+     - -
+     - -
+     - -
+     - 0
+     - 505 after 14 rounds (stopped), 1,485 after 6 rounds
+     - no GDS (final report stopped, ODB-1111)

@@ -41,7 +41,8 @@ commit `04cbe8f`.
 | Macro area | at least 632,900 um2 | 632,995 um2 | `runs/2026-12-23-first-synthesis.rst` |
 | Global routing overflow | 0 | 0 after 16 rounds | `runs/2026-12-24-channel-mouths.rst` |
 | Setup and hold with global-routing wires | 0 | setup -0.09 ns (8 endpoints), hold -0.79 ns (fast) | `runs/2026-12-24-channel-mouths.rst` |
-| Detailed routing, DRC, LVS, IR drop, transition, routed slack | see the specification | not reached, see below | `runs/2026-12-24-channel-mouths.rst` |
+| Detailed routing violations | 0 | 505 after 14 rounds (stopped), 1,485 after a 6-round run | `runs/2026-12-24-channel-mouths.rst` |
+| DRC, LVS, IR drop, transition, routed slack | see the specification | not reached: no GDS | `runs/2026-12-24-channel-mouths.rst` |
 
 Closed: the specification and interface guide, the bit-accurate reference
 model with its tables and cases, full-size RTL of every unit, the bench with
@@ -51,11 +52,13 @@ bar met, global routing without overflow, and the flow stages and sign-off
 configuration through GDS.
 
 Open:
-- Detailed routing had not converged when this was written: 715
-  violations after 11 rounds, most of them Metal2 spacing and shorts among
-  the dense cells between the contexts and the multiply-add (run record).
-  So no GDS and no full sign-off run exist yet. Every open sign-off item and
-  project check is listed in `signoff/pending`.
+- Detailed routing has not converged. The full run was stopped with 505
+  violations after 14 rounds, most of them Metal2 spacing and shorts among
+  the dense cells between the contexts and the multiply-add. A six-round run
+  ended with 1,485. Its final report step stopped on the notch's system
+  obstructions (`ODB-1111`), so no final DEF, no GDS and no full sign-off
+  run exist yet (run record 2026-12-24 channel mouths). Every open sign-off
+  item and project check is listed in `signoff/pending`.
 - The clock tree was built on straight-line wires, and its routed nets
   detour round the macros, so after global routing some flops and the third
   parameter macro are clocked up to 1 ns late at the fast corner. The flow's
