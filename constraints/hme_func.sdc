@@ -34,23 +34,28 @@ set_output_delay {*}$core_outside -min 0.0 $stream_outputs
 set_input_delay {*}$core_outside -max 3.2 [get_ports step_strobe]
 set_input_delay {*}$core_outside -min 0.0 [get_ports step_strobe]
 
-# Scan ports in functional mode
-set_input_delay {*}$core_outside -max 2.6 $scan_inputs
-set_input_delay {*}$core_outside -min 0.0 $scan_inputs
-set_output_delay {*}$core_outside -max 2.6 $scan_outputs
-set_output_delay {*}$core_outside -min 0.0 $scan_outputs
-
-# Bound the scan data inputs in the flow only
-# The first chain starts on fab_clk flops, so while the flow leaves scan_en free, scan_in has no single clock to count from. It gets the same bound as scan_en. At sign-off scan_en is held at 0 and these paths do not exist.
-if {![info exists ::env(SIGNOFF_MODE)]} {
-  set_max_delay 32.0 -from [get_ports {scan_in[*]}]
-}
-
 # AHB-Lite slave
 set fab_outside [at_mean_arrival fab_clk]
 set_input_delay {*}$fab_outside -max 7.0 $ahb_inputs
 set_input_delay {*}$fab_outside -min 0.0 $ahb_inputs
 set_output_delay {*}$fab_outside -max 7.0 $ahb_outputs
 set_output_delay {*}$fab_outside -min 0.0 $ahb_outputs
+
+# Scan ports in functional mode
+# Chain 0 starts on the fab_clk flops, so scan_in[0] counts from fab_clk and the other inputs from core_clk.
+# The flops' scan inputs keep their setup and hold checks with scan_en held at 0.
+set core_scan_inputs [get_ports {scan_en scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$core_outside -max 2.6 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
+set_input_delay {*}$fab_outside -max 2.6 [get_ports {scan_in[0]}]
+set_input_delay {*}$fab_outside -min 0.0 [get_ports {scan_in[0]}]
+set_output_delay {*}$core_outside -max 2.6 $scan_outputs
+set_output_delay {*}$core_outside -min 0.0 $scan_outputs
+
+# Bound the scan data inputs in the flow only
+# While the flow leaves scan_en free, the scan inputs also reach flops of the other clock through the shift paths. They get the same bound as scan_en.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_max_delay 32.0 -from [get_ports {scan_in[*]}]
+}
 
 source constraints/hme_crossings.tcl

@@ -19,9 +19,14 @@ source constraints/hme_common.tcl
 source /opt/signoff/sdc.tcl
 
 # Scan ports
+# Chain 0 starts on the fab_clk flops, so scan_in[0] counts from fab_clk.
 set core_outside [at_mean_arrival core_clk]
-set_input_delay {*}$core_outside -max 8.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[*]}]
+set fab_outside [at_mean_arrival fab_clk]
+set core_scan_data [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$core_outside -max 8.0 $core_scan_data
+set_input_delay {*}$core_outside -min 0.0 $core_scan_data
+set_input_delay {*}$fab_outside -max 8.0 [get_ports {scan_in[0]}]
+set_input_delay {*}$fab_outside -min 0.0 [get_ports {scan_in[0]}]
 set_output_delay {*}$core_outside -max 8.0 $scan_outputs
 set_output_delay {*}$core_outside -min 0.0 $scan_outputs
 
@@ -32,8 +37,11 @@ set_input_delay {*}$core_outside -max 8.0 $stream_inputs
 set_input_delay {*}$core_outside -min 0.0 $stream_inputs
 set_output_delay {*}$core_outside -max 8.0 $stream_outputs
 set_output_delay {*}$core_outside -min 0.0 $stream_outputs
-set fab_outside [at_mean_arrival fab_clk]
 set_input_delay {*}$fab_outside -max 8.0 $ahb_inputs
 set_input_delay {*}$fab_outside -min 0.0 $ahb_inputs
 set_output_delay {*}$fab_outside -max 8.0 $ahb_outputs
 set_output_delay {*}$fab_outside -min 0.0 $ahb_outputs
+
+# Bridge crossings during shift
+# The bridge keeps its functional exceptions. While scan_en selects the scan inputs, the synchronizers and the bridge fields capture nothing through their D inputs, and the two trees' latencies differ by about 2.5 ns.
+source constraints/hme_crossings.tcl

@@ -77,10 +77,12 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # Clock tree
-# The kit's fanout limit of 8 binds the tree too, so leaf clusters hold at most 8 sinks and the trunk is buffered every 100 um.
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+# The kit's fanout limit of 8 binds the tree too, so leaf clusters hold at most 8 sinks.
+# The tree builder chose sg13g2_buf_16 for every level when left to itself, 5,325 buffers and 242,000 um2,
+# a tenth of the cell area and most of it in the dense register arrays. Trunk buffers of size 4 and 8
+# every 200 um gave 146,000 um2 and 0.4 ns less latency in a trial on the placed database.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 200 -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_buffer sg13g2_buf_4
 # The flow's own repair after the tree would time the ports against ideal clocks, so the project's hook reads the constraints again first.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HME_ROOT)/flow/cts.tcl
@@ -94,5 +96,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(HME_ROOT)/flow/route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 80 -congestion_report_iter_step 10 -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+# Rounds of detailed routing for the nets that the routed repair changes
+export REPAIR_ROUTE_END_ITERATION = 20
 # Decap cells break the kit's rule M1.b, so the rows are filled with plain fill cells.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -8,7 +8,7 @@ PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(HME_RTL) HME_RTL=$(HME_RTL) NUM_CORES=$(or $(NUM_CORES),8) TMPDIR=/tmp
 
-.PHONY: synth floorplan place cts grt route finish layout check-floorplan check-floorplan-selftest \
+.PHONY: synth floorplan place cts grt route route-repair finish layout check-floorplan check-floorplan-selftest \
   scan-shift scan-shift-selftest scan-stitch-selftest scan-shift-placed
 
 # Each stage starts again from the database of the stage before
@@ -38,13 +38,24 @@ route:
 	rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb
 	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Repair the last timing misses on the extracted routed wires
+route-repair:
+	rm -f $(FLOW_RESULTS)/5_4_repair.*
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
+	test -s $(FLOW_RESULTS)/5_4_repair.odb
+
+# The project's final step writes the views, since the flow's own stops on the notch
 finish:
 	rm -f $(FLOW_RESULTS)/6_*
-	$(FLOW_MAKE) do-finish
+	cp $(FLOW_RESULTS)/5_4_repair.odb $(FLOW_RESULTS)/6_1_fill.odb
+	cp $(FLOW_RESULTS)/5_4_repair.sdc $(FLOW_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/5_4_repair.sdc $(FLOW_RESULTS)/6_final.sdc
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=6_report
+	test -s $(FLOW_RESULTS)/6_final.def
 	$(FLOW_MAKE) do-gds
 
 # Every stage from synthesis to GDS
-layout: synth floorplan place cts grt route finish
+layout: synth floorplan place cts grt route route-repair finish
 
 # Floorplan and scan targets on the placed design
 check-floorplan:

@@ -225,6 +225,11 @@ if {$fab_count > [lindex $lengths $fab_chain]} {
 }
 puts "Scan stitching: the fab_clk flops lead chain $fab_chain"
 
+# Keep the fab_clk run on the chain that the constraints time against fab_clk
+if {$fab_count > 0 && $fab_chain != 0} {
+  error "Scan stitching: the fab_clk flops fall to chain $fab_chain, but the constraints time scan_in\[0\] against fab_clk"
+}
+
 # Find the scan ports and the buffered scan enable
 set scan_en_net [[$block findBTerm scan_en] getNet]
 while {[llength [$scan_en_net getITerms]] == 1} {

@@ -89,3 +89,11 @@ record says otherwise. A dash means that the stage did not produce the figure.
      - 0
      - 505 after 14 rounds (stopped), 1,485 after 6 rounds
      - no GDS (final report stopped, ODB-1111)
+   * - `2026-12-24-first-signoff <2026-12-24-first-signoff.rst>`_, six-round database
+     - GDS and full sign-off run, failed
+     - -6.71 (-1.61 with corrected constraints)
+     - -
+     - -0.26 (fast, extracted)
+     - 0
+     - 1,038 by the router's check, 275 in the GDS
+     - 2,043,762 um2 of cells, 69.2% over the L

@@ -93,14 +93,20 @@ if {[info exists ::env(HME_PLANT_DB)]} {
     }
     error "no via from $bottom to $top"
   }
+  # Take two signal nets, and clear their wires on a routed database
   set free_nets {}
   foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
+    if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > 1} {
       lappend free_nets $net
       if {[llength $free_nets] == 2} break
     }
   }
   lassign $free_nets notch_net top_net
+  foreach net $free_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   set encoder [odb::dbWireEncoder]
 
   set wire [odb::dbWire_create $notch_net]
@@ -237,8 +243,10 @@ foreach net [$block getNets] {
       }
       set layer [$decoder getLayer]
     } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
-      lassign [$decoder getRect] delta_left delta_bottom delta_right delta_top
-      lappend shapes [$layer getName] [expr {$x + $delta_left}] [expr {$y + $delta_bottom}] [expr {$x + $delta_right}] [expr {$y + $delta_top}]
+      # Take a patch at its reference point
+      # The decoder returns a patch's offsets only through reference arguments, which Tcl cannot pass.
+      # A router patch spans well under a micron, so the point stands for the shape.
+      lappend shapes [$layer getName] $x $y $x $y
     }
     foreach {shape_layer left bottom right top} $shapes {
       dict incr vertices $shape_layer

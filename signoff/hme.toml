@@ -60,13 +60,6 @@ from = ["core_rst_n", "fab_rst_n"]
 modes = ["func"]
 reason = "each reset pin enters both clock domains through two-flop synchronizers, and fab_rst_n clears its own synchronizer at once"
 
-# Reset pins in scan shift
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "fab_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the pins reach the flops directly while the tester holds them"
-
 # Bridge handshake
 [[crossing]]
 scheme = "synchroniser"
@@ -78,6 +71,12 @@ reason = "four-phase request and acknowledge, each held until the other side ans
 scheme = "qualified"
 from = ["u_bridge.core_address", "u_bridge.core_write_data", "u_bridge.core_byte_mask", "u_bridge.core_write", "u_bridge.fab_read_data"]
 reason = "request fields are loaded before the request rises and read data before the acknowledge rises, and both hold until the handshake returns"
+
+# Transfer type bit 0
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave starts a transfer on NONSEQ and SEQ alike and answers IDLE and BUSY alike with a zero-wait OKAY, so only bit 1 of the transfer type is read"
 
 # Scan lockup latch
 [[allow]]

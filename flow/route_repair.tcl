@@ -1,0 +1,100 @@
+# Timing repair on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+# The routed constraints were written from the project's own with the tree built.
+# They are not read again, since OpenSTA fails once an input delay with a reference pin is replaced.
+load_design 5_route.odb 5_route.sdc
+set block [ord::get_db_block]
+
+# Extract the routed wires
+# The kit's extraction rules have one nominal corner, so both corners read the same parasitics.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_routed.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_routed.spef
+}
+puts "Routed repair: slack before"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+
+# Note every cell's master and place
+proc cell_states {block} {
+  set states {}
+  foreach inst [$block getInsts] {
+    set location [$inst getLocation]
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [lindex $location 0] [lindex $location 1] [$inst getOrient]]
+  }
+  return $states
+}
+set fill_masters $::env(FILL_CELLS)
+remove_fillers
+set before [cell_states $block]
+
+# Open the global routes for change
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+
+# Repair slews, setup and hold on the extracted wires
+repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+repair_timing -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
+
+# Legalize the new and resized cells
+detailed_placement
+check_placement -verbose
+
+# Remove the wires of every net whose pins were added, resized or moved
+set after [cell_states $block]
+set touched_nets {}
+foreach name [dict keys $after] {
+  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+    continue
+  }
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched_nets [$net getName] $net
+    }
+  }
+}
+set removed_cells 0
+foreach name [dict keys $before] {
+  if {![dict exists $after $name]} {
+    incr removed_cells
+  }
+}
+foreach net [dict values $touched_nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "Routed repair: [dict size $touched_nets] nets rerouted, $removed_cells cells removed"
+
+# Route the changed nets
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_repair.log \
+  -droute_end_iter $::env(REPAIR_ROUTE_END_ITERATION) -verbose 1
+
+# Refill the rows and reconnect the supplies
+filler_placement $fill_masters
+global_connect
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_repair_antennas.log
+
+write_db $::env(RESULTS_DIR)/5_4_repair.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_repair.sdc
+
+# Report the result on fresh parasitics
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_repair.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_repair.spef
+}
+puts "Routed repair: slack after"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
