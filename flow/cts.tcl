@@ -4,6 +4,10 @@
 # The port budgets then count from the mean clock arrival at the registers, and the clocks are propagated.
 set ::clock_tree_built 1
 read_sdc $::env(HME_FUNC_SDC)
+
+# Hold the tree's buffers to the fanout limit
+source $::env(HME_ROOT)/flow/clock_fanout.tcl
+split_clock_fanout 8
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

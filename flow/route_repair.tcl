@@ -38,6 +38,10 @@ source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
+# Hold the tree's buffers to the fanout limit
+source $::env(HME_ROOT)/flow/clock_fanout.tcl
+set clock_nets [split_clock_fanout 8]
+
 # Repair slews, setup and hold on the extracted wires
 repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 repair_timing -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
@@ -59,6 +63,9 @@ foreach name [dict keys $after] {
       dict set touched_nets [$net getName] $net
     }
   }
+}
+foreach name $clock_nets {
+  dict set touched_nets $name [$block findNet $name]
 }
 set removed_cells 0
 foreach name [dict keys $before] {

@@ -1,0 +1,68 @@
+# Clock nets within the fanout limit
+
+# Split every tree buffer that drives more loads than the limit
+# The tree builder lets the root buffer of a branch drive 16 sub-branches, against the kit's limit of 8.
+# A copy of the buffer on the same input takes the half of the loads on its side, so every sink keeps
+# the same number of stages. Returns the names of the nets whose pins changed.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set touched {}
+  set split 0
+  foreach net [$block getNets] {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] <= $limit} {
+      continue
+    }
+    set buffer [$driver getInst]
+    set master [$buffer getMaster]
+    if {![string match clkbuf_* [$buffer getName]] || ![string match sg13g2_buf_* [$master getName]]} {
+      continue
+    }
+
+    # Order the loads along the wider side of their spread
+    set placed {}
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend placed [list $iterm $x $y]
+    }
+    set xs [lmap entry $placed {lindex $entry 1}]
+    set ys [lmap entry $placed {lindex $entry 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set placed [lsort -integer -index $axis $placed]
+    set moved [lrange $placed [expr {[llength $placed] / 2}] end]
+
+    # Add the copy on the buffer's input, at the middle of its loads
+    set input_net [[$buffer findITerm A] getNet]
+    set name [$buffer getName]_split
+    set copy [odb::dbInst_create $block $master $name]
+    set copy_net [odb::dbNet_create $block [$net getName]_split]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $input_net
+    [$copy findITerm X] connect $copy_net
+    set sum_x 0
+    set sum_y 0
+    foreach entry $moved {
+      lassign $entry iterm x y
+      $iterm disconnect
+      $iterm connect $copy_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    $copy setPlacementStatus PLACED
+    lappend touched [$net getName] [$copy_net getName] [$input_net getName]
+    incr split
+  }
+  puts "Clock fanout: split $split buffers that drove more than $limit loads"
+  return [lsort -unique $touched]
+}
