@@ -577,6 +577,33 @@ rails were then left without any connection (``PDN-0179``). TopMetal2 is
 left empty for the chip. The static drop must stay within 3% on each rail at
 the workload's power.
 
+Clock tree
+----------
+
+Each clock has one tree, built after placement. The kit's fanout limit of 8
+binds the tree as well as the logic, so leaf clusters hold at most 8 sinks
+within 60 um. Trunk buffers are ``sg13g2_buf_4`` and ``sg13g2_buf_8``, one
+every 200 um, under an ``sg13g2_buf_16`` root. The tree builder lets a
+root drive 16 sub-branches, so ``flow/clock_fanout.tcl`` splits such a
+buffer into two copies on the same input, each with the half of the loads
+on its side, and every sink keeps its number of stages. Left to itself the
+builder used ``sg13g2_buf_16`` at every level, a tenth of the cell area in
+the register arrays (run record 2026-12-24 first sign-off).
+
+The constraints are read again once the tree is built (``flow/cts.tcl``),
+so that the port budgets count from the mean clock arrival, and setup and
+hold are then repaired at the slow and fast corners.
+
+Routing and final views
+-----------------------
+
+Global routing reserves 45% of Metal2 and 35% of Metal3 for pin access and
+5% of Metal4 and Metal5. The repair after global routing is followed by
+detailed routing, fill with plain fill cells, and a repair stage on the
+extracted routed wires (``flow/route_repair.tcl``) that reroutes only the
+nets it changes. The final views are written by ``flow/final.tcl`` and not
+by the flow's own report step, which stops on the notch's obstructions.
+
 ECO revision
 ------------
 
