@@ -134,7 +134,8 @@ Project checks
    * - hold-buffer share
      - 2,564 hold buffers, 41,688 um2, 2.0% of cell area (limit 10%)
    * - hold margin (review R10)
-     - 113 endpoints fail hold at 60 ps, against 9,967 that the ECO may change
+     - 79 endpoints fail hold at 40 ps (worst -0.281 ns) and 113 at 60 ps
+       (worst -0.301 ns), against 9,967 that the ECO may change
    * - scan shift through all eight chains
      - pass, chains of 1,680 and 1,681 flops; the self-test caught a cut in chain 3
 
@@ -183,6 +184,37 @@ Trials for the next run, in scratch sessions:
 Both are in ``flow/config.mk`` and ``flow/route.tcl``. The next step,
 ``flow/route_repair.tcl``, repairs slew, setup and hold on the extracted
 routed wires and reroutes the changed nets before the final views.
+
+Runs with the new settings
+--------------------------
+
+The placement of the channel-mouth run was kept, and the tree was built
+again with the smaller buffers. Cell and macro area after the tree and its
+repair fell from 2,646,623 to 2,542,075 um2, with 4,277 tree buffers of
+142,153 um2 and 1,525 hold cells. Setup was +0.03 ns and hold +0.05 ns with
+placement wires. That tree left 11 root buffers driving 16 sub-branches
+each, against the fanout limit of 8, so ``flow/clock_fanout.tcl`` now
+splits them after the tree. A second build of the tree with it split all 11,
+with the same slack.
+
+Global routing at 0.45 on Metal2 and 0.35 on Metal3 closed with no overflow
+in 20 rounds, but the timing repair that follows it reroutes each change,
+and that stopped::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+    [WARNING EST-0165] Exception during parasitic update: GRT-0232.
+
+Trials on the tree database then closed in 18 rounds at both 0.40 and 0.35
+on Metal2 (0.30 on Metal3). ``flow/route.tcl`` now sets 0.40 and 0.30, and
+global routing with them was started on the tree with split root buffers.
+
+The repair stage on the routed database was tried on the six-round
+database. It repaired hold with 277 buffers and rerouted 6,381 nets after
+legalization, but its incremental global routing ran on one thread for about
+three hours, disabling the non-default rules of clock nets to relieve
+congestion, and was stopped. That database had been routed with adjustments
+of 0.25, while the stage read the new ones, which may explain the
+congestion. The stage stays untested to its end.
 
 Not run or not checked here: the kit's extra DRC rules (left out, as in a
 release run of this size), and the stricter antenna deck of the kit notes.

@@ -97,3 +97,11 @@ record says otherwise. A dash means that the stage did not produce the figure.
      - 0
      - 1,038 by the router's check, 275 in the GDS
      - 2,043,762 um2 of cells, 69.2% over the L
+   * - `2026-12-24-first-signoff <2026-12-24-first-signoff.rst>`_, smaller tree buffers
+     - global routing, repair stopped (GRT-0232)
+     - +0.03 (after the tree)
+     - 0.00
+     - +0.05 (fast, after the tree)
+     - 0 after 20 rounds at 0.45 and 0.35
+     - -
+     - 2,542,075 um2 of cells and macros after the tree

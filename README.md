@@ -8,7 +8,7 @@ a Norton conductance and history current for up to 64 windings. It is one flat
 block, `hme`, in IHP SG13G2 at 140 MHz, with 13 single-port SRAM macros in an
 L-shaped outline.
 
-<img src="runs/images/clock_tree_mouths.png" width="320" alt="hme after the clock tree on its L-shaped die">
+<img src="runs/images/routed_six_rounds.png" width="320" alt="GDS of hme after six rounds of detailed routing, on its L-shaped die">
 
 The specification is in `doc/plan.rst` (function, arithmetic, memories,
 clocks, resets, scan, floorplan and power grid) and `doc/interface.rst`
@@ -17,63 +17,80 @@ clocks, resets, scan, floorplan and power grid) and `doc/interface.rst`
 
 ## Status
 
-The design is **not signed off**. Figures are from commit `83a602c`
-(floorplan, placement, clock tree and global routing) and the runs named in
-the table. CI passed on `83a602c` in a fresh clone in 23 minutes, beside a
-detailed routing run.
+The design is **not signed off**. The full sign-off run exists once, on a
+database whose detailed routing was stopped after six rounds, so it fails on
+routing, DRC, LVS, antennas and timing (run record 2026-12-24 first
+sign-off). Figures are from that run and the runs named in the table. Its
+database comes from the flow of commit `83a602c` with detailed routing
+stopped after six rounds, its final views and GDS from the final step of
+commit `a4bee46`, and the run used the constraints and sign-off
+configuration of commit `dc0ce4f`. CI passed
+on commit `83a602c` in a fresh clone in 23 minutes; the run for the current
+commit is noted in the run record once it has finished.
 
 The RTL is frozen (see the plan, RTL freeze). Its files are unchanged since
 commit `04cbe8f`.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Limbs per step (workload) | 32 | 32 | CI run of `83a602c` |
-| Strobe to last Norton beat | at most 1,350 cycles | 1,348 | CI run of `83a602c` |
+| Limbs per step (workload) | 32 | 32 | sign-off run, `runs/2026-12-24-first-signoff.rst` |
+| Strobe to last Norton beat | at most 1,350 cycles | 1,348 | sign-off run |
 | Bench runs | 12 pass, under 40 s together | 12 pass, 12.8 s | `runs/2026-12-23-bench.rst` |
-| Mutants caught | 26 of 30, 14 of 20 in control | both bars passed, 6 survivors | CI run of `83a602c` |
+| Mutants caught | 26 of 30, 14 of 20 in control | both bars passed, 6 survivors | sign-off run |
 | Line and branch coverage | 90% | 99.86% and 99.67% | CI run of `83a602c` |
-| Control outputs known after reset (Icarus) | no X or Z | pass, 17 checks | `make fourstate` |
-| Core clock, slow corner, placed | 7.142 ns, WNS no worse than -0.36 ns | WNS 0.00 ns | `runs/2026-12-24-channel-mouths.rst` |
-| Core clock, slow corner, after the tree | 7.142 ns | WNS 0.00 ns (placement wires) | `runs/2026-12-24-channel-mouths.rst` |
+| Gate-level bench, equivalence, RTL match | pass | pass | sign-off run |
+| Control outputs known after reset (Icarus) | no X or Z | pass, 17 checks | `make project-checks` on the six-round database |
 | Starting utilization over the L | 52% | 52.3% | `runs/2026-12-24-channel-mouths.rst` |
-| Scan chains | 8, balanced within one flop | 8 of 1,681 and 1,680 flops, shift simulation passes on the placed netlist | `runs/2026-12-23-placed-repair.rst` |
+| Utilization over the L, routed | check window 45 to 65% | 69.2% (fails) | sign-off run |
+| Scan chains | 8, balanced within one flop | 1,681 and 1,680 flops, shift simulation passes on the routed netlist | sign-off run |
 | Cells | about 32,000 planned | 79,137 logic cells at 11 contexts | `runs/2026-12-23-bench.rst` |
-| Macro area | at least 632,900 um2 | 632,995 um2 | `runs/2026-12-23-first-synthesis.rst` |
 | Global routing overflow | 0 | 0 after 16 rounds | `runs/2026-12-24-channel-mouths.rst` |
-| Setup and hold with global-routing wires | 0 | setup -0.09 ns (8 endpoints), hold -0.79 ns (fast) | `runs/2026-12-24-channel-mouths.rst` |
-| Detailed routing violations | 0 | 505 after 14 rounds (stopped), 1,485 after a 6-round run | `runs/2026-12-24-channel-mouths.rst` |
-| DRC, LVS, IR drop, transition, routed slack | see the specification | not reached: no GDS | `runs/2026-12-24-channel-mouths.rst` |
+| Detailed routing violations | 0 | 1,038 after six rounds (487 spacing, 551 shorts) | sign-off run |
+| DRC, LVS | clean | 275 DRC hits and 80 shorts, all in the unfinished Metal2 routing | sign-off run |
+| Antennas | clean | 208 nets (repair after detailed routing left out in that run) | sign-off run |
+| Setup, slow corner, extracted | 7.142 ns | -1.61 ns over the unfinished routing (294 endpoints) | sign-off run, corrected constraints |
+| Hold, fast corner, extracted | 40 ps uncertainty | -0.26 ns at a parameter macro's mask inputs (60 endpoints) | sign-off run |
+| Hold endpoints at 40 ps and at the ECO's 60 ps | fit 4% of instances (9,967) | 79 and 113 | `make project-checks` on the same database |
+| Hold buffers | at most 10% of cell area | 2.0% | `make project-checks` on the same database |
+| Static IR drop | 3% per rail | passes | sign-off run |
 
 Closed: the specification and interface guide, the bit-accurate reference
-model with its tables and cases, full-size RTL of every unit, the bench with
-its workload figures, coverage and mutants, the four-state simulation, the
-floorplan, grid, scan stitching, placement and clock tree with the timing
-bar met, global routing without overflow, and the flow stages and sign-off
-configuration through GDS.
+model, full-size RTL of every unit, the bench with its workload figures,
+coverage and mutants, gate-level simulation and equivalence, the four-state
+simulation, the floorplan, grid and IR drop, scan stitching and the shift
+simulation, placement and clock tree with the timing bar met, global routing
+without overflow, the flow stages through GDS (with the project's own final
+step), and one full sign-off run in both modes at every corner.
 
 Open:
-- Detailed routing has not converged. The full run was stopped with 505
-  violations after 14 rounds, most of them Metal2 spacing and shorts among
-  the dense cells between the contexts and the multiply-add. A six-round run
-  ended with 1,485. Its final report step stopped on the notch's system
-  obstructions (`ODB-1111`), so no final DEF, no GDS and no full sign-off
-  run exist yet (run record 2026-12-24 channel mouths). Every open sign-off
-  item and project check is listed in `signoff/pending`.
-- The clock tree was built on straight-line wires, and its routed nets
-  detour round the macros, so after global routing some flops and the third
-  parameter macro are clocked up to 1 ns late at the fast corner. The flow's
-  repair left hold at -0.79 ns on one scan input.
-- The tree reaches the macros about 0.5 ns after most registers at the slow
-  corner, the opposite of the early macro clock that review finding R10 asks
-  to consider. The hold slack at 60 ps on a routed base is not measured yet.
-- Six mutants survive (listed in `runs/2026-12-23-bench.rst`); two of them
+- Detailed routing has not converged. The six-round database behind the
+  sign-off run has 1,038 violations, nearly all Metal2 among the densest
+  cells. Cell density there rose above 90% after the tree and its repairs.
+  The tree now uses smaller buffers (146,000 um2 of tree against 242,000 in
+  a trial), and global routing reserves more of Metal2. A global route with
+  those settings was running when this was written; no detailed routing has
+  used them yet.
+- The repair stage on the routed database (`flow/route_repair.tcl`) has not
+  completed. Its test on the six-round database repaired hold with 277
+  buffers, but its incremental global routing had not finished after about
+  three hours on one thread and was stopped.
+- Hold at the fast corner misses by 0.26 ns at the third parameter macro,
+  whose clock net detours round the stack, and the tree reaches the macros
+  about 0.5 ns after most registers at the slow corner, the opposite of the
+  early macro clock that review finding R10 asks to consider.
+- Port register skew (0.65 ns against 0.5) and clock slew at the typical
+  corner (236 ps against 150) miss on a few `u_coupling` registers.
+- Utilization over the L is 69.2% after routing, above the floorplan check's
+  window.
+- Six mutants survive (listed in the sign-off run's notes); two of them
   touch cases that the interface guide does not define (review items S7
   and S8).
-- Core Metal5 straps were tried and removed (see the plan, Power grid).
 - The design is about 2.5 times the planned cell count; the locked limits
   still state the planned 32,000 with a ceiling of 64,000, which the
   sign-off size bar (1.5 times) still allows.
 - The trial ECO at 60 ps and 0.8 ns is not built.
+- Every open sign-off item and project check is listed in `signoff/pending`
+  with its figure.
 
 ## Tools
 
@@ -97,8 +114,8 @@ placed database, and the floorplan and layout checks with their bad-input
 tests. CI calls it through `.ci/run`.
 
 Other targets: `make model`, `make synth`, `make floorplan`, `make place`,
-`make cts`, `make grt`, `make route`, `make finish` (fill, final report and
-GDS), `make layout` (all of them), `make bench`, `make scan-shift-placed`,
+`make cts`, `make grt`, `make route`, `make route-repair`, `make finish` (final
+views and GDS), `make layout` (all of them), `make bench`, `make scan-shift-placed`,
 and `make signoff`, which rebuilds everything from a clean checkout to GDS,
 runs the full sign-off and then the project's own checks
 (`make project-checks`). It takes hours and stays out of CI.
