@@ -25,8 +25,8 @@ database comes from the flow of commit `83a602c` with detailed routing
 stopped after six rounds, its final views and GDS from the final step of
 commit `a4bee46`, and the run used the constraints and sign-off
 configuration of commit `dc0ce4f`. CI passed
-on commit `83a602c` in a fresh clone in 23 minutes; the run for the current
-commit is noted in the run record once it has finished.
+on commit `fc6b17c` in a fresh clone in 13 minutes. The commits after it
+change only documents, run records and the pending list.
 
 The RTL is frozen (see the plan, RTL freeze). Its files are unchanged since
 commit `04cbe8f`.
