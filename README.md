@@ -37,7 +37,7 @@ commit `04cbe8f`.
 | Strobe to last Norton beat | at most 1,350 cycles | 1,348 | sign-off run |
 | Bench runs | 12 pass, under 40 s together | 12 pass, 12.8 s | `runs/2026-12-23-bench.rst` |
 | Mutants caught | 26 of 30, 14 of 20 in control | both bars passed, 6 survivors | sign-off run |
-| Line and branch coverage | 90% | 99.86% and 99.67% | CI run of `83a602c` |
+| Line and branch coverage | 90% | 99.86% and 99.67% | CI run of `fc6b17c` |
 | Gate-level bench, equivalence, RTL match | pass | pass | sign-off run |
 | Control outputs known after reset (Icarus) | no X or Z | pass, 17 checks | `make project-checks` on the six-round database |
 | Starting utilization over the L | 52% | 52.3% | `runs/2026-12-24-channel-mouths.rst` |
