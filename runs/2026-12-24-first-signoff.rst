@@ -205,8 +205,25 @@ and that stopped::
     [WARNING EST-0165] Exception during parasitic update: GRT-0232.
 
 Trials on the tree database then closed in 18 rounds at both 0.40 and 0.35
-on Metal2 (0.30 on Metal3). ``flow/route.tcl`` now sets 0.40 and 0.30, and
-global routing with them was started on the tree with split root buffers.
+on Metal2 (0.30 on Metal3). ``flow/route.tcl`` now sets 0.40 and 0.30.
+Global routing with them, on the tree with split root buffers, closed with
+no overflow in 22 rounds (Metal2 60% used). Its timing repair then started
+from 724 setup and 975 hold endpoints, hold worst at -1.41 ns on scan inputs
+of the parameter flops, whose clock nets detour round the west stack. Each
+hold buffer is rerouted at once, so the repair went at about ten endpoints
+every few minutes::
+
+    Iter | Removed | Resized | Inserted | ... |  WNS    |   TNS    | Endpoint
+       0 |       0 |       0 |        0 | ... |  -1.405 | -133.882 | u_sequencer.param_write_data[36]$_DFF_P_/SCD
+      70 |       0 |      96 |        0 | ... |  -0.896 |  -92.345 | u_sequencer.param_write_data[36]$_DFF_P_/SCD
+
+That run had not finished when this record was written. A tree built with
+``-obstruction_aware``, to follow the detours, was identical to the plain
+one: the option is obsolete in this OpenROAD (``CTS-0128``). The same
+trial showed a hold path in the flow's functional constraints from
+``scan_lockup_latch`` (``fab_clk``) into a ``core_clk`` flop's scan input
+(-0.85 ns with global-routing wires). The flow leaves ``scan_en`` free, so
+the repair sees that shift path in the functional mode as well.
 
 The repair stage on the routed database was tried on the six-round
 database. It repaired hold with 277 buffers and rerouted 6,381 nets after

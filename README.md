@@ -68,8 +68,9 @@ Open:
   cells. Cell density there rose above 90% after the tree and its repairs.
   The tree now uses smaller buffers (146,000 um2 of tree against 242,000 in
   a trial), and global routing reserves more of Metal2. A global route with
-  those settings was running when this was written; no detailed routing has
-  used them yet.
+  those settings closed without overflow, and its timing repair (975 hold
+  endpoints, worst -1.41 ns) was still running when this was written; no
+  detailed routing has used them yet.
 - The repair stage on the routed database (`flow/route_repair.tcl`) has not
   completed. Its test on the six-round database repaired hold with 277
   buffers, but its incremental global routing had not finished after about
