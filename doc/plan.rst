@@ -590,6 +590,16 @@ on its side, and every sink keeps its number of stages. Left to itself the
 builder used ``sg13g2_buf_16`` at every level, a tenth of the cell area in
 the register arrays (run record 2026-12-24 first sign-off).
 
+The macros block Metal1 to Metal4, so a clock wire can reach a channel
+between two macros, or the strip between a stack and the core edge, only
+through its open end. The tree builder places its buffers as if wires could
+cross the macros, and global routing of such a tree found clock nets at three
+to four times their estimate. After the tree, ``flow/clock_pockets.tcl``
+therefore finds every clock load that no L-shaped wire from its driver can
+reach without crossing a macro, and drives it through an ``sg13g2_buf_8`` at
+the open end that gives the shortest such path. The placement estimate and the
+repair after the tree then see the detour that the router will take.
+
 The constraints are read again once the tree is built (``flow/cts.tcl``),
 so that the port budgets count from the mean clock arrival, and setup and
 hold are then repaired at the slow and fast corners.
@@ -597,7 +607,7 @@ hold are then repaired at the slow and fast corners.
 Routing and final views
 -----------------------
 
-Global routing reserves 45% of Metal2 and 35% of Metal3 for pin access and
+Global routing reserves 40% of Metal2 and 30% of Metal3 for pin access and
 5% of Metal4 and Metal5. The repair after global routing is followed by
 detailed routing, fill with plain fill cells, and a repair stage on the
 extracted routed wires (``flow/route_repair.tcl``) that reroutes only the

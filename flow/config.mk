@@ -92,10 +92,16 @@ export HOLD_SLACK_MARGIN = 0.05
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(HME_ROOT)/flow/route.tcl
+# The repair after global routing fixes setup only. Each hold buffer that it adds is routed again at once,
+# and on the full design its hold repair stood for over 20 minutes at one endpoint, so hold is repaired
+# after the tree on placement wires and again on the extracted routed wires.
+export HME_GRT_HOLD_REPAIR ?= 0
 # Overflow over the macro stacks falls slowly, by about a fifth every five rounds, so global routing gets more rounds.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 80 -congestion_report_iter_step 10 -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+# Detailed routing stops after 30 rounds at most, so that the stage always writes a database to repair and judge.
+export DETAILED_ROUTE_END_ITERATION = 30
 # Rounds of detailed routing for the nets that the routed repair changes
 export REPAIR_ROUTE_END_ITERATION = 20
 # Decap cells break the kit's rule M1.b, so the rows are filled with plain fill cells.

@@ -5,6 +5,10 @@
 set ::clock_tree_built 1
 read_sdc $::env(HME_FUNC_SDC)
 
+# Enter the macro stacks' pockets at their mouths
+source $::env(HME_ROOT)/flow/clock_pockets.tcl
+enter_clock_pockets
+
 # Hold the tree's buffers to the fanout limit
 source $::env(HME_ROOT)/flow/clock_fanout.tcl
 split_clock_fanout 8
