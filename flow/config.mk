@@ -92,10 +92,10 @@ export HOLD_SLACK_MARGIN = 0.05
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(HME_ROOT)/flow/route.tcl
-# The repair after global routing fixes setup only. Each hold buffer that it adds is routed again at once,
-# and on the full design its hold repair stood for over 20 minutes at one endpoint, so hold is repaired
-# after the tree on placement wires and again on the extracted routed wires.
-export HME_GRT_HOLD_REPAIR ?= 0
+# No repair after global routing. Its hold repair stood for over 20 minutes at one endpoint, since each
+# buffer is routed again at once, and the incremental route after its setup repair ran for 40 minutes and
+# stopped on congestion (GRT-0232). Slews, setup and hold are repaired on the extracted routed wires instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 # Overflow over the macro stacks falls slowly, by about a fifth every five rounds, so global routing gets more rounds.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 80 -congestion_report_iter_step 10 -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3

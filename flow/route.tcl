@@ -9,13 +9,3 @@
 set_global_routing_layer_adjustment Metal2 0.40
 set_global_routing_layer_adjustment Metal3 0.30
 set_global_routing_layer_adjustment Metal4-Metal5 0.05
-
-# Leave hold repair to the routed database when asked
-# Every hold buffer that the repair adds during global routing is routed again at once, and on the full
-# design that repaired about ten endpoints a minute. The routed repair fixes hold on extracted wires instead.
-if {[info exists ::env(HME_GRT_HOLD_REPAIR)] && !$::env(HME_GRT_HOLD_REPAIR)} {
-  proc repair_timing_helper {args} {
-    set margins [list -setup_margin $::env(SETUP_SLACK_MARGIN)]
-    log_cmd repair_timing -setup {*}$margins {*}$args -verbose
-  }
-}

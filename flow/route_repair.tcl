@@ -82,7 +82,10 @@ foreach net [dict values $touched_nets] {
 puts "Routed repair: [dict size $touched_nets] nets rerouted, $removed_cells cells removed"
 
 # Route the changed nets
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
+# The incremental global route may end with some overflow, which detailed routing then resolves. After the
+# setup repair of the global-route stage it ran for 40 minutes and stopped on congestion (GRT-0232).
+global_route -end_incremental -congestion_iterations 20 -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_repair.log \
   -droute_end_iter $::env(REPAIR_ROUTE_END_ITERATION) -verbose 1
 
