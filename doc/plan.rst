@@ -165,7 +165,7 @@ Issue  Operation                                      Meaning
 16+7i  ``H = fma(T, -1.0, H)``                        new field
 24     ``X = exp(fma(H, -P0, Q))``                    exp(-y) at the solution
 25     ``K = fma(H0, -1.0, H)``                       H - H_old
-26     ``K = fma(|K|, P9, +0)``                       |H - H_old| / k
+26     ``K = fma(|K|, P9, +0)``                       abs(H - H_old) / k
 27     ``X = div(2.0, fma(X, 1.0, 1.0))``             s
 28     ``T = fma(X, -P4, P3)``                        w - (w/2) s
 29     ``R = fma(X, P8, -P8)``                        Man
@@ -608,9 +608,11 @@ Routing and final views
 -----------------------
 
 Global routing reserves 40% of Metal2 and 30% of Metal3 for pin access and
-5% of Metal4 and Metal5. The repair after global routing is followed by
-detailed routing, fill with plain fill cells, and a repair stage on the
-extracted routed wires (``flow/route_repair.tcl``) that reroutes only the
+5% of Metal4 and Metal5. No timing repair follows global routing, because
+each buffer that it adds is routed again at once and its incremental
+routing stopped on congestion. Detailed routing follows, then fill with
+plain fill cells, and then the one repair of slews, setup and hold on the
+extracted routed wires (``flow/route_repair.tcl``), which reroutes only the
 nets it changes. The final views are written by ``flow/final.tcl`` and not
 by the flow's own report step, which stops on the notch's obstructions.
 

@@ -45,11 +45,13 @@ route-repair:
 	test -s $(FLOW_RESULTS)/5_4_repair.odb
 
 # The project's final step writes the views, since the flow's own stops on the notch
+# FINISH_FROM=5_route takes the routed database without the routed repair.
+FINISH_FROM ?= 5_4_repair
 finish:
 	rm -f $(FLOW_RESULTS)/6_*
-	cp $(FLOW_RESULTS)/5_4_repair.odb $(FLOW_RESULTS)/6_1_fill.odb
-	cp $(FLOW_RESULTS)/5_4_repair.sdc $(FLOW_RESULTS)/6_1_fill.sdc
-	cp $(FLOW_RESULTS)/5_4_repair.sdc $(FLOW_RESULTS)/6_final.sdc
+	cp $(FLOW_RESULTS)/$(FINISH_FROM).odb $(FLOW_RESULTS)/6_1_fill.odb
+	cp $(FLOW_RESULTS)/$(FINISH_FROM).sdc $(FLOW_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/$(FINISH_FROM).sdc $(FLOW_RESULTS)/6_final.sdc
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=6_report
 	test -s $(FLOW_RESULTS)/6_final.def
 	$(FLOW_MAKE) do-gds

@@ -105,3 +105,11 @@ record says otherwise. A dash means that the stage did not produce the figure.
      - 0 after 20 rounds at 0.45 and 0.35
      - -
      - 2,542,075 um2 of cells and macros after the tree
+   * - `2026-12-24-clock-pockets <2026-12-24-clock-pockets.rst>`_, open-end buffers, global route only
+     - detailed routing, stopped after 13 rounds
+     - +0.04 (after the tree)
+     - 0.00
+     - +0.02 (fast, after the tree)
+     - 0 after 21 rounds at 0.40 and 0.30
+     - 597 after 13 rounds, all Metal2 and Metal3
+     - 220 bins above 80% cell density after the tree, 32 after placement

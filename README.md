@@ -25,8 +25,11 @@ database comes from the flow of commit `83a602c` with detailed routing
 stopped after six rounds, its final views and GDS from the final step of
 commit `a4bee46`, and the run used the constraints and sign-off
 configuration of commit `dc0ce4f`. CI passed
-on commit `fc6b17c` in a fresh clone in 13 minutes. The commits after it
-change only documents, run records and the pending list.
+on commit `6c31156` in a fresh clone in 17 minutes. The commits after it
+change only flow stages after placement, which CI does not run, documents,
+run records and the pending list. A later layout run with the tree step of
+that commit is described below and in `runs/2026-12-24-clock-pockets.rst`;
+it produced no routed database.
 
 The RTL is frozen (see the plan, RTL freeze). Its files are unchanged since
 commit `04cbe8f`.
@@ -44,8 +47,8 @@ commit `04cbe8f`.
 | Utilization over the L, routed | check window 45 to 65% | 69.2% (fails) | sign-off run |
 | Scan chains | 8, balanced within one flop | 1,681 and 1,680 flops, shift simulation passes on the routed netlist | sign-off run |
 | Cells | about 32,000 planned | 79,137 logic cells at 11 contexts | `runs/2026-12-23-bench.rst` |
-| Global routing overflow | 0 | 0 after 16 rounds | `runs/2026-12-24-channel-mouths.rst` |
-| Detailed routing violations | 0 | 1,038 after six rounds (487 spacing, 551 shorts) | sign-off run |
+| Global routing overflow | 0 | 0 after 21 rounds with the present settings | `runs/2026-12-24-clock-pockets.rst` |
+| Detailed routing violations | 0 | 1,038 after six rounds (487 spacing, 551 shorts) in the sign-off run's database; 597 after 13 rounds in the later run | sign-off run, `runs/2026-12-24-clock-pockets.rst` |
 | DRC, LVS | clean | 275 DRC hits and 80 shorts, all in the unfinished Metal2 routing | sign-off run |
 | Antennas | clean | 208 nets (repair after detailed routing left out in that run) | sign-off run |
 | Setup, slow corner, extracted | 7.142 ns | -1.61 ns over the unfinished routing (294 endpoints) | sign-off run, corrected constraints |
@@ -65,20 +68,30 @@ step), and one full sign-off run in both modes at every corner.
 Open:
 - Detailed routing has not converged. The six-round database behind the
   sign-off run has 1,038 violations, nearly all Metal2 among the densest
-  cells. Cell density there rose above 90% after the tree and its repairs.
-  The tree now uses smaller buffers (146,000 um2 of tree against 242,000 in
-  a trial), and global routing reserves more of Metal2. A global route with
-  those settings closed without overflow, and its timing repair (975 hold
-  endpoints, worst -1.41 ns) was still running when this was written; no
-  detailed routing has used them yet.
+  cells. A later run (commit `4344d98`) with smaller tree buffers, buffers at
+  the macro stacks' open ends for clock wires that would otherwise detour
+  round the stacks, and global routing that reserves 40% of Metal2 and 30%
+  of Metal3 closed global routing without overflow, but detailed routing
+  still had 597 violations after 13 rounds, in the same bins, and was
+  stopped. After placement 32 bins of 50 um are above 80% cell density, and
+  after the tree and its repair 220. A lower placement density and global
+  cell padding were tried and did not help.
 - The repair stage on the routed database (`flow/route_repair.tcl`) has not
   completed. Its test on the six-round database repaired hold with 277
   buffers, but its incremental global routing had not finished after about
-  three hours on one thread and was stopped.
+  three hours on one thread and was stopped. The flow now makes no repair
+  after global routing, where its incremental routing stopped on congestion
+  (GRT-0232), so slews, setup and hold after the tree are repaired only in
+  that stage.
 - Hold at the fast corner misses by 0.26 ns at the third parameter macro,
   whose clock net detours round the stack, and the tree reaches the macros
   about 0.5 ns after most registers at the slow corner, the opposite of the
   early macro clock that review finding R10 asks to consider.
+- The clock tree's latency at the slow corner spreads from 1.4 to 4.7 ns on
+  placement wires, because the tree builder places some branch buffers
+  inside a channel between macros while their other loads lie outside it.
+  The hold repair after the tree absorbs this with 571 buffers, which add
+  to the density above.
 - Port register skew (0.65 ns against 0.5) and clock slew at the typical
   corner (236 ps against 150) miss on a few `u_coupling` registers.
 - Utilization over the L is 69.2% after routing, above the floorplan check's
