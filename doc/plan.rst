@@ -583,7 +583,9 @@ Clock tree
 Each clock has one tree, built after placement. The kit's fanout limit of 8
 binds the tree as well as the logic, so leaf clusters hold at most 8 sinks
 within 60 um. Trunk buffers are ``sg13g2_buf_4`` and ``sg13g2_buf_8``, one
-every 200 um, under an ``sg13g2_buf_16`` root. The tree builder lets a
+every 200 um, and the root is an ``sg13g2_buf_8``. The builder also uses the
+root's cell for the first level of every gated branch, so a size-16 root
+gave 2,054 size-16 buffers (run record 2026-12-24 tree density). The tree builder lets a
 root drive 16 sub-branches, so ``flow/clock_fanout.tcl`` splits such a
 buffer into two copies on the same input, each with the half of the loads
 on its side, and every sink keeps its number of stages. Left to itself the

@@ -21,11 +21,14 @@ report_tns
 report_check_types -max_slew -max_capacitance -violators
 
 # Note every cell's master and place
+proc cell_state {inst} {
+  set location [$inst getLocation]
+  return [list [[$inst getMaster] getName] [lindex $location 0] [lindex $location 1] [$inst getOrient]]
+}
 proc cell_states {block} {
   set states {}
   foreach inst [$block getInsts] {
-    set location [$inst getLocation]
-    dict set states [$inst getName] [list [[$inst getMaster] getName] [lindex $location 0] [lindex $location 1] [$inst getOrient]]
+    dict set states [$inst getName] [cell_state $inst]
   }
   return $states
 }
@@ -47,7 +50,20 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 repair_timing -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
 
 # Legalize the new and resized cells
+# Cells that the repair left alone are locked meanwhile, so that the legalizer moves none of their routed wires.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Remove the wires of every net whose pins were added, resized or moved
