@@ -101,10 +101,13 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Overflow over the macro stacks falls slowly, by about a fifth every five rounds, so global routing gets more rounds.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 80 -congestion_report_iter_step 10 -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
-# Detailed routing stops after 30 rounds at most, so that the stage always writes a database to repair and judge.
-export DETAILED_ROUTE_END_ITERATION = 30
-# Rounds of detailed routing for the nets that the routed repair changes
-export REPAIR_ROUTE_END_ITERATION = 20
+# Detailed routing stops after 10 rounds, so that the stage writes a database to repair and judge. Rounds 11
+# and 12 took 20 minutes each for 12% fewer violations, and the routed repair's own rounds continue from there.
+export DETAILED_ROUTE_END_ITERATION = 10
+# The flow's antenna repair after detailed routing would run the router again through all of the stage's
+# rounds, up to three times, so the routed repair inserts the diodes and routes them in rounds of its own.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Rounds of detailed routing after the routed repair, and again after its antenna diodes
+export REPAIR_ROUTE_END_ITERATION = 10
 # Decap cells break the kit's rule M1.b, so the rows are filled with plain fill cells.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
