@@ -7,6 +7,7 @@ SIGNOFF_JOBS ?= 8
 include model/Makefile.inc
 include flow/flow.mk
 include flow/checks.mk
+include flow/eco.mk
 
 .PHONY: bench function early ci signoff project-checks
 
@@ -32,7 +33,8 @@ FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 project-checks:
 	status=0; \
 	for target in fourstate fourstate-selftest check-floorplan check-floorplan-selftest check-layout check-layout-selftest \
-	  check-hold-share check-hold-share-selftest hold-margin hold-margin-selftest scan-shift scan-shift-selftest; do \
+	  check-hold-share check-hold-share-selftest hold-margin hold-margin-selftest scan-shift scan-shift-selftest \
+	  check-eco-sdc check-eco-sdc-selftest; do \
 	  $(MAKE) --no-print-directory $$target CHECK_ODB=$(FINAL_ODB) PLACED_ODB=$(FINAL_ODB) || { echo "project check $$target FAILED"; status=1; }; \
 	done; \
 	exit $$status

@@ -90,7 +90,8 @@ First review
      - The ECO configuration would be judged at the base's 1.2 ns and 40 ps.
      - serious
      - The ECO's SDC carries 60 ps and 0.8 ns.
-     - ECO sign-off run (not built yet).
+     - ``make check-eco-sdc`` and its self-test in ``make project-checks``.
+       The ECO sign-off run (``make eco-signoff``) has not been made.
    * - R10
      - An early macro clock does not remove input hold, and pins left near
        40 ps reopen at 60 ps beyond the ECO's change limit.
@@ -146,8 +147,11 @@ Second review
      - A trial ECO at 60 ps and 0.8 ns, at both corners and in both modes,
        is run on the routed base before hand-off, and the base is improved
        until all changes fit 4%.
-     - Trial ECO on the routed base (not built yet). The RTL freeze was
-       declared without it, because the ECO changes no RTL.
+     - Trial ECO (``make eco``) on the six-round base, in the functional
+       mode only (run record 2026-12-24 tree density). It changed 1.06% of
+       instances, but setup after its routing was -7.86 ns, so it is not
+       yet a result. The RTL freeze was declared without it, because the
+       ECO changes no RTL.
    * - S4
      - An AHB address phase in the first cycle after ``fab_rst_n`` release,
        with ``ahb_hready`` high, is not recorded, and the transfer is lost.

@@ -632,6 +632,85 @@ and every net between 0.8 ns and 1.2 ns of transition. The base is improved
 until that count fits 4%. The ECO's own constraints carry 60 ps and 0.8 ns,
 so that the sign-off judges the ECO by them and not by the base figures.
 
+Running the ECO
+~~~~~~~~~~~~~~~
+
+The ECO is a script on the base's routed database. The base's RTL, scripts
+and constraints stay as they are, so that ``make layout`` still rebuilds the
+base. You run the ECO with ``make eco``. It reads ``6_final.odb`` and
+``6_final.spef`` from the results folder that ``ECO_BASE`` names, and writes
+its own results into the flow variant ``eco`` of the work folder.
+
+============================= ==============================================
+Variable                      Meaning
+============================= ==============================================
+``ECO_BASE``                  results folder of the routed base, by default
+                              the one that ``make layout`` writes
+``ECO_WORK``                  work folder of the ECO, by default
+                              ``build/flow``
+``ECO_VARIANT``               flow variant of the ECO, by default ``eco``
+``ECO_SLEW_MARGIN``           percent below 0.8 ns that the slew repair aims
+                              for, by default 10
+``ECO_ROUTE_END_ITERATION``   rounds of detailed routing, by default 20
+============================= ==============================================
+
+``eco/hme_eco.tcl`` reads the base with ``constraints/hme_eco_func.sdc`` and
+the base's parasitics at the slow and the fast corner. It removes the fill
+and locks every instance in place. The flops and clock gates may take no
+other size, and the clock nets and the buffers that drive them are left
+untouched. Slews are then repaired to 0.8 ns, less the margin above, and
+hold to 60 ps of uncertainty with the flow's hold margin of 50 ps, while
+setup keeps the flow's setup margin.
+
+Hold is repaired in two steps. The gates that the most short paths share
+are tried first in their slower variants, a lower drive or a delay cell in
+place of a buffer, and each gate keeps the variant that brings its paths
+nearest above the target without a setup or slew miss. The hold repair of
+the tool then adds delay cells to the paths that are still short. Only the
+new and resized cells are legalized, so no other cell moves.
+
+The script then counts the changes against the instances of the base, fill
+cells left out. It stops with an error before any routing when more than 4%
+of them are added, resized, moved or removed, when hold buffers take more
+than 10% of cell area, when a macro, flop or clock tree cell has changed, or
+when setup at the slow corner is below zero and worse than the base's.
+Hold buffers are counted as in ``make check-hold-share``, every cell named
+``hold<N>`` with the base's included, together with every cell that the ECO
+turned into a delay cell. Otherwise the wires of every net whose pins
+changed are removed, those nets are routed globally and in detail, the rows
+are filled again, and the script writes ``6_1_fill.odb`` and
+``6_1_fill.sdc``. ``make eco`` then writes the final views with
+``flow/final.tcl`` and the GDS with the flow's ``do-gds``.
+
+=================================== ========================================
+Result in the ECO's variant         Contents
+=================================== ========================================
+``logs/.../6_eco.log``              setup, hold and slews before the repair,
+                                    after each repair and after routing
+``reports/.../6_eco_changes.rpt``   instances added, resized, moved and
+                                    removed, their share against 4%, and
+                                    the hold buffer share against 10%
+``results/.../6_final.*``           database, netlist, DEF, SPEF and GDS
+=================================== ========================================
+
+The repair judges setup and hold on the base's extracted wires, and the
+nets that it changes are estimated until they are routed. The figures after
+routing come from fresh extraction at the end of the log. The functional
+constraints leave ``scan_en`` free in the flow, so the repair also covers
+the shift paths, and the sign-off judges the shift mode on its own.
+
+``make check-eco-sdc`` reads both ECO constraint files, with the files that
+they source, and fails unless each sets 60 ps of hold uncertainty on every
+clock and a maximum transition of 0.8 ns on the design. ``make eco`` runs it
+first, and ``make check-eco-sdc-selftest`` shows it failing on a copy with
+the base's 40 ps. ``signoff/hme_eco.toml`` is the ECO's sign-off
+configuration. It includes the locked limits, takes the ECO constraints as
+its modes, and compares the ECO's layout with the base's routed database,
+where only sizes and buffers may differ and the ports, pins, outline and
+clock tree must stay. ``make eco-signoff`` runs it, with ``ECO_FLOW`` and
+``ECO_BASE_FLOW`` naming the work folders of the ECO and the base under
+``build/``.
+
 RTL freeze
 ----------
 

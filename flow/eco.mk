@@ -1,0 +1,54 @@
+# ECO revision targets
+
+# Base and ECO folders
+# ECO_BASE is the results folder of a routed base, by default the one that make layout writes.
+ECO_BASE ?= $(FLOW_RESULTS)
+ECO_WORK ?= $(FLOW_WORK)
+ECO_VARIANT ?= eco
+ECO_RESULTS = $(ECO_WORK)/results/ihp-sg13g2/hme/$(ECO_VARIANT)
+ECO_SLEW_MARGIN ?= 10
+ECO_ROUTE_END_ITERATION ?= 20
+ECO_SDCS = constraints/hme_eco_func.sdc constraints/hme_eco_shift.sdc
+ECO_MAKE = HME_ECO_BASE=$(abspath $(ECO_BASE)) HME_ECO_SDC=$(CURDIR)/constraints/hme_eco_func.sdc \
+	HME_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) HME_ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+	WORK_HOME=$(abspath $(ECO_WORK)) FLOW_VARIANT=$(ECO_VARIANT) HME_RTL=design NUM_CORES=$(or $(NUM_CORES),8) TMPDIR=/tmp
+
+.PHONY: eco eco-signoff check-eco-sdc check-eco-sdc-selftest
+
+# Repair the routed base at the ECO figures, then write its views and GDS
+eco: check-eco-sdc
+	test -s $(ECO_BASE)/6_final.odb
+	test -s $(ECO_BASE)/6_final.spef
+	rm -f $(ECO_RESULTS)/6_*
+	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/eco/hme_eco.tcl RUN_LOG_NAME_STEM=6_eco
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=6_report
+	test -s $(ECO_RESULTS)/6_final.def
+	$(ECO_MAKE) do-gds
+
+# The sign-off command on the ECO, against the base that it started from
+# Both are named by their work folders under build/, as in signoff/hme_eco.toml.
+ECO_FLOW ?= flow
+ECO_BASE_FLOW ?= flow
+eco-signoff:
+	signoff run signoff/hme_eco.toml -j $(SIGNOFF_JOBS) -D flow=$(ECO_FLOW) -D base=$(ECO_BASE_FLOW) --out build/signoff/hme_eco
+
+# Both ECO constraint files carry the ECO's hold uncertainty and transition limit
+check-eco-sdc:
+	$(PYTHON) scripts/check_eco_sdc.py $(ECO_SDCS)
+
+# The check must fail on a copy that keeps the base's hold uncertainty
+ECO_SDC_PLANTED = $(CHECKS_BUILD)/eco-sdc-selftest/hme_eco_func.sdc
+check-eco-sdc-selftest:
+	mkdir -p $(dir $(ECO_SDC_PLANTED))
+	sed 's/-hold 0\.06/-hold 0.04/' constraints/hme_eco_func.sdc > $(ECO_SDC_PLANTED)
+	! cmp -s constraints/hme_eco_func.sdc $(ECO_SDC_PLANTED)
+	$(PYTHON) scripts/check_eco_sdc.py $(ECO_SDC_PLANTED) > $(dir $(ECO_SDC_PLANTED))check.log 2>&1; \
+	status=$$?; grep -E "FAIL|PASS" $(dir $(ECO_SDC_PLANTED))check.log; \
+	if [ $$status -ne 0 ] && grep -q "FAIL  core_clk hold uncertainty is 0.04 ns" $(dir $(ECO_SDC_PLANTED))check.log; then \
+	  echo "check-eco-sdc-selftest: the check caught the base's hold uncertainty"; \
+	else \
+	  echo "check-eco-sdc-selftest: the check missed the base's hold uncertainty"; exit 1; \
+	fi
