@@ -98,6 +98,14 @@ source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
+# Read the base's wires over global-route estimates
+# The estimates serve only the nets that the repair changes. Without them the repair falls back to
+# wire-load models (EST-0027) and buffers long nets as if they were short.
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  read_spef -corner $corner $base/6_final.spef
+}
+
 # Repair slews
 # The margin allows for the wires of the changed nets, which are estimated until they are routed again.
 repair_design -slew_margin $::env(HME_ECO_SLEW_MARGIN) -verbose

@@ -11,14 +11,6 @@ set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_routed.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_routed.spef
-}
-puts "Routed repair: slack before"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -violators
 
 # Note every cell's master and place
 proc cell_state {inst} {
@@ -40,6 +32,19 @@ set before [cell_states $block]
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
+
+# Read the extracted wires over global-route estimates
+# The estimates serve only the nets that the repair changes. Without them the repair falls back to
+# wire-load models (EST-0027) and buffers long nets as if they were short.
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_routed.spef
+}
+puts "Routed repair: slack before"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
 
 # Hold the tree's buffers to the fanout limit
 source $::env(HME_ROOT)/flow/clock_fanout.tcl
