@@ -183,9 +183,10 @@ Second review
        with no intake open are discarded. The guide does not define that
        cycle.
      - minor
-     - Open. The interface guide must state the outcome, and the bench then
-       tests it.
-     - None yet.
+     - The interface guide now states that a beat in the cycle of an
+       accepted strobe is taken by the intake that the strobe opens.
+     - ``streams`` runs (a step whose beat 0 is driven in the cycle of its
+       strobe, checked against the model).
    * - S8
      - ``FAB_STATUS.CORE_RESET`` reads 1 for up to three ``fab_clk`` cycles
        after a fabric reset while the core runs, because the core's reset

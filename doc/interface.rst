@@ -57,7 +57,9 @@ Norton      [31:0] G of winding i,            8 per active core
 
 The first beat of every step is marked, by ``volt_first`` on the voltage
 stream and by ``norton_first`` on the Norton stream. The solver must send a
-step's voltage beats only after that step's strobe.
+step's voltage beats no earlier than that step's strobe. A beat in the same
+cycle as an accepted strobe is taken by the intake that the strobe opens, so
+beat 0 may arrive together with the strobe.
 
 The engine opens its intake when it accepts a strobe. With no intake open it
 keeps ``volt_ready`` high and discards every beat. Once the intake is open,

@@ -253,6 +253,13 @@ module hme_tb;
     end
   end
 
+  // Note a marked beat taken in the cycle of a strobe
+  bit first_beat_at_strobe = 0;
+
+  always @(posedge core_clk)
+    if (step_strobe && volt_valid && volt_first && volt_ready)
+      first_beat_at_strobe <= 1;
+
   // Norton ready patterns
   localparam int READY_ALWAYS = 0;
   localparam int READY_TOGGLE = 1;
@@ -874,6 +881,14 @@ module hme_tb;
       step_records[$].strobe_cycle = core_cycle - 1;
   endtask
 
+  // Queue the beats one edge ahead of the strobe, so that the driver presents beat 0 in the
+  // strobe's own cycle
+  task automatic strobe_with_beats(input logic [31:0] volt [64]);
+    @(negedge core_clk);
+    queue_volts(volt, model_cores, -1);
+    strobe(volt, -1, ACCEPTED);
+  endtask
+
   // Run one step from the case files with its voltages
   task automatic run_file_step(input int step, input int outcome);
     logic [31:0] volt [64];
@@ -1424,6 +1439,18 @@ module hme_tb;
     check_idle_status("after a step with stale beats");
     $display("%s realignment on volt_first done", now());
 
+    // Beat 0 in the cycle of the strobe
+    // The intake lane of the finished step is idle, so the beat waits in the skid buffer until the
+    // lane starts the new step.
+    file_voltages(1, volt);
+    first_beat_at_strobe = 0;
+    strobe_with_beats(volt);
+    wait_beats(4000);
+    if (!first_beat_at_strobe)
+      fail("bench: beat 0 was not driven in the cycle of the strobe");
+    check_idle_status("after a step with beat 0 at its strobe");
+    $display("%s step with beat 0 in the cycle of its strobe done", now());
+
     // volt_valid paused mid-step
     file_voltages(4, volt);
     strobe(volt, -1, ACCEPTED);
@@ -1506,6 +1533,29 @@ module hme_tb;
     repeat (1500) @(posedge core_clk);
     check_counters("after a strobe while disabled");
     $display("%s strobe ignored while disabled", now());
+
+    // Last limb of a step alone in the highest context
+    // Voltages held back after five of seven cores let the last core's limbs load one at a time as
+    // contexts free up. With pauses from 292 to 324 cycles the step's last limb takes the highest
+    // context, and in most of them it issues its last operations with no other context ready.
+    configure(7, model_half_dt, 1);
+    ready_mode = READY_ALWAYS;
+    volt_gap_percent = 0;
+    for (int pause = 292; pause <= 324; pause += 2) begin
+      file_voltages(pause % 6, volt);
+      strobe(volt, -1, ACCEPTED);
+      accepted_before = volt_accepted;
+      queue_volt_range(volt, 0, 20, -1);
+      for (int cycle = 0; cycle < 1000 && volt_accepted - accepted_before < 20; cycle++)
+        @(posedge core_clk);
+      if (volt_accepted - accepted_before != 20)
+        fail($sformatf("%0d beats taken before the pause, expected 20", volt_accepted - accepted_before));
+      repeat (pause) @(posedge core_clk);
+      queue_volt_range(volt, 20, 28, -1);
+      wait_beats(4000);
+    end
+    check_idle_status("after the steps with their last limb alone");
+    $display("%s steps with the last limb alone in the highest context done", now());
 
     // Fewer cores with a new half step
     configure(3, fma(model_half_dt, 32'h3FC0_0000, 32'd0), 1);

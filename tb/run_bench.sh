@@ -14,7 +14,9 @@ cd "$root" || exit 1
 runs=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))') || exit 1
 
 # Build
+# Remove the old binary first, so that a failed build cannot leave it to run.
 mkdir -p "$build/log"
+rm -f "$build/obj/hme_tb"
 echo "building the testbench in $build/obj"
 verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
   --timescale 1ns/1ps --x-initial unique --x-assign unique \
