@@ -171,7 +171,9 @@ proc distance {from to} {
 proc add_mouth_buffer {net loads mouth name} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
-  set mouth_net [odb::dbNet_create $block $name]
+  # Name the net apart from the buffer, since a Verilog netlist cannot give a wire and a cell one name
+  regsub {^clkbuf_} $name clknet_ net_name
+  set mouth_net [odb::dbNet_create $block $net_name]
   $mouth_net setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $mouth_net
