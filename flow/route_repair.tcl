@@ -46,13 +46,15 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators
 
-# Hold the tree's buffers to the fanout limit
-source $::env(HME_ROOT)/flow/clock_fanout.tcl
-set clock_nets [split_clock_fanout 8]
-
 # Repair slews, setup and hold on the extracted wires
 repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 repair_timing -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
+
+# Hold the tree's buffers to the fanout limit
+# This comes after the repairs, since estimates from the global routes stop on EST-0104 or EST-0005 once
+# nets change under them from Tcl.
+source $::env(HME_ROOT)/flow/clock_fanout.tcl
+set clock_nets [split_clock_fanout 8]
 
 # Legalize the new and resized cells
 # Cells that the repair left alone are locked meanwhile, so that the legalizer moves none of their routed wires.
