@@ -113,3 +113,11 @@ record says otherwise. A dash means that the stage did not produce the figure.
      - 0 after 21 rounds at 0.40 and 0.30
      - 597 after 13 rounds, all Metal2 and Metal3
      - 220 bins above 80% cell density after the tree, 32 after placement
+   * - `2026-12-24-tree-density <2026-12-24-tree-density.rst>`_, size-8 tree root, eleven rounds
+     - GDS and full sign-off run without the routed repair, failed
+     - -5.32 (slow, extracted, no repair since the tree)
+     - -824
+     - -0.54 (fast, extracted)
+     - 0
+     - 452 by the router's check, 76 in the GDS
+     - 1,875,470 um2 of cells, 64.8% over the L, 164 bins above 80% after the tree
