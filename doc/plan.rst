@@ -612,10 +612,15 @@ Routing and final views
 Global routing reserves 40% of Metal2 and 30% of Metal3 for pin access and
 5% of Metal4 and Metal5. No timing repair follows global routing, because
 each buffer that it adds is routed again at once and its incremental
-routing stopped on congestion. Detailed routing follows, then fill with
-plain fill cells, and then the one repair of slews, setup and hold on the
-extracted routed wires (``flow/route_repair.tcl``), which reroutes only the
-nets it changes. The final views are written by ``flow/final.tcl`` and not
+routing stopped on congestion. Detailed routing follows for ten rounds,
+then fill with plain fill cells, and then the one repair of slews, setup and
+hold on the extracted routed wires (``flow/route_repair.tcl``). That stage
+reads the extracted wires over global-route estimates, so that the nets it
+changes are estimated from their global routes. It reroutes the nets it
+changes and every net whose wires carry extended points, which a second
+router pass cannot read (DRT-1010). It then inserts the antenna diodes and
+routes them, since the flow's own antenna loop would repeat every round of
+detailed routing. The final views are written by ``flow/final.tcl`` and not
 by the flow's own report step, which stops on the notch's obstructions.
 
 ECO revision
