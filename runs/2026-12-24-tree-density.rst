@@ -206,8 +206,16 @@ repairs. A scratch run of the stage up to the end of its repairs then gave::
     worst slack min 0.05
     tns max -1.12
 
-Legalization and rerouting after the repairs were not run in that order,
-so the stage has still not written a database.
+The whole stage was then started on this run's database. It passed
+legalization (check_placement clean) and removed the wires of 7,588 nets
+for the repair and 2,892 for their extended points, with 4 cells removed.
+Its detailed routing showed no DRT-1010, but its first round stood at
+458,288 violations at 30%, against 13,428 at the same point of the stage's
+first route, and it was stopped there at landing. The stage has still not
+written a database. The next step is to find why so many changed nets
+collide, for example by counting the violations by net, and to reroute
+fewer nets, since every cell that the repair resized or added takes all of
+its nets with it.
 
 Trial ECO
 ---------
@@ -319,8 +327,9 @@ shift simulation and its self-test failed on the netlist names above.
 Not run or not checked
 ----------------------
 
-The second trial of the routed repair on the six-round database was stopped
-in its rerouting round, once it had passed the point of DRT-1010, and the
-stage has not yet written a repaired database. The sign-off run above is on
+The second trial of the routed repair on the six-round database, and the
+run of the whole stage on this run's database, were both stopped in their
+first rerouting round, and the stage has not yet written a repaired
+database. The sign-off run above is on
 the unrepaired database, so its timing, slew and antenna figures show the
 state before any repair after the tree.

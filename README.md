@@ -80,8 +80,9 @@ Open:
   database. It now estimates the nets that it changes from global routes,
   reroutes the nets whose wires the router cannot read again (DRT-1010),
   and inserts the antenna diodes. Its repairs took the eleven-round
-  database to -0.13 ns setup and +0.05 ns hold in a scratch run, but
-  legalization and rerouting after them have not been run in that order.
+  database to -0.13 ns setup and +0.05 ns hold in a scratch run. A run of
+  the whole stage then rerouted 10,480 nets, and its first routing round
+  stood at 458,288 violations at 30%, so it was stopped.
 - The sign-off run's netlist could not be read by Yosys, Verilator or the
   power check, because each open-end clock buffer and its net shared a
   name. The tree step is fixed (commit `1aa77c6`), and the layout has to be
