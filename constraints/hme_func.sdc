@@ -58,12 +58,11 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
   set_max_delay 32.0 -from [get_ports {scan_in[*]}]
 }
 
-# Leave the lockup latch's path into the core_clk flops to the shift mode
-# The latch passes only scan data. Here fab_clk and core_clk are asynchronous, so its fab_clk falling edge
-# would be timed against a core_clk edge at the same instant, and the repair padded it for a hold miss of 0.85 ns
-# that no mode has. In shift both clocks are in phase and the path has half a period of hold margin.
-if {![info exists ::env(SIGNOFF_MODE)]} {
-  set_false_path -from [get_cells scan_lockup_latch] -to [get_clocks core_clk]
-}
+# Bound the lockup latch's path into the core_clk flops
+# The latch passes only scan data, which the core_clk flops take only while scan_en is high. In this mode
+# fab_clk and core_clk are asynchronous, so the path is a crossing like the bridge's. One core period bounds it,
+# and a hold check has no meaning on it. In shift both clocks are in phase and the path is timed with its hold.
+set_max_delay 7.142 -ignore_clock_latency -from [get_cells scan_lockup_latch] -to [get_clocks core_clk]
+set_false_path -hold -from [get_cells scan_lockup_latch] -to [get_clocks core_clk]
 
 source constraints/hme_crossings.tcl
