@@ -94,9 +94,9 @@ export HOLD_SLACK_MARGIN = 0.05
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(HME_ROOT)/flow/route.tcl
-# No repair after global routing. Its hold repair stood for over 20 minutes at one endpoint, since each
-# buffer is routed again at once, and the incremental route after its setup repair ran for 40 minutes and
-# stopped on congestion (GRT-0232). Slews, setup and hold are repaired on the extracted routed wires instead.
+# The flow's own repair inside global routing is off. Its hold repair stood for over 20 minutes at one endpoint,
+# and its incremental route stopped on congestion (GRT-0232). The project's stage after global routing repairs
+# slews, setup and hold on the global-route estimates and lets that route end with some overflow.
 export SKIP_INCREMENTAL_REPAIR = 1
 # Overflow over the macro stacks falls slowly, by about a fifth every five rounds, so global routing gets more rounds.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 80 -congestion_report_iter_step 10 -verbose

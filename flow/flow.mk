@@ -8,7 +8,7 @@ PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(HME_RTL) HME_RTL=$(HME_RTL) NUM_CORES=$(or $(NUM_CORES),8) TMPDIR=/tmp
 
-.PHONY: synth floorplan place cts grt route route-repair finish layout check-floorplan check-floorplan-selftest \
+.PHONY: synth floorplan place cts grt grt-repair route route-repair finish layout check-floorplan check-floorplan-selftest \
   scan-shift scan-shift-selftest scan-stitch-selftest scan-shift-placed
 
 # Each stage starts again from the database of the stage before
@@ -30,9 +30,18 @@ cts:
 	$(FLOW_MAKE) clean_cts
 	$(FLOW_MAKE) do-cts
 
+# The global routes are kept apart as 5_1_global, and the repair on them writes 5_1_grt for detailed routing.
 grt:
-	rm -f $(FLOW_RESULTS)/5_1_grt.odb
+	rm -f $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_global.*
 	$(FLOW_MAKE) do-5_1_grt
+	cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_global.odb
+	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_1_global.sdc
+
+# Repair slews, setup and hold on the global-route estimates
+grt-repair:
+	rm -f $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_repair
+	test -s $(FLOW_RESULTS)/5_1_grt.odb
 
 route:
 	rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb
@@ -57,7 +66,7 @@ finish:
 	$(FLOW_MAKE) do-gds
 
 # Every stage from synthesis to GDS
-layout: synth floorplan place cts grt route route-repair finish
+layout: synth floorplan place cts grt grt-repair route route-repair finish
 
 # Floorplan and scan targets on the placed design
 check-floorplan:

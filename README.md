@@ -136,7 +136,7 @@ placed database, and the floorplan and layout checks with their bad-input
 tests. CI calls it through `.ci/run`.
 
 Other targets: `make model`, `make synth`, `make floorplan`, `make place`,
-`make cts`, `make grt`, `make route`, `make route-repair`, `make finish` (final
+`make cts`, `make grt`, `make grt-repair`, `make route`, `make route-repair`, `make finish` (final
 views and GDS), `make layout` (all of them), `make eco` and `make eco-signoff`
 (the ECO revision on a routed base), `make bench`, `make scan-shift-placed`,
 and `make signoff`, which rebuilds everything from a clean checkout to GDS,
