@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. Each finding below states
 the failing case that was worked through the plan, its severity, what changed,
 and the test or run in this repository that covers it. Findings R1 to R11
-come from the first review and S1 to S5 from a second review of the plan. F
+come from the first review and S1 to S8 from a second review of the plan. F
 rows are faults found by the project's own work.
 
 The bench runs named below are the ``+test=`` runs of ``tb/hme_tb.sv``.
@@ -193,6 +193,10 @@ Second review
        state reaches the fabric through a synchronizer that the fabric reset
        clears.
      - minor
-     - Open. The interface guide must state how soon the bit clears, and
-       the bench then tests it; the bench accepts either value today.
-     - ``window`` run (accepts either value).
+     - The interface guide now states that, while ``core_rst_n`` stays high,
+       the bit clears on the 2nd ``fab_clk`` edge after the edge that
+       releases the fabric logic, and that a read whose address phase ends
+       on or before that edge returns 1.
+     - ``window`` run (a ``FAB_STATUS`` read with its address phase on each
+       edge from the fabric release to the one after the clearing edge,
+       expecting 1 up to the clearing edge and 0 after it).

@@ -93,23 +93,23 @@ addresses on ``ahb_haddr``. ``ID`` and ``FAB_STATUS`` are in the fabric
 domain and answer without wait states. Every other register and every memory
 is reached through the bridge into the core domain, with wait states.
 
-=========== ====== ====== ================================================
-Address     Name   Access Fields
-=========== ====== ====== ================================================
-0x0000      ID            read-only ``0x484D4531``
-0x0004      FAB_STATUS    [0] CORE_RESET: the core domain is in reset
-0x0010      CTRL          [0] ENABLE (reset 0), [6:4] CORES_M1, active
-                          cores minus one (reset 7)
-0x0014      STATUS        [0] BUSY, a step is computing; [1] STREAMING,
-                          Norton beats of a step are pending; [2] OVERRUN,
-                          sticky, write 1 to clear it and OVERRUN_COUNT;
-                          [3] STATE_BANK; [4] NORTON_BANK
-0x0018      OVERRUN_COUNT read-only, 16 bits, saturating
-0x001C      STEP_COUNT    read-only, accepted strobes
-0x0020      HALF_DT       FP32 half step for the intake (reset 0)
-0x0024      LAST_CYCLES   read-only, cycles from the accepted strobe to
-                          the last Norton beat of the last finished step
-=========== ====== ====== ================================================
+======= ============= ====================================================
+Address Name          Fields
+======= ============= ====================================================
+0x0000  ID            read-only ``0x484D4531``
+0x0004  FAB_STATUS    [0] CORE_RESET: the core domain is in reset
+0x0010  CTRL          [0] ENABLE (reset 0), [6:4] CORES_M1, active cores
+                      minus one (reset 7)
+0x0014  STATUS        [0] BUSY, a step is computing; [1] STREAMING, Norton
+                      beats of a step are pending; [2] OVERRUN, sticky,
+                      write 1 to clear it and OVERRUN_COUNT;
+                      [3] STATE_BANK; [4] NORTON_BANK
+0x0018  OVERRUN_COUNT read-only, 16 bits, saturating
+0x001C  STEP_COUNT    read-only, accepted strobes
+0x0020  HALF_DT       FP32 half step for the intake (reset 0)
+0x0024  LAST_CYCLES   read-only, cycles from the accepted strobe to the last
+                      Norton beat of the last finished step
+======= ============= ====================================================
 
 Writes to read-only registers are ignored and answered OKAY. ``CTRL`` and
 ``HALF_DT`` are sampled when a strobe is accepted, so a change applies from
@@ -209,3 +209,13 @@ Reset           Assertion      Release                           Minimum
 
 ``core_clk`` must run while ``core_rst_n`` is low. The AHB master must keep
 the bus idle while ``fab_rst_n`` is low, as AHB-Lite requires.
+
+After a fabric reset, ``FAB_STATUS.CORE_RESET`` reads 1 until the fabric side
+has seen the ``core_rst_n`` pin again, even if the core keeps running. With
+``core_rst_n`` high throughout, the bit clears on the 2nd ``fab_clk`` edge
+after the edge that releases the fabric logic, which is the 4th or 5th edge
+after ``fab_rst_n`` rises. It then reads 0 for as long as ``core_rst_n`` stays
+high. A read outside the release window returns the bit as it stood before
+the edge that ends its address phase. So you read 1 if your address phase ends
+in the release window or on any edge up to and including the clearing edge,
+and 0 on every later read.

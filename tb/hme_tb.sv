@@ -210,6 +210,13 @@ module hme_tb;
     else if (fab_high_edges < 1000)
       fab_high_edges <= fab_high_edges + 1;
 
+  // Fabric edge of the last FAB_STATUS address phase
+  int fab_status_edge = 0;
+
+  always @(posedge fab_clk)
+    if (ahb_hsel && ahb_htrans[1] && ahb_hready && ahb_haddr == FAB_STATUS_ADDRESS)
+      fab_status_edge <= fab_high_edges + 1;
+
   // Ports stay quiet in reset and in the release window
   always @(posedge core_clk)
     if (streams_checked) begin
@@ -2268,10 +2275,17 @@ module hme_tb;
     core_rst_n = 1;
   endtask
 
+  // CORE_RESET after a fabric reset
+  // The pin rises mid-cycle in these runs, so the fabric logic is released on the 2nd edge and
+  // not the 3rd. The bit then clears two edges later, when the synchronizer has taken the core pin.
+  localparam int FAB_RELEASE_EDGE = 2;
+  localparam int CORE_SEEN_EDGES = 2;
+
   task automatic test_window();
     logic [31:0] data, value;
     logic [15:0] address;
     logic [31:0] volt [64];
+    logic core_reset_expected;
     int result, waits, overruns;
 
     start("workload");
@@ -2344,12 +2358,17 @@ module hme_tb;
       pulse_fab_reset(4.0 * fab_period - 0.2);
       repeat (lateness) @(posedge fab_clk);
 
-      // CORE_RESET may read 1 until the fabric side has seen the core reset pin again
+      // CORE_RESET around the fabric release
       ahb_transfer(0, FAB_STATUS_ADDRESS, fault_name == "fab_status" ? 3'd0 : 3'd2, 32'd0, data, result, waits);
+      core_reset_expected = fab_status_edge <= FAB_RELEASE_EDGE + CORE_SEEN_EDGES;
       if (result != OKAY || data[31:1] !== 31'd0)
         fail($sformatf("FAB_STATUS read %0d cycles after the fabric release: response %0d, data %h", lateness, result,
                        data));
-      $display("%s FAB_STATUS read %0d cycles after the fabric release: %h", now(), lateness, data);
+      else if (data[0] !== core_reset_expected)
+        fail($sformatf("FAB_STATUS read on edge %0d after fab_rst_n rose: CORE_RESET %b, expected %b",
+                       fab_status_edge, data[0], core_reset_expected));
+      $display("%s FAB_STATUS read %0d cycles after the fabric release, on edge %0d: %h", now(), lateness,
+               fab_status_edge, data);
       wait_core_ready();
       @(posedge fab_clk);
       #(fab_period * 0.6);
