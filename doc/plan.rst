@@ -353,20 +353,20 @@ All memories are single-port IHP macros behind the wrappers ``sram_64x64``,
 and ``A_DLY`` to 1, drives the bit mask from logic, and asserts that the
 macro never sees a read and a write in one cycle.
 
-================= ================== ========================================
-Memory            Macros             Word layout
-================= ================== ========================================
-Limb state        ``limb_state0/1``  word 2l: H [31:0], M [63:32];
-                                     word 2l+1: Mirr [31:0], flux [63:32]
+================= ==================== ========================================
+Memory            Macros               Word layout
+================= ==================== ========================================
+Limb state        ``limb_state0/1``    word 2l: H [31:0], M [63:32];
+                                       word 2l+1: Mirr [31:0], flux [63:32]
 Winding state     ``winding_state0/1`` word w: lambda [31:0], h [63:32]
-Parameters        ``param0..2``      macro m, word 2l+h: P(4m+2h) [31:0],
-                                     P(4m+2h+1) [63:32]
-Coupling          ``coupling0/1``    macro m, word 2l+h: C[l][4m+2h] [31:0],
-                                     C[l][4m+2h+1] [63:32]
-Norton outputs    ``norton0/1``      word w: G [31:0], J [63:32]
-Exponential table ``exp_table``      word i: EXP[i]
-Reciprocal seeds  ``recip_table``    word i: RECIP[i]
-================= ================== ========================================
+Parameters        ``param0..2``        macro m, word 2l+h: P(4m+2h) [31:0],
+                                       P(4m+2h+1) [63:32]
+Coupling          ``coupling0/1``      macro m, word 2l+h: C[l][4m+2h] [31:0],
+                                       C[l][4m+2h+1] [63:32]
+Norton outputs    ``norton0/1``        word w: G [31:0], J [63:32]
+Exponential table ``exp_table``        word i: EXP[i]
+Reciprocal seeds  ``recip_table``      word i: RECIP[i]
+================= ==================== ========================================
 
 The limb-state, winding-state and Norton memories are ping-pong banks. A step
 reads the state bank of the step's parity and writes the other. The state
@@ -610,18 +610,30 @@ Routing and final views
 -----------------------
 
 Global routing reserves 40% of Metal2 and 30% of Metal3 for pin access and
-5% of Metal4 and Metal5. No timing repair follows global routing, because
-each buffer that it adds is routed again at once and its incremental
-routing stopped on congestion. Detailed routing follows for ten rounds,
-then fill with plain fill cells, and then the one repair of slews, setup and
-hold on the extracted routed wires (``flow/route_repair.tcl``). That stage
-reads the extracted wires over global-route estimates, so that the nets it
-changes are estimated from their global routes. It reroutes the nets it
-changes and every net whose wires carry extended points, which a second
-router pass cannot read (DRT-1010). It then inserts the antenna diodes and
-routes them, since the flow's own antenna loop would repeat every round of
-detailed routing. The final views are written by ``flow/final.tcl`` and not
-by the flow's own report step, which stops on the notch's obstructions.
+5% of Metal4 and Metal5. The flow's own repair inside global routing is off,
+because each buffer that it adds is routed again at once and its incremental
+routing stopped on congestion. The project's stage after it
+(``flow/grt_repair.tcl``, ``make grt-repair``) repairs slews, setup and hold
+on the global-route estimates first and only then routes the changed nets
+incrementally and repairs their antennas. The global routes before the repair
+are kept as ``5_1_global``, so that a change to the repair starts from them.
+
+Detailed routing follows for ten rounds, then fill with plain fill cells,
+and then the repair of slews, setup and hold on the extracted routed wires
+(``flow/route_repair.tcl``). That stage reads the extracted wires over
+global-route estimates, so that the nets it changes are estimated from their
+global routes. A second detailed route in a new session routes every net that
+has a global route, whether or not it is routed already, so the stage removes
+the global routes of every net that keeps its wires. Three kinds of net are
+routed again: the nets that the repair changed, every net whose wires carry
+extended points, which a second router pass cannot read (DRT-1010), and the
+tree nets with a non-default rule, which the router checks against their own
+buffers when it does not route them. The ECO script routes its changes in the
+same way (``flow/reroute.tcl``). The routed repair then inserts the antenna
+diodes and routes them, since the flow's own antenna loop would repeat every
+round of detailed routing. The final views are written by ``flow/final.tcl``
+and not by the flow's own report step, which stops on the notch's
+obstructions.
 
 ECO revision
 ------------
