@@ -624,16 +624,18 @@ and then the repair of slews, setup and hold on the extracted routed wires
 global-route estimates, so that the nets it changes are estimated from their
 global routes. A second detailed route in a new session routes every net that
 has a global route, whether or not it is routed already, so the stage removes
-the global routes of every net that keeps its wires. Three kinds of net are
-routed again: the nets that the repair changed, every net whose wires carry
-extended points, which a second router pass cannot read (DRT-1010), and the
-tree nets with a non-default rule, which the router checks against their own
-buffers when it does not route them. The ECO script routes its changes in the
-same way (``flow/reroute.tcl``). The routed repair then inserts the antenna
-diodes and routes them, since the flow's own antenna loop would repeat every
-round of detailed routing. The final views are written by ``flow/final.tcl``
-and not by the flow's own report step, which stops on the notch's
-obstructions.
+the global routes of every net that keeps its wires
+(``flow/reroute.tcl``). Those nets also lose any non-default rule of the
+tree, since the router would check them against their own buffers with the
+rule's spacing. Their wires keep the rule's spacing. The nets routed again
+are the nets that the repair changed, every net whose wires carry extended
+points, which a second router pass cannot read (DRT-1010), and every net in
+a violation that the first detailed route left. The stage then inserts the
+antenna diodes with every other cell locked and routes their nets in the
+same way, since the flow's own antenna loop would repeat every round of
+detailed routing. The ECO script routes its changes with the same steps.
+The final views are written by ``flow/final.tcl`` and not by the flow's own
+report step, which stops on the notch's obstructions.
 
 ECO revision
 ------------

@@ -352,13 +352,12 @@ foreach name [dict keys $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO: [dict size $touched] nets rerouted"
 
-# Route the changed nets
-global_route -end_incremental -congestion_iterations 20 -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-  -droute_end_iter $::env(HME_ECO_ROUTE_END_ITERATION) -verbose 1
+# Route the changed nets again, with the nets whose wires cannot be read back
+source $::env(HME_ROOT)/flow/reroute.tcl
+set extended [remove_unreadable_wires $block]
+puts "ECO: [dict size $touched] nets rerouted for the ECO, $extended for their extended points"
+route_open_nets $block 6_eco $::env(HME_ECO_ROUTE_END_ITERATION)
 
 # Refill the rows and reconnect the supplies
 filler_placement $::env(FILL_CELLS)

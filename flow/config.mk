@@ -107,7 +107,8 @@ export DETAILED_ROUTE_END_ITERATION = 10
 # The flow's antenna repair after detailed routing would run the router again through all of the stage's
 # rounds, up to three times, so the routed repair inserts the diodes and routes them in rounds of its own.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# Rounds of detailed routing after the routed repair, and again after its antenna diodes
-export REPAIR_ROUTE_END_ITERATION = 10
+# Rounds of detailed routing after the routed repair, and again after its antenna diodes. The first round
+# passes over the whole die, and took 5.5 minutes at three threads for 293 rerouted nets in a trial.
+export REPAIR_ROUTE_END_ITERATION = 5
 # Decap cells break the kit's rule M1.b, so the rows are filled with plain fill cells.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -103,39 +103,16 @@ foreach net [dict values $touched_nets] {
   }
 }
 
-# Remove the wires that carry extended points
-# A second detailed route stops on DRT-1010 (a non-orthogonal wire) in some such wires that the first wrote,
-# all of them at macro and port pins, so those nets are routed again too.
-set decoder [odb::dbWireDecoder]
-set extended 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  $decoder begin $wire
-  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$op == $odb::dbWireDecoder_POINT_EXT} {
-      odb::dbWire_destroy $wire
-      incr extended
-      break
-    }
-  }
-}
-puts "Routed repair: [dict size $touched_nets] nets rerouted for the repair, $extended for their extended points, $removed_cells cells removed"
-
-# Route the changed nets
-# The incremental global route may end with some overflow, which detailed routing then resolves. After the
-# setup repair of the global-route stage it ran for 40 minutes and stopped on congestion (GRT-0232).
-global_route -end_incremental -congestion_iterations 20 -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_repair.log \
-  -droute_end_iter $::env(REPAIR_ROUTE_END_ITERATION) -verbose 1
+# Route the changed nets again, with the nets whose wires cannot be read back
+source $::env(HME_ROOT)/flow/reroute.tcl
+set extended [remove_unreadable_wires $block]
+set violating [remove_violating_wires $block $::env(REPORTS_DIR)/5_route_drc.rpt]
+puts "Routed repair: [dict size $touched_nets] nets rerouted for the repair, $extended for their extended points,\
+  $violating for their router violations, $removed_cells cells removed"
+route_open_nets $block 5_4_repair $::env(REPAIR_ROUTE_END_ITERATION)
 
 # Repair antennas on the routed wires
-if {[repair_antennas]} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_antenna_drc.rpt -droute_end_iter $::env(REPAIR_ROUTE_END_ITERATION) -verbose 1
-}
+repair_routed_antennas $block 5_4_antenna $::env(REPAIR_ROUTE_END_ITERATION)
 
 # Refill the rows and reconnect the supplies
 filler_placement $fill_masters
