@@ -93,15 +93,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Open the global routes for change
-source $::env(FASTROUTE_TCL)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -start_incremental
+source $::env(HME_ROOT)/flow/reroute.tcl
 
-# Read the base's wires over global-route estimates
+# Read the base's wires over placement estimates
 # The estimates serve only the nets that the repair changes. Without them the repair falls back to
-# wire-load models (EST-0027) and buffers long nets as if they were short.
-estimate_parasitics -global_routing
+# wire-load models (EST-0027) and buffers long nets as if they were short. Global-route estimates
+# stopped the repair, since the routes read back from the guides did not reach every pin of some nets
+# (RSZ-0074, GRT-0703).
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $base/6_final.spef
 }
@@ -354,7 +353,6 @@ foreach name [dict keys $touched] {
 }
 
 # Route the changed nets again, with the nets whose wires cannot be read back
-source $::env(HME_ROOT)/flow/reroute.tcl
 set extended [remove_unreadable_wires $block]
 puts "ECO: [dict size $touched] nets rerouted for the ECO, $extended for their extended points"
 route_open_nets $block 6_eco $::env(HME_ECO_ROUTE_END_ITERATION)

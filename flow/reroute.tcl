@@ -24,13 +24,18 @@ proc remove_unreadable_wires {block} {
 }
 
 # Route every net that has no wires
-# Detailed routing routes every net that has a global route, and a net that keeps its wires would be routed
-# a second time over them (458,288 violations at 30% of the first round in a trial), so the global routes of
-# the nets with wires are removed first. The router also checks a net that it does not route against its own
-# buffers' pins with its non-default rule's spacing, which gave 3,549 false Metal1 spacing hits on the tree's
-# nets in a trial. The nets that keep their wires therefore lose the rule, and their wires keep its spacing.
+# Global routing takes only the nets without wires. The routes read back from the guides of a routed
+# database did not reach every pin of some nets, and incremental global routing stopped on them (RSZ-0074,
+# GRT-0703), so the routes are made afresh here. Detailed routing routes every net that has a global route,
+# and a net that keeps its wires would be routed a second time over them (458,288 violations at 30% of the
+# first round in a trial), so the global routes of the nets with wires are removed first. The router also
+# checks a net that it does not route against its own buffers' pins with its non-default rule's spacing,
+# which gave 3,549 false Metal1 spacing hits on the tree's nets in a trial. The nets that keep their wires
+# therefore lose the rule, and their wires keep its spacing.
 proc route_open_nets {block name end_iteration} {
-  global_route -end_incremental -congestion_iterations 20 -allow_congestion \
+  source $::env(FASTROUTE_TCL)
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  global_route -congestion_iterations 20 -allow_congestion -verbose \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_$name.rpt
   set kept 0
   set rule_nets 0
@@ -62,7 +67,6 @@ proc repair_routed_antennas {block name end_iteration} {
       lappend locked $inst
     }
   }
-  global_route -start_incremental
   set violations [repair_antennas]
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -87,7 +91,6 @@ proc repair_routed_antennas {block name end_iteration} {
   }
   puts "Rerouting: [dict size $diode_nets] nets with new antenna diodes"
   if {[dict size $diode_nets] == 0} {
-    global_route -end_incremental
     return 0
   }
   route_open_nets $block $name $end_iteration

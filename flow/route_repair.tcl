@@ -28,15 +28,14 @@ set fill_masters $::env(FILL_CELLS)
 remove_fillers
 set before [cell_states $block]
 
-# Open the global routes for change
-source $::env(FASTROUTE_TCL)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -start_incremental
+source $::env(HME_ROOT)/flow/reroute.tcl
 
-# Read the extracted wires over global-route estimates
+# Read the extracted wires over placement estimates
 # The estimates serve only the nets that the repair changes. Without them the repair falls back to
-# wire-load models (EST-0027) and buffers long nets as if they were short.
-estimate_parasitics -global_routing
+# wire-load models (EST-0027) and buffers long nets as if they were short. Global-route estimates
+# stopped the repair, since the routes read back from the guides did not reach every pin of some nets
+# (RSZ-0074, GRT-0703).
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_routed.spef
 }
@@ -51,8 +50,8 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 repair_timing -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
 
 # Hold the tree's buffers to the fanout limit
-# This comes after the repairs, since estimates from the global routes stop on EST-0104 or EST-0005 once
-# nets change under them from Tcl.
+# This comes after the repairs, since the global-route estimates of an earlier version stopped on EST-0104
+# or EST-0005 once nets had changed under them from Tcl.
 source $::env(HME_ROOT)/flow/clock_fanout.tcl
 set clock_nets [split_clock_fanout 8]
 
@@ -104,7 +103,6 @@ foreach net [dict values $touched_nets] {
 }
 
 # Route the changed nets again, with the nets whose wires cannot be read back
-source $::env(HME_ROOT)/flow/reroute.tcl
 set extended [remove_unreadable_wires $block]
 set violating [remove_violating_wires $block $::env(REPORTS_DIR)/5_route_drc.rpt]
 puts "Routed repair: [dict size $touched_nets] nets rerouted for the repair, $extended for their extended points,\
