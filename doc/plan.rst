@@ -618,24 +618,28 @@ on the global-route estimates first and only then routes the changed nets
 incrementally and repairs their antennas. The global routes before the repair
 are kept as ``5_1_global``, so that a change to the repair starts from them.
 
-Detailed routing follows for ten rounds, then fill with plain fill cells,
+Detailed routing follows for eleven rounds, then fill with plain fill cells,
 and then the repair of slews, setup and hold on the extracted routed wires
-(``flow/route_repair.tcl``). That stage reads the extracted wires over
-global-route estimates, so that the nets it changes are estimated from their
-global routes. A second detailed route in a new session routes every net that
-has a global route, whether or not it is routed already, so the stage removes
-the global routes of every net that keeps its wires
-(``flow/reroute.tcl``). Those nets also lose any non-default rule of the
-tree, since the router would check them against their own buffers with the
-rule's spacing. Their wires keep the rule's spacing. The nets routed again
-are the nets that the repair changed, every net whose wires carry extended
-points, which a second router pass cannot read (DRT-1010), and every net in
-a violation that the first detailed route left. The stage then inserts the
-antenna diodes with every other cell locked and routes their nets in the
-same way, since the flow's own antenna loop would repeat every round of
-detailed routing. The ECO script routes its changes with the same steps.
-The final views are written by ``flow/final.tcl`` and not by the flow's own
-report step, which stops on the notch's obstructions.
+(``flow/route_repair.tcl``). The routed wires are extracted first in a
+session of their own (``flow/route_extract.tcl``), since extraction rewrites
+the wires in memory and a detailed route after it in the same session found
+two million violations. The repair reads the extracted wires over placement
+estimates, which serve the nets that it changes. Global-route estimates
+would rest on routes read back from the guides, which miss a pin of some
+nets. A second detailed route in a new session routes every net that has a
+global route, whether or not it is routed already, so the stage removes the
+global routes of every net that keeps its wires (``flow/reroute.tcl``).
+Those nets also lose any non-default rule of the tree, since the router
+would check them against their own buffers with the rule's spacing. Their
+wires keep the rule's spacing. The nets that it routes again get fresh
+global routes first. They are the nets that the repair changed, every net
+whose wires carry extended points, which a second router pass cannot read
+(DRT-1010), and every net in a violation that the first detailed route left.
+The stage then inserts the antenna diodes with every other cell locked and
+routes their nets in the same way, since the flow's own antenna loop would
+repeat every round of detailed routing. The ECO script routes its changes
+with the same steps. The final views are written by ``flow/final.tcl`` and
+not by the flow's own report step, which stops on the notch's obstructions.
 
 ECO revision
 ------------

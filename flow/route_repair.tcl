@@ -6,12 +6,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
 
-# Extract the routed wires
-# The kit's extraction rules have one nominal corner, so both corners read the same parasitics.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_routed.spef
-
 # Note every cell's master and place
 proc cell_state {inst} {
   set location [$inst getLocation]
@@ -121,6 +115,7 @@ write_db $::env(RESULTS_DIR)/5_4_repair.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_repair.sdc
 
 # Report the result on fresh parasitics
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_repair.spef
 foreach corner {slow fast} {
