@@ -98,11 +98,12 @@ First review
      - minor
      - Macro input hold is repaired with budgeted delay, and fast-corner hold
        is measured at 60 ps before the freeze.
-     - ``make hold-margin`` on a routed database. On the six-round database
-       of run record 2026-12-24 first sign-off, 79 endpoints fail hold at
-       40 ps (worst -0.281 ns) and 113 at 60 ps (worst -0.301 ns), against
-       the 9,967 changes that 4% of its 249,175 instances allows. That database's
-       routing is unfinished, so the figure is not final.
+     - ``make hold-margin`` on a routed database. On the database of run
+       record 2026-12-25 repair before routing, 94 endpoints fail hold at
+       40 ps (worst -0.353 ns) and 135 at 60 ps (worst -0.373 ns), against
+       the 10,550 changes that 4% of its 263,767 instances allows. That
+       database's routing is unfinished and it has had no repair on its
+       routed wires, so the figure is not final.
    * - R11
      - A box sized by a utilization setting gives arms narrower than a macro.
      - minor

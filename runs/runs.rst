@@ -121,3 +121,11 @@ record says otherwise. A dash means that the stage did not produce the figure.
      - 0
      - 452 by the router's check, 76 in the GDS
      - 1,875,470 um2 of cells, 64.8% over the L, 164 bins above 80% after the tree
+   * - `2026-12-25-repair-before-routing <2026-12-25-repair-before-routing.rst>`_, repair on the global routes, eleven rounds
+     - GDS and full sign-off run without the routed repair, failed
+     - -1.28 (slow, extracted)
+     - -95.5
+     - -0.30 (fast, extracted)
+     - 0
+     - 649 by the router's check, 106 in the GDS
+     - 1,905,764 um2 of cells, 65.6% over the L
