@@ -303,4 +303,38 @@ Not run
 -------
 
 The ECO and its sign-off run were not made on this database. The routed
-repair's database had only the partial sign-off run below.
+repair's database had only a partial sign-off run (``--only
+slack,electrical,antenna,clocks,routing,drc,lvs``) on commit ``146fbff``,
+which confirmed the figures of the stage's own report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before the routed repair
+     - After it
+   * - setup, slow corner, func
+     - -1.28 ns, 342 endpoints
+     - -3.01 ns, 461 endpoints, TNS -348.4 ns
+   * - hold, fast corner, func
+     - -0.30 ns, 69 endpoints
+     - -1.12 ns, 121 endpoints
+   * - slew pins over 1.2 ns, slow
+     - 207
+     - 665, worst 4.17 ns
+   * - antennas
+     - 279 nets
+     - 32 nets
+   * - port register skew
+     - 0.82 ns
+     - 0.84 ns
+   * - routing (sign-off check)
+     - 0 open nets, 210 short hits, 158 spacing hits
+     - 58 open nets, 801 short hits (476 shorted pairs), 176 spacing hits,
+       62 Metal1 min-area hits
+
+Its DRC and LVS checks were stopped unfinished at landing. The 58 open nets
+(``_109827_``: ``_191514_/B`` on Metal1 does not reach ``_191534_/A``) and
+the Metal1 shorts and min-area hits, which no earlier database had, suggest
+the diode step's rerouting as their cause. That has not been checked.
+

@@ -85,7 +85,8 @@ Open:
   a database. Its timing is worse than before the repair (setup -2.37 ns,
   hold -1.28 ns, slews up to 3.73 ns), because the rerouted nets took
   detours through the full bins, and its antenna step found 1,686 more nets
-  without wires than it had changed. It ended with 2,472 router violations.
+  without wires than it had changed. It ended with 2,472 router violations,
+  and a partial sign-off run on it found 58 open nets.
 - Setup misses by 1.28 ns at the slow corner on the pick path, and hold by
   0.30 ns at the fast corner, on the latest database, which has had no repair
   on its routed wires. The hold repair of the routed repair and of the
