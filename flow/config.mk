@@ -83,8 +83,12 @@ export MAX_ROUTING_LAYER = Metal5
 # every 200 um gave 146,000 um2 and 0.4 ns less latency in a trial on the placed database.
 # The root buffer type also drives the first level of every gated branch (2,054 size-16 buffers), so the
 # root is size 8 too. That took the tree to 101,000 um2, with the same latency and 73 fewer hold buffers.
+# The tree builder gives the upper half of every tree's levels a rule of doubled spacing by default. Those
+# nets run through the context register array, and after eleven routing rounds 439 of the 649 violations
+# were between 53 such nets and their neighbours, so the tree is built without the rule.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 200 -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_buffer sg13g2_buf_4
+  -distance_between_buffers 200 -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_buffer sg13g2_buf_4 \
+  -apply_ndr none
 # The flow's own repair after the tree would time the ports against ideal clocks, so the project's hook reads the constraints again first.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HME_ROOT)/flow/cts.tcl
