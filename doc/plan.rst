@@ -592,6 +592,12 @@ on its side, and every sink keeps its number of stages. Left to itself the
 builder used ``sg13g2_buf_16`` at every level, a tenth of the cell area in
 the register arrays (run record 2026-12-24 first sign-off).
 
+The tree's nets get no non-default rule. By default the builder gives the
+upper half of each tree's levels doubled spacing on every layer, and in the
+context register array those nets carried 439 of the 649 violations that
+eleven rounds of detailed routing left (run record 2026-12-25 tree without
+spacing rule).
+
 The macros block Metal1 to Metal4, so a clock wire can reach a channel
 between two macros, or the strip between a stack and the core edge, only
 through its open end. The tree builder places its buffers as if wires could
@@ -629,12 +635,13 @@ would rest on routes read back from the guides, which miss a pin of some
 nets. A second detailed route in a new session routes every net that has a
 global route, whether or not it is routed already, so the stage removes the
 global routes of every net that keeps its wires (``flow/reroute.tcl``).
-Those nets also lose any non-default rule of the tree, since the router
-would check them against their own buffers with the rule's spacing. Their
-wires keep the rule's spacing. The nets that it routes again get fresh
-global routes first. They are the nets that the repair changed, every net
-whose wires carry extended points, which a second router pass cannot read
-(DRT-1010), and every net in a violation that the first detailed route left.
+On a database built with the tree's rule, those nets also lose the rule,
+since the router would check them against their own buffers with the rule's
+spacing, and their wires keep the rule's spacing. The nets that it routes again get fresh
+global routes first. They are the nets that the repair changed and every
+net in a violation that the first detailed route left. Wires with extended
+points at macro and port pins read back without error once the extraction
+is out of the session, so those nets keep their wires.
 The stage then inserts the antenna diodes with every other cell locked and
 routes their nets in the same way, since the flow's own antenna loop would
 repeat every round of detailed routing. The ECO script routes its changes

@@ -352,9 +352,8 @@ foreach name [dict keys $touched] {
   }
 }
 
-# Route the changed nets again, with the nets whose wires cannot be read back
-set extended [remove_unreadable_wires $block]
-puts "ECO: [dict size $touched] nets rerouted for the ECO, $extended for their extended points"
+# Route the changed nets again
+puts "ECO: [dict size $touched] nets rerouted for the ECO"
 route_open_nets $block 6_eco $::env(HME_ECO_ROUTE_END_ITERATION)
 
 # Refill the rows and reconnect the supplies

@@ -1,28 +1,5 @@
 # Rerouting on a routed database
 
-# Remove the wires that a second detailed route cannot read
-# A second detailed route stops on DRT-1010 (a non-orthogonal wire) in some wires with extended points that
-# the first wrote, all of them at macro and port pins, so those nets are routed again. Returns their count.
-proc remove_unreadable_wires {block} {
-  set decoder [odb::dbWireDecoder]
-  set extended 0
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
-    $decoder begin $wire
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-      if {$op == $odb::dbWireDecoder_POINT_EXT} {
-        odb::dbWire_destroy $wire
-        incr extended
-        break
-      }
-    }
-  }
-  return $extended
-}
-
 # Route every net that has no wires
 # Global routing takes only the nets without wires. The routes read back from the guides of a routed
 # database did not reach every pin of some nets, and incremental global routing stopped on them (RSZ-0074,

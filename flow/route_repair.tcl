@@ -96,11 +96,10 @@ foreach net [dict values $touched_nets] {
   }
 }
 
-# Route the changed nets again, with the nets whose wires cannot be read back
-set extended [remove_unreadable_wires $block]
+# Route the changed nets again, with the nets in router violations
 set violating [remove_violating_wires $block $::env(REPORTS_DIR)/5_route_drc.rpt]
-puts "Routed repair: [dict size $touched_nets] nets rerouted for the repair, $extended for their extended points,\
-  $violating for their router violations, $removed_cells cells removed"
+puts "Routed repair: [dict size $touched_nets] nets rerouted for the repair, $violating for their router violations,\
+  $removed_cells cells removed"
 route_open_nets $block 5_4_repair $::env(REPAIR_ROUTE_END_ITERATION)
 
 # Repair antennas on the routed wires

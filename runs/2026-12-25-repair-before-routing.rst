@@ -181,10 +181,15 @@ The extraction now runs in a session of its own (``flow/route_extract.tcl``,
 ``make route-repair`` runs both). The repair then reports, on the extracted
 wires, -0.77 ns setup (TNS -19.8 ns) and -0.35 ns hold, and it changed 1,892
 nets: 185 buffers and 255 resized cells for slews, then 52 resized cells,
-2 buffers and 33 pin swaps for setup, with 7 buffers removed. Its hold repair inserted buffers and then took every one of them
-back, ending at -0.197 ns (``Unable to repair all hold checks within
-margin``), and the same happened in the repair on the global routes. The
-cause has not been looked at.
+2 buffers and 33 pin swaps for setup, with 7 buffers removed. Its hold
+repair ended at -0.197 ns (``Unable to repair all hold checks within
+margin``), and its last line reports only the buffers of its last pass
+(``Inserted 4 hold buffers`` in the repair on the global routes). This
+record first read that line as the repair taking its buffers back. A later
+count of the ``hold`` instances in the databases shows that both repairs
+kept them: 2,087 to 2,823 in the repair on the global routes and 2,823 to
+3,154 in the routed repair. What stops the worst endpoints has not been
+looked at.
 
 With the extraction in its own session, the stage wrote its database in 43
 minutes at 10 threads. The violations after each of its six rounds, and of
