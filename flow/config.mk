@@ -26,6 +26,8 @@ export ADDITIONAL_SLOW_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(nam
 export ADDITIONAL_FAST_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_fast_1p32V_m55C.lib)
 export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 export CORNERS = slow fast
+# Wire estimates carry the sign-off's capacitance at each corner
+export LAYER_PARASITICS_FILE = $(HME_ROOT)/flow/wire_rc.tcl
 
 # Run
 export NUM_CORES ?= 8

@@ -49,7 +49,7 @@ route:
 
 # Repair the last timing misses on the extracted routed wires
 route-repair:
-	rm -f $(FLOW_RESULTS)/5_4_repair.* $(FLOW_RESULTS)/5_4_routed.spef
+	rm -f $(FLOW_RESULTS)/5_4_repair* $(FLOW_RESULTS)/5_4_routed*.spef
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
 	test -s $(FLOW_RESULTS)/5_4_repair.odb

@@ -31,7 +31,7 @@ source $::env(HME_ROOT)/flow/reroute.tcl
 # (RSZ-0074, GRT-0703).
 estimate_parasitics -placement
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_routed.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_routed_$corner.spef
 }
 puts "Routed repair: slack before"
 report_worst_slack -max
@@ -117,8 +117,12 @@ write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_repair.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_repair.spef
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $::env(RESULTS_DIR)/5_4_repair_slow.spef
+adjust_rc -cc_factor 0.88 -gndc_factor 0.88
+write_spef $::env(RESULTS_DIR)/5_4_repair_fast.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_repair.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_repair_$corner.spef
 }
 puts "Routed repair: slack after"
 report_worst_slack -max

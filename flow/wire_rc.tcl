@@ -1,0 +1,27 @@
+# Wire parasitics by corner
+
+# Take the kit flow's layer values
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Scale the wire capacitance to the sign-off's corners
+# The kit's extraction rules are nominal, and the sign-off times the slow corner at 1.12 and the fast corner
+# at 0.88 times their capacitance. With nominal estimates every repair aimed at the typical wire, and the
+# setup miss grew by 0.5 ns between the flow's extraction and the sign-off's. Each of the kit flow's
+# commands is given again for each corner with its capacitance scaled.
+set platform_rc [open $::env(PLATFORM_DIR)/setRC.tcl]
+set rc_lines [split [read $platform_rc] "\n"]
+close $platform_rc
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  foreach line $rc_lines {
+    if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line]} {
+      continue
+    }
+    set words [regexp -all -inline {\S+} $line]
+    set index [lsearch -exact $words -capacitance]
+    if {$index >= 0} {
+      incr index
+      lset words $index [expr {[lindex $words $index] * $scale}]
+    }
+    {*}$words -corner $corner
+  }
+}
