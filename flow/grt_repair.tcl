@@ -36,8 +36,11 @@ check_placement -verbose
 global_route -end_incremental -congestion_iterations 20 -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair_timing.rpt
 
-# Repair antennas on the nets that changed
-repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+# Repair antennas with a margin
+# The global routes understate the wire that detailed routing puts on a gate. After this repair had
+# left no violation, 256 nets broke the rule on the routed wires, at a median of 1.3 and up to 4.0 times
+# the allowed ratio, so a net is given its diode once its global routes reach half the ratio.
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -ratio_margin 50
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_repair_antennas.log
 
