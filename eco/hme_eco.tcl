@@ -6,10 +6,9 @@ set base $::env(HME_ECO_BASE)
 read_db $base/6_final.odb
 set block [ord::get_db_block]
 
-# Read the base's parasitics
-# The kit's extraction rules have one nominal corner, so both corners read the same parasitics.
+# Read the base's parasitics of each corner
 foreach corner {slow fast} {
-  read_spef -corner $corner $base/6_final.spef
+  read_spef -corner $corner $base/6_final_$corner.spef
 }
 
 # Read the ECO constraints with the tree built
@@ -102,7 +101,7 @@ source $::env(HME_ROOT)/flow/reroute.tcl
 # (RSZ-0074, GRT-0703).
 estimate_parasitics -placement
 foreach corner {slow fast} {
-  read_spef -corner $corner $base/6_final.spef
+  read_spef -corner $corner $base/6_final_$corner.spef
 }
 
 # Repair slews
@@ -367,8 +366,11 @@ write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 # Report the result on fresh parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_eco.spef
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $::env(RESULTS_DIR)/6_eco_slow.spef
+adjust_rc -cc_factor 0.88 -gndc_factor 0.88
+write_spef $::env(RESULTS_DIR)/6_eco_fast.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_$corner.spef
 }
 report_figures "after routing"

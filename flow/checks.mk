@@ -69,7 +69,7 @@ check-hold-share-selftest:
 	fi
 
 # Hold slack at 40 ps and at the ECO's 60 ps on the final database
-HOLD_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+HOLD_SPEF ?= $(FLOW_RESULTS)/6_final_fast.spef
 .PHONY: hold-margin hold-margin-selftest
 hold-margin:
 	mkdir -p $(CHECKS_BUILD)

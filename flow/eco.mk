@@ -19,7 +19,8 @@ ECO_MAKE = HME_ECO_BASE=$(abspath $(ECO_BASE)) HME_ECO_SDC=$(CURDIR)/constraints
 # Repair the routed base at the ECO figures, then write its views and GDS
 eco: check-eco-sdc
 	test -s $(ECO_BASE)/6_final.odb
-	test -s $(ECO_BASE)/6_final.spef
+	test -s $(ECO_BASE)/6_final_slow.spef
+	test -s $(ECO_BASE)/6_final_fast.spef
 	rm -f $(ECO_RESULTS)/6_*
 	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/eco/hme_eco.tcl RUN_LOG_NAME_STEM=6_eco
 	test -s $(ECO_RESULTS)/6_1_fill.odb

@@ -29,12 +29,20 @@ write_def $::env(RESULTS_DIR)/6_final.def
 write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]
 
 # Extract the wires
+# 6_final.spef is the nominal view. The slow and fast views carry the sign-off's capacitance, 1.12 and
+# 0.88 times the nominal, for the hold margin check and the ECO.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_final.spef
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $::env(RESULTS_DIR)/6_final_slow.spef
+adjust_rc -cc_factor 0.88 -gndc_factor 0.88
+write_spef $::env(RESULTS_DIR)/6_final_fast.spef
 
 # Report timing on the extracted wires
-read_spef $::env(RESULTS_DIR)/6_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final_$corner.spef
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns

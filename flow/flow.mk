@@ -8,7 +8,7 @@ PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(HME_RTL) HME_RTL=$(HME_RTL) NUM_CORES=$(or $(NUM_CORES),8) TMPDIR=/tmp
 
-.PHONY: synth floorplan place cts grt grt-repair route route-repair finish layout check-floorplan check-floorplan-selftest \
+.PHONY: synth floorplan place cts grt grt-repair route route-clean route-repair finish layout check-floorplan check-floorplan-selftest \
   scan-shift scan-shift-selftest scan-stitch-selftest scan-shift-placed
 
 # Each stage starts again from the database of the stage before
@@ -47,7 +47,15 @@ route:
 	rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb
 	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Route the nets of the last router violations again
+route-clean:
+	rm -f $(FLOW_RESULTS)/5_5_clean.*
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/route_clean.tcl RUN_LOG_NAME_STEM=5_5_clean
+	test -s $(FLOW_RESULTS)/5_5_clean.odb
+
 # Repair the last timing misses on the extracted routed wires
+# It rerouted more than a thousand nets in every run so far and left the database worse, so make layout
+# does not run it.
 route-repair:
 	rm -f $(FLOW_RESULTS)/5_4_repair* $(FLOW_RESULTS)/5_4_routed*.spef
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
@@ -55,8 +63,8 @@ route-repair:
 	test -s $(FLOW_RESULTS)/5_4_repair.odb
 
 # The project's final step writes the views, since the flow's own stops on the notch
-# FINISH_FROM=5_route takes the routed database without the routed repair.
-FINISH_FROM ?= 5_4_repair
+# FINISH_FROM=5_route takes the routed database as detailed routing left it, and 5_4_repair the routed repair's.
+FINISH_FROM ?= 5_5_clean
 finish:
 	rm -f $(FLOW_RESULTS)/6_*
 	cp $(FLOW_RESULTS)/$(FINISH_FROM).odb $(FLOW_RESULTS)/6_1_fill.odb
@@ -67,7 +75,7 @@ finish:
 	$(FLOW_MAKE) do-gds
 
 # Every stage from synthesis to GDS
-layout: synth floorplan place cts grt grt-repair route route-repair finish
+layout: synth floorplan place cts grt grt-repair route route-clean finish
 
 # Floorplan and scan targets on the placed design
 check-floorplan:

@@ -76,7 +76,8 @@ proc repair_routed_antennas {block name end_iteration} {
 
 # Remove the wires of every net in a router violation
 # The nets that meet in the first detailed route's open violations are routed again with the changed nets,
-# since a net that keeps its wires is never moved. Returns their count.
+# since a net that keeps its wires is never moved. The report escapes brackets as the database does, so
+# its names are looked up as they stand. Returns their count.
 proc remove_violating_wires {block report} {
   set nets {}
   set file [open $report]
@@ -86,7 +87,7 @@ proc remove_violating_wires {block report} {
     }
     foreach source [lrange [regexp -all -inline {\S+} $line] 1 end] {
       if {[string match net:* $source]} {
-        dict set nets [string map {\\ {}} [string range $source 4 end]] 1
+        dict set nets [string range $source 4 end] 1
       }
     }
   }

@@ -1,7 +1,7 @@
 # Hold slack at the base and the ECO uncertainty
 
 # Usage: openroad -no_splash -exit scripts/measure_hold_margin.tcl, with HME_REPORT_DB naming a database with a
-# clock tree and HME_REPORT_SPEF its parasitics (the flow's 6_final.spef), or "placement" for wires estimated
+# clock tree and HME_REPORT_SPEF its fast-corner parasitics (the flow's 6_final_fast.spef), or "placement" for wires estimated
 # from placement before routing. Fast corner, func mode, both uncertainties.
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
