@@ -14,7 +14,7 @@ foreach corner {slow fast} {
 # Read the ECO constraints with the tree built
 set ::clock_tree_built 1
 read_sdc $::env(HME_ECO_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(HME_ROOT)/flow/wire_rc.tcl
 
 # Report setup, hold and slews
 proc report_figures {label} {
@@ -364,12 +364,7 @@ write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # Report the result on fresh parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-write_spef $::env(RESULTS_DIR)/6_eco_slow.spef
-adjust_rc -cc_factor 0.88 -gndc_factor 0.88
-write_spef $::env(RESULTS_DIR)/6_eco_fast.spef
+write_corner_spefs $::env(RESULTS_DIR)/6_eco
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_$corner.spef
 }

@@ -31,13 +31,7 @@ write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_ma
 # Extract the wires
 # 6_final.spef is the nominal view. The slow and fast views carry the sign-off's capacitance, 1.12 and
 # 0.88 times the nominal, for the hold margin check and the ECO.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_final.spef
-adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-write_spef $::env(RESULTS_DIR)/6_final_slow.spef
-adjust_rc -cc_factor 0.88 -gndc_factor 0.88
-write_spef $::env(RESULTS_DIR)/6_final_fast.spef
+write_corner_spefs $::env(RESULTS_DIR)/6_final
 
 # Report timing on the extracted wires
 foreach corner {slow fast} {

@@ -8,11 +8,5 @@ load_design 5_route.odb 5_route.sdc
 
 # Write the slow and fast corners
 # The kit's extraction rules have one nominal corner, and the sign-off scales its capacitance by 1.12 at the
-# slow corner and 0.88 at the fast corner, so the extracted values are scaled in the same way. Each
-# adjust_rc scales the values as extracted, not as last adjusted.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-write_spef $::env(RESULTS_DIR)/5_4_routed_slow.spef
-adjust_rc -cc_factor 0.88 -gndc_factor 0.88
-write_spef $::env(RESULTS_DIR)/5_4_routed_fast.spef
+# slow corner and 0.88 at the fast corner, so the extracted values are scaled in the same way.
+write_corner_spefs $::env(RESULTS_DIR)/5_4_routed

@@ -114,13 +114,7 @@ write_db $::env(RESULTS_DIR)/5_4_repair.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_repair.sdc
 
 # Report the result on fresh parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_repair.spef
-adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-write_spef $::env(RESULTS_DIR)/5_4_repair_slow.spef
-adjust_rc -cc_factor 0.88 -gndc_factor 0.88
-write_spef $::env(RESULTS_DIR)/5_4_repair_fast.spef
+write_corner_spefs $::env(RESULTS_DIR)/5_4_repair
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_repair_$corner.spef
 }

@@ -25,3 +25,15 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
     {*}$words -corner $corner
   }
 }
+
+# Extract the routed wires into a nominal SPEF and one SPEF per corner
+# Each adjust_rc scales the values as extracted, not as last adjusted.
+proc write_corner_spefs {stem} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $stem.spef
+  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+  write_spef ${stem}_slow.spef
+  adjust_rc -cc_factor 0.88 -gndc_factor 0.88
+  write_spef ${stem}_fast.spef
+}
