@@ -621,12 +621,31 @@ because each buffer that it adds is routed again at once and its incremental
 routing stopped on congestion. The project's stage after it
 (``flow/grt_repair.tcl``, ``make grt-repair``) repairs slews, setup and hold
 on the global-route estimates first and only then routes the changed nets
-incrementally and repairs their antennas. The global routes before the repair
-are kept as ``5_1_global``, so that a change to the repair starts from them.
+incrementally and repairs their antennas. Its antenna repair gives a net its
+diode once the global routes reach half the allowed ratio. In the run of
+record 2026-12-25 tree without spacing rule, 256 nets that had passed on
+their global routes broke the rule on their routed wires, at a median of
+1.3 times the allowed ratio. The global routes
+before the repair are kept as ``5_1_global``, so that a change to the repair
+starts from them.
 
-Detailed routing follows for eleven rounds, then fill with plain fill cells,
-and then the repair of slews, setup and hold on the extracted routed wires
-(``flow/route_repair.tcl``). The routed wires are extracted first in a
+Every stage estimates its wires with the kit flow's layer values, and
+``flow/wire_rc.tcl`` scales their capacitance to the sign-off's corners,
+1.12 times at the slow corner and 0.88 times at the fast corner. The kit's
+extraction rules are nominal, so the routed extraction is scaled in the same
+way and written as one SPEF per corner.
+
+Detailed routing follows for eleven rounds, then fill with plain fill cells.
+The route clean stage (``flow/route_clean.tcl``) then routes the nets of the
+router's last violations again, in the way described below for the routed
+repair, and leaves every other wire and cell in place. The final views come
+from its database.
+
+The repair of slews, setup and hold on the extracted routed wires
+(``flow/route_repair.tcl``, ``make route-repair``) is not part of
+``make layout``. On each database so far it changed more than a thousand
+nets, whose rerouting among the fixed wires did not converge and left the
+timing worse than before (run record 2026-12-25 tree without spacing rule). The routed wires are extracted first in a
 session of their own (``flow/route_extract.tcl``), since extraction rewrites
 the wires in memory and a detailed route after it in the same session found
 two million violations. The repair reads the extracted wires over placement

@@ -129,3 +129,19 @@ record says otherwise. A dash means that the stage did not produce the figure.
      - 0
      - 649 by the router's check, 106 in the GDS
      - 1,905,764 um2 of cells, 65.6% over the L
+   * - `2026-12-25-tree-without-spacing-rule <2026-12-25-tree-without-spacing-rule.rst>`_, tree without the spacing rule, eleven rounds (``flow_i0``)
+     - GDS and full sign-off run without the routed repair, failed
+     - -1.64 (slow, extracted)
+     - -93.8
+     - -0.169 (fast, extracted)
+     - 0
+     - 24 by the router's check; DRC clean, 4 LVS shorts
+     - 1,902,100 um2 of cells, 65.5% over the L
+   * - `2026-12-25-tree-without-spacing-rule <2026-12-25-tree-without-spacing-rule.rst>`_, sign-off capacitance in every estimate, route clean stage (``flow_m``)
+     - GDS and full sign-off run, open on antennas, slack, clocks and slews
+     - -1.52 (slow, extracted)
+     - -139.7
+     - -0.187 (fast, extracted), -0.227 (slow)
+     - 0
+     - 0 after the route clean stage (90 after eleven rounds); routing, DRC and LVS pass
+     - 1,932,600 um2 of cells, 66.3% over the L
