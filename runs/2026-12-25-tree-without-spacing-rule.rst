@@ -156,8 +156,14 @@ through all eight chains and ECO constraint check pass, and each self-test
 fails on its bad input. The hold margin on the flow's nominal extraction is
 62 endpoints below zero at 40 ps (worst -0.211 ns) and 126 at 60 ps,
 against 10,556 changes. The floorplan check fails on utilization over the
-L, 65.5% against its window of 45 to 65%. The same checks on ``flow_m``
-are given below.
+L, 65.5% against its window of 45 to 65%.
+
+The same checks on ``flow_m`` (``make project-checks FLOW_WORK=build/flow_m``)
+pass in the same way, with hold buffers at 2.67% of cell area, scan shift
+through all eight chains, and a hold margin on the fast corner's extraction
+of 64 endpoints below zero at 40 ps (worst -0.187 ns) and 108 at 60 ps,
+against 10,536 changes. The floorplan check fails on utilization over the
+L, 66.3%.
 
 Sign-off capacitance in the flow
 --------------------------------
@@ -264,8 +270,23 @@ and the last drives 157 fF::
     1   157.3323    0.8198    1.5160   12.6472 v hold60823/X (sg13g2_dlygate4sd3_1)
                                        -1.5207   slack (VIOLATED)
 
-The hold repair has to stop spending the setup slack of shared segments
-before setup can close.
+All three were inserted by the repair on the global routes; the tree's
+database has none of them. On placement estimates of that stage's database
+the path misses setup by 1.08 ns, of which the three cells account for
+2.57 ns of delay, and they sit between
+repeaters on an 800 um route from the logic at y 1,410 um to the
+``state_write_data`` register beside the limb-state macros at y 2,196 um::
+
+    0.006    0.070    0.667    9.272 v hold60821/X (sg13g2_dlygate4sd3_1)
+    0.033    0.063    0.161    9.433 v place45392/X (sg13g2_buf_4)
+    0.048    0.273    0.860   10.293 v hold60822/X (sg13g2_dlygate4sd3_1)
+    0.086    0.056    0.244   10.537 v place45391/X (sg13g2_buf_16)
+    0.087    0.466    1.044   11.581 v hold60823/X (sg13g2_dlygate4sd3_1)
+                            -1.078   slack (VIOLATED)
+
+So the hold repair put its delay on a segment that a setup-critical path
+shares with a short one. The hold repair has to stop spending the setup
+slack of shared segments before setup can close.
 
 Trials that were stopped
 ------------------------
