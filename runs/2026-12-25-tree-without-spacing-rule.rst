@@ -309,6 +309,17 @@ rounds, at the mouth of the western strip (x 0 to 72 um, y 1,757 to
 1,778 um) and at the eastern stack's channel mouths. The trial was stopped
 and the change was not kept.
 
+A third trial repeated the repair on the global routes of ``flow_m`` with
+the hold repair in a pass of its own that keeps 0.5 ns of setup slack
+(``repair_timing -hold -setup_margin 0.5``) instead of 0.05 ns. On the
+global-route estimates, setup stayed at -1.26 ns (TNS -97.2 against
+-97.9 ns), because the worst endpoint is the coupling macro's read capture,
+and hold got worse, -0.29 against -0.13 ns, at
+``u_sequencer.state_write_data[18]``, which the repair then left alone.
+``state_write_data[17]`` ended at -0.43 ns. The trial was not routed and
+the change was not kept. A larger setup margin alone does not move the
+hold delay off the shared segment; it only stops the repair there.
+
 Routed repair
 -------------
 

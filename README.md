@@ -28,9 +28,9 @@ detailed routing (90 violations) and the route clean stage (0). The run was
 made with `--record` while the commits up to `6770fb1` landed, which change
 only the views that the final step writes beside the database (run record
 2026-12-25 tree without spacing rule). The figures below come from that run
-and the runs named in the table. CI passed on commit `7261cc2` in a fresh
-clone, with an empty HOME, in 20 minutes; the commits after it change flow
-stages after placement, documents and run records.
+and the runs named in the table. CI passed on commit `00224ee` in a fresh
+clone, with an empty HOME, in 17 minutes; the commits after it change only
+run records and the pending list.
 
 The RTL is frozen (see the plan, RTL freeze). Its files are unchanged since
 commit `04cbe8f`.
