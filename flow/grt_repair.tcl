@@ -28,6 +28,10 @@ global_route -end_incremental -congestion_iterations 20 -allow_congestion \
 # Repair setup and hold at both corners
 estimate_parasitics -global_routing
 repair_timing_helper
+
+# Repair the slews that the timing repair left
+# Its resizing left inputs at up to 1.69 ns against the 1.2 ns limit, on nets that the first repair had passed.
+repair_design_helper
 global_route -start_incremental
 detailed_placement
 check_placement -verbose

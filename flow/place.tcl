@@ -37,11 +37,30 @@ foreach inst [$block getInsts] {
 }
 puts "Placement: pulled $pulled cells out of the notch"
 
+# Set a cell just outside the macro edge nearest one of its pins
+set halo 10.0
+proc place_at_macro_pin {inst macro_pin halo} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pin [$macro_pin getBBox]
+  set macro [[$macro_pin getInst] getBBox]
+  set width [[$inst getMaster] getWidth]
+  set x [expr {([$pin xMin] + [$pin xMax] - $width) / 2}]
+  set below [expr {[$pin yMin] - [$macro yMin]}]
+  set above [expr {[$macro yMax] - [$pin yMax]}]
+  set gap [expr {round(($halo + 1.0) * $dbu)}]
+  if {$below < $above} {
+    set y [expr {[$macro yMin] - $gap - [[$inst getMaster] getHeight]}]
+  } else {
+    set y [expr {[$macro yMax] + $gap}]
+  }
+  $inst setLocation $x $y
+}
+
 # Move tie cells to the macro pins they hold
 # Each macro's unused test inputs are tied by cells of their own, and global placement spreads
 # those out of the capped channel, often to the far side of the macro, where the router cannot
 # reach them. Each tie cell that drives pins of one macro only is set just outside its first pin.
-set halo 10.0
 set moved 0
 foreach inst [$block getInsts] {
   if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
@@ -69,21 +88,39 @@ foreach inst [$block getInsts] {
   if {$macro_pin eq "" || $other > 0} {
     continue
   }
-  set pin [$macro_pin getBBox]
-  set macro [[$macro_pin getInst] getBBox]
-  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set below [expr {[$pin yMin] - [$macro yMin]}]
-  set above [expr {[$macro yMax] - [$pin yMax]}]
-  set gap [expr {round(($halo + 1.0) * $dbu)}]
-  if {$below < $above} {
-    set y [expr {[$macro yMin] - $gap - [[$inst getMaster] getHeight]}]
-  } else {
-    set y [expr {[$macro yMax] + $gap}]
-  }
-  $inst setLocation $x $y
+  place_at_macro_pin $inst $macro_pin $halo
   incr moved
 }
 puts "Placement: moved $moved tie cells to their macro pins"
+
+# Move the read capture flops to their macro pins
+# A macro's read data arrives 5.15 ns after its clock at the slow corner and its outputs drive at most
+# 64 fF, so each flop that takes a data output straight into D is set just outside that pin. Global
+# placement had left them up to 330 um away, and the routed output wires reached 180 fF.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set loads [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set load [lindex $loads 0]
+    set flop [$load getInst]
+    if {![[$flop getMaster] isSequential] || [[$load getMTerm] getName] ne "D" || [$flop isFixed]} {
+      continue
+    }
+    place_at_macro_pin $flop $iterm $halo
+    incr moved
+  }
+}
+puts "Placement: moved $moved read capture flops to their macro pins"
 
 # Stitch the scan chains by location
 source $::env(HME_ROOT)/flow/scan_stitch.tcl

@@ -143,12 +143,14 @@ proc scan_add_cell {master_name name point} {
 
 # Drive input pins from a net through a tree of buffers, eight pins a buffer
 # Eight is the kit's default fanout limit. The pins come in chain order, so each group of eight lies close together,
-# and repair_design no longer buffers one net of 13,000 loads, which cost it about two minutes.
+# and repair_design no longer buffers one net of 13,000 loads, which cost it about two minutes. From the third level
+# up a buffer drives buffers that lie up to a millimetre apart. The repairs left those nets at 1.8 ns of slew on
+# the routed wires with size-4 buffers, so those levels take size 16.
 proc scan_buffer_tree {net pins name} {
   set level 0
   while {[llength $pins] > 8} {
     set inputs {}
-    set master [expr {$level == 0 ? "sg13g2_buf_1" : "sg13g2_buf_4"}]
+    set master [lindex {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_16} [expr {min($level, 2)}]]
     for {set index 0} {$index < [llength $pins]} {incr index 8} {
       set group [lrange $pins $index [expr {$index + 7}]]
       set xs [lmap pin $group {lindex [scan_point [$pin getInst]] 0}]
