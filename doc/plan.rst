@@ -462,7 +462,9 @@ Each ``scan_in`` pin drives its chain through a buffer at the pin, and the
 last flop drives ``scan_out`` through a buffer that replaces the tie cell
 left by synthesis. The scan enable pins of a chain hang on a buffer tree of
 their own, eight loads to a buffer, built in chain order from the buffered
-``scan_en`` pin.
+``scan_en`` pin. The buffers are ``sg13g2_buf_1`` at the flops,
+``sg13g2_buf_4`` one level up and ``sg13g2_buf_16`` above that, where a
+buffer drives loads up to a millimetre apart.
 
 The stitching stops the flow if a flop is left off the chains, if a scan
 input is already driven, if a ``scan_out`` pin is not tied, or if a flop is
@@ -541,7 +543,11 @@ placement, and the channels and the strip above the tables are capped at
 50% density to leave room for the hold delay at the macro inputs. Rows are
 cut 10 um around every macro. The cells that tie a macro's unused test
 inputs are moved next to their pins after global placement, because the
-placer would otherwise spread them to the far side of the macro.
+placer would otherwise spread them to the far side of the macro. Every flop
+that takes a macro data output straight into its D pin is moved next to that
+pin at the same step. A read arrives 5.15 ns after the macro clock at the
+slow corner and the outputs drive at most 64 fF, while global placement had
+left these flops up to 330 um from their pins.
 
 Pins are placed by script on the track grid, 3.84 um apart, from the inner
 corner outward.
@@ -608,6 +614,29 @@ reach without crossing a macro, and drives it through an ``sg13g2_buf_8`` at
 the open end that gives the shortest such path. The placement estimate and the
 repair after the tree then see the detour that the router will take.
 
+The tree builder balances the latency of its branches with chains of delay
+buffers, and it treats the macro clock pins as the branches with the least
+latency. Its chains put the coupling macros' clock 2.3 ns after their
+capture flops' at the slow corner, so every read of those macros missed
+setup. ``flow/cts.tcl`` moves each macro clock pin to the net ahead of its
+chain and removes the delay buffers left without loads. The macros then
+hang on an earlier branch than the registers, by about 0.65 ns at the slow
+corner on average, which gives the read paths that much more time and
+takes the same amount off the hold requirement at the macro inputs. Repair
+after the tree needed 308 hold buffers instead of 2,720 (run record
+2026-12-25 macro clocks ahead of the registers).
+
+The sign-off holds every register on a port path to 0.5 ns of their mean
+clock arrival. The flops of the solver port and of the coupling unit's
+Norton path sit near the notch, where their branches cross the east macro
+stack several times through its open ends, and arrived up to 1.05 ns after
+the mean. ``flow/port_clocks.tcl`` gives each group of late port flops on
+one leaf net a new ``sg13g2_buf_4`` at its centre, fed from the nearest net
+up the same branch that reaches it without crossing a macro and that brings
+the group to the mean. Clock gates keep their place, since their flops
+follow them. Two passes bring the latest port flop to 0.16 ns after the mean
+on the placement estimate.
+
 The constraints are read again once the tree is built (``flow/cts.tcl``),
 so that the port budgets count from the mean clock arrival, and setup and
 hold are then repaired at the slow and fast corners.
@@ -638,8 +667,12 @@ way and written as one SPEF per corner.
 Detailed routing follows for eleven rounds, then fill with plain fill cells.
 The route clean stage (``flow/route_clean.tcl``) then routes the nets of the
 router's last violations again, in the way described below for the routed
-repair, and leaves every other wire and cell in place. The final views come
-from its database.
+repair, and leaves every other wire and cell in place. Each pass takes the
+nets of the previous pass's violations, up to three passes. The stage then
+removes the fill, checks the antenna rule on the routed wires, inserts
+diodes on the nets that break it and routes those nets again, followed by
+up to three more clean passes and the fill. The final views come from its
+database.
 
 The repair of slews, setup and hold on the extracted routed wires
 (``flow/route_repair.tcl``, ``make route-repair``) is not part of
@@ -726,8 +759,10 @@ when setup at the slow corner is below zero and worse than the base's.
 Hold buffers are counted as in ``make check-hold-share``, every cell named
 ``hold<N>`` with the base's included, together with every cell that the ECO
 turned into a delay cell. Otherwise the wires of every net whose pins
-changed are removed, those nets are routed globally and in detail, the rows
-are filled again, and the script writes ``6_1_fill.odb`` and
+changed are removed, those nets are routed globally and in detail, and the
+nets of the violations that this routing leaves are routed again in up to
+three passes, as in the route clean stage. The rows are then filled again,
+and the script writes ``6_1_fill.odb`` and
 ``6_1_fill.sdc``. ``make eco`` then writes the final views with
 ``flow/final.tcl`` and the GDS with the flow's ``do-gds``.
 

@@ -355,6 +355,10 @@ foreach name [dict keys $touched] {
 puts "ECO: [dict size $touched] nets rerouted for the ECO"
 route_open_nets $block 6_eco $::env(HME_ECO_ROUTE_END_ITERATION)
 
+# Route the nets of the violations left among the changed nets again
+set left [clean_violations $block $::env(REPORTS_DIR)/6_eco_drc.rpt 6_eco_clean $::env(REPAIR_ROUTE_END_ITERATION) 3]
+puts "ECO: $left router violations left"
+
 # Refill the rows and reconnect the supplies
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -106,3 +106,31 @@ proc remove_violating_wires {block report} {
   }
   return $removed
 }
+
+# Count the violations in a router report
+proc report_violations {report} {
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+
+# Route the nets of a router report's violations again, until none is left
+# Rerouting the nets of one report can leave violations among the nets that it moved, so the nets of each
+# pass's own report are taken in turn. Returns the number of violations in the last report.
+proc clean_violations {block report name end_iteration passes} {
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set count [report_violations $report]
+    if {$count == 0} {
+      return 0
+    }
+    set removed [remove_violating_wires $block $report]
+    puts "Rerouting: pass $pass of $name takes $removed nets in $count router violations"
+    if {$removed == 0} {
+      return $count
+    }
+    route_open_nets $block ${name}_$pass $end_iteration
+    set report $::env(REPORTS_DIR)/${name}_${pass}_drc.rpt
+  }
+  return [report_violations $report]
+}
