@@ -634,8 +634,9 @@ the mean. ``flow/port_clocks.tcl`` gives each group of late port flops on
 one leaf net a new ``sg13g2_buf_4`` at its centre, fed from the nearest net
 up the same branch that reaches it without crossing a macro and that brings
 the group to the mean. Clock gates keep their place, since their flops
-follow them. Two passes bring the latest port flop to 0.16 ns after the mean
-on the placement estimate.
+follow them. Each pass takes the mean again, and three passes took the
+latest port flop from 1.28 ns to 0.14 ns after the mean on the placement
+estimate (run record 2026-12-25 macro clocks ahead of the registers).
 
 The constraints are read again once the tree is built (``flow/cts.tcl``),
 so that the port budgets count from the mean clock arrival, and setup and
