@@ -49,7 +49,7 @@ route:
 
 # Route the nets of the last router violations again
 route-clean:
-	rm -f $(FLOW_RESULTS)/5_5_clean.*
+	rm -f $(FLOW_RESULTS)/5_5_*
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/route_clean.tcl RUN_LOG_NAME_STEM=5_5_clean
 	test -s $(FLOW_RESULTS)/5_5_clean.odb
 
