@@ -99,12 +99,13 @@ First review
      - Macro input hold is repaired with budgeted delay, and fast-corner hold
        is measured at 60 ps before the freeze.
      - ``make hold-margin`` on a routed database. On the database of run
-       record 2026-12-25 tree without spacing rule (flow folder
-       ``flow_m``), 64 endpoints fail hold at 40 ps (worst -0.187 ns) and
-       108 at 60 ps (worst -0.207 ns), on the fast corner's extraction,
-       against the 10,536 changes that 4% of its 263,423 instances allows.
-       That database has had no repair on its routed wires, so the figure
-       is not final.
+       record 2026-12-25 macro clocks ahead of the registers (flow folder
+       ``flow_n``), 89 endpoints fail hold at 40 ps (worst -0.164 ns) and
+       167 at 60 ps (worst -0.184 ns), on the fast corner's extraction,
+       against the 10,545 changes that 4% of its instances allows. The
+       macro clock pins hang ahead of the registers there by about 0.65 ns
+       at the slow corner. That database has had no repair on its routed
+       wires, so the figure is not final.
    * - R11
      - A box sized by a utilization setting gives arms narrower than a macro.
      - minor

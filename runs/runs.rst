@@ -145,3 +145,11 @@ record says otherwise. A dash means that the stage did not produce the figure.
      - 0
      - 0 after the route clean stage (90 after eleven rounds); routing, DRC and LVS pass
      - 1,932,600 um2 of cells, 66.3% over the L
+   * - `2026-12-25-macro-clocks-ahead <2026-12-25-macro-clocks-ahead.rst>`_, macro clock pins ahead of the tree's delay chains, from the last run's placement (``flow_n``)
+     - GDS and full sign-off run, open on antennas, slack, clocks and slews
+     - -0.83 (slow, extracted)
+     - -21.2
+     - -0.164 (fast, extracted), -0.419 (slow)
+     - 0
+     - 0 after the route clean stage (83 after eleven rounds); routing, DRC and LVS pass
+     - 1,905,800 um2 of cells, 65.6% over the L
