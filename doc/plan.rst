@@ -623,7 +623,7 @@ chain and removes the delay buffers left without loads. The macros then
 hang on an earlier branch than the registers, by about 0.65 ns at the slow
 corner on average, which gives the read paths that much more time and
 takes the same amount off the hold requirement at the macro inputs. Repair
-after the tree needed 308 hold buffers instead of 2,720 (run record
+after the tree left 1,535 hold buffers instead of 2,720 (run record
 2026-12-25 macro clocks ahead of the registers).
 
 The sign-off holds every register on a port path to 0.5 ns of their mean

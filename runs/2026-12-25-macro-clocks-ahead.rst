@@ -97,10 +97,19 @@ worst corner of each stage's estimate.
      - -1.26 / -97.93, hold -0.13
      - -0.30 / -4.51, hold +0.05
      - -0.65 / -43.06, hold -0.02
+   * - hold buffers after the tree stage
+     - 2,720 cells, 2.34% of cell area
+     - 1,535 cells, 1.34%
+     - 1,392 cells, 1.21%
    * - hold buffers after the repair on the global routes
      - 3,161 cells, 2.67% of cell area
      - 1,874 cells, 1.61%
      - 2,526 cells, 2.14%
+
+Hold buffers are counted in each database by ``scripts/check_hold_share.tcl``.
+The message of commit ``3ddf752`` gives 308 hold buffers for the tree stage
+of ``flow_n``, which is the count of the repair's last pass in its log
+(``RSZ-0032``), not of the database.
 
 The tree stage found 2,868 hold endpoints in ``flow_m``, 1,900 in
 ``flow_n`` and 1,616 in ``flow_p``. ``flow_p`` nevertheless started its
