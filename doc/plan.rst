@@ -672,8 +672,9 @@ repair, and leaves every other wire and cell in place. Each pass takes the
 nets of the previous pass's violations, up to three passes. The stage then
 removes the fill, checks the antenna rule on the routed wires, inserts
 diodes on the nets that break it and routes those nets again, followed by
-up to three more clean passes and the fill. When violations are still left
-after those passes, the stage keeps the database from before the diodes,
+up to three more clean passes and the fill. When more violations are left
+after those passes than before the diodes, the stage keeps the database
+from before the diodes,
 since shorts are worse than antennas. The final views come from its
 database.
 

@@ -27,11 +27,11 @@ if {$diode_nets > 0} {
   puts "Route clean: $diode_left router violations left after the diodes"
 }
 
-# Keep the database before the diodes if their routes left shorts
+# Keep the database before the diodes if their routes left more violations
 # The nets rerouted for the diodes kept 59 violations, most of them Metal2 shorts, through two passes
 # in one run, while a second pass cleared 77 in another. Shorts are worse than antennas, so the
 # antennas are then left for the pending list.
-if {$diode_left > 0 && $left == 0} {
+if {$diode_left > $left} {
   puts "Route clean: the database before the diodes is kept"
   file copy -force $::env(RESULTS_DIR)/5_5_routed.odb $::env(RESULTS_DIR)/5_5_clean.odb
   file copy -force $::env(RESULTS_DIR)/5_5_routed.sdc $::env(RESULTS_DIR)/5_5_clean.sdc

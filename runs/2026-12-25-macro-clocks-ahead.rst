@@ -259,8 +259,17 @@ Not run or not finished
   which is what commit ``9ba6a64`` keeps when the diodes' routes leave
   violations.
 - ``flow_p``, which the committed flow builds from placement on, was
-  routed (148 violations after eleven rounds). Its route clean stage and
-  sign-off run had not finished when this record was written.
+  routed (148 violations after eleven rounds). The first clean passes left
+  one Metal5 short (``net58406`` against
+  ``u_sequencer.g_context[0].u_context.param0_word[63]``) through all three
+  passes, so the fallback to the database before the diodes did not apply.
+  Diodes went on 285 nets (40 nets still broke the rule after them), and
+  the clean passes after them stopped at 80 violations. The stage wrote
+  ``5_5_clean`` and then stopped with ``invalid command name ".odb"`` at its
+  last line; the script had been edited on disk while it ran, and the
+  committed script has no such line. That database cannot pass routing,
+  DRC or LVS, and its sign-off run had not finished when this record was
+  written.
 - No repair runs on the routed wires in either database.
 
 ECO on this database
@@ -279,5 +288,12 @@ from its log (slow corner setup, fast corner hold at 60 ps)::
 
 The base's setup at the slow corner was -0.832 ns on the same parasitics,
 and the slew repair to 0.8 ns also shortened the worst paths. The reroute
-of 2,764 nets went from 28,043 violations in its first round to 3,945 in
-its second.
+of 2,764 nets was stopped after nine of its twenty rounds, to land this
+record, with the violations still falling slowly::
+
+    28,043  3,945  3,701  2,494  2,243  2,135  2,071  2,017  1,997
+
+The same slow fall ended the ECO trial on the previous database, so an
+ECO that changes this many nets will need fewer changed nets or its clean
+passes (which this run did not reach) to converge. The ECO's sign-off run
+was not made.
