@@ -268,8 +268,9 @@ Not run or not finished
   ``5_5_clean`` and then stopped with ``invalid command name ".odb"`` at its
   last line; the script had been edited on disk while it ran, and the
   committed script has no such line. That database cannot pass routing,
-  DRC or LVS, and its sign-off run had not finished when this record was
-  written.
+  DRC or LVS. The fallback as committed after this run keeps ``5_5_routed``
+  instead (one short), and the views were written from it
+  (``make finish FINISH_FROM=5_5_routed``).
 - No repair runs on the routed wires in either database.
 
 ECO on this database
@@ -297,3 +298,47 @@ The same slow fall ended the ECO trial on the previous database, so an
 ECO that changes this many nets will need fewer changed nets or its clean
 passes (which this run did not reach) to converge. The ECO's sign-off run
 was not made.
+
+Sign-off of the committed flow's database
+-----------------------------------------
+
+``signoff run signoff/hme.toml -j 12 -D flow=flow_p --out build/signoff/p``
+on ``flow_p`` from ``5_5_routed``, without ``--record``. The timing, clock
+and electrical checks had finished when this record was written; the
+figures below come from them. The routing, DRC and LVS checks were still
+running, and with one router short they are not expected to pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``flow_n`` (tree change only)
+     - ``flow_p`` (committed flow)
+   * - setup, slow corner
+     - -0.832 ns, 108 endpoints, TNS -21.2 ns
+     - -0.894 ns, 205 endpoints, TNS -47.3 ns
+   * - hold, fast / typical / slow corner
+     - -0.164 (89) / -0.274 (58) / -0.419 (58) ns
+     - -0.169 (60) / -0.206 (27) / -0.264 (23) ns
+   * - port register skew, slow / typical
+     - 1.06 ns (63 of 311 over) / 0.68 ns
+     - 0.91 ns (1 of 311 over, ``u_sequencer.state_address[3]``) / 0.63 ns
+   * - clock-pin slew, typical
+     - 575 ps on 12 pins
+     - 609 ps on 5 pins
+   * - slew / capacitance over limit, slow corner
+     - 185 / 30 pins
+     - 32 / 0 pins
+   * - fanout over 8
+     - none
+     - 2 tree buffers, ``clkbuf_mouth_13`` (10) and its split copy (11)
+   * - antennas
+     - 205 nets
+     - 285 nets
+
+The capture flops at the macro pins removed every capacitance miss, and the
+port flops' balancing left one port register over the skew limit instead of
+63. The worst setup path of ``flow_p`` runs from
+``u_sequencer.retire_select[1]`` to ``u_sequencer.retire_g[2]``. The fanout
+misses come from the port flops' new buffers, which add loads to a mouth
+net before the fanout split, and the split halves a net only once.

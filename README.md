@@ -93,9 +93,14 @@ Open:
   most of them macro data outputs against their 64 fF limit).
 - Port register skew (1.06 ns against 0.5 at the slow corner) and clock
   slew at the typical corner (575 ps against 150 on 12 pins). The committed
-  tree stage also moves late port flops to earlier nets
-  (`flow/port_clocks.tcl`); the database that has it was routed but its
-  sign-off had not finished.
+  flow also moves late port flops to earlier nets (`flow/port_clocks.tcl`)
+  and sets the read capture flops at their macro pins. On the database that
+  it builds (flow folder `flow_p`, not recorded), one port register stays
+  over the skew limit (0.91 ns) instead of 63, capacitance passes and 32
+  pins miss the slew limit instead of 185, but setup is -0.894 ns (205
+  endpoints), two clock buffers drive 10 and 11 loads against the fanout
+  limit of 8, and one router short is left, so routing, DRC and LVS do not
+  pass there.
 - Utilization over the L on the routed database is 65.6%, over the
   floorplan check's window of 45 to 65%.
 - Four mutants survive. Working through the RTL found no input that exposes
