@@ -267,8 +267,7 @@ Not run or not finished
   the clean passes after them stopped at 80 violations. The stage wrote
   ``5_5_clean`` and then stopped with ``invalid command name ".odb"`` at its
   last line; the script had been edited on disk while it ran, and the
-  committed script has no such line. That database cannot pass routing,
-  DRC or LVS. The fallback as committed after this run keeps ``5_5_routed``
+  committed script has no such line. The fallback as committed after this run keeps ``5_5_routed``
   instead (one short), and the views were written from it
   (``make finish FINISH_FROM=5_5_routed``).
 - No repair runs on the routed wires in either database.
@@ -303,10 +302,16 @@ Sign-off of the committed flow's database
 -----------------------------------------
 
 ``signoff run signoff/hme.toml -j 12 -D flow=flow_p --out build/signoff/p``
-on ``flow_p`` from ``5_5_routed``, without ``--record``. The timing, clock
-and electrical checks had finished when this record was written; the
-figures below come from them. The routing, DRC and LVS checks were still
-running, and with one router short they are not expected to pass.
+on ``flow_p`` from ``5_5_routed``, without ``--record``::
+
+    SIGNOFF FAIL hme (not signed off): 25 passed; failed: record; open:
+    antenna, slack, clocks, electrical; not applicable: frozen, rebuilt,
+    levels, faults
+
+The one failure is the record check, since ``runs/signoff.csv`` holds the
+record of ``flow_n``. Routing, DRC and LVS pass, so the router's one
+remaining Metal5 short is not a short in the GDS or the extracted netlist;
+why the router reports it was not looked into.
 
 .. list-table::
    :header-rows: 1

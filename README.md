@@ -99,8 +99,9 @@ Open:
   over the skew limit (0.91 ns) instead of 63, capacitance passes and 32
   pins miss the slew limit instead of 185, but setup is -0.894 ns (205
   endpoints), two clock buffers drive 10 and 11 loads against the fanout
-  limit of 8, and one router short is left, so routing, DRC and LVS do not
-  pass there.
+  limit of 8. Its sign-off run passes the same 25 checks, routing, DRC and
+  LVS among them, and fails only the record check, since the record is
+  `flow_n`'s.
 - Utilization over the L on the routed database is 65.6%, over the
   floorplan check's window of 45 to 65%.
 - Four mutants survive. Working through the RTL found no input that exposes
