@@ -153,3 +153,11 @@ record says otherwise. A dash means that the stage did not produce the figure.
      - 0
      - 0 after the route clean stage (83 after eleven rounds); routing, DRC and LVS pass
      - 1,905,800 um2 of cells, 65.6% over the L
+   * - `2026-12-25-macro-clocks-ahead <2026-12-25-macro-clocks-ahead.rst>`_, committed flow from placement: capture flops at the macro pins, port flops balanced (``flow_p``)
+     - GDS and full sign-off run without record, open on antennas, slack, clocks and slews
+     - -0.894 (slow, extracted)
+     - -47.3
+     - -0.169 (fast, extracted), -0.264 (slow)
+     - 0
+     - 148 after eleven rounds, 1 after the clean passes; routing, DRC and LVS pass
+     - 2,526 hold buffers (2.14%) after the repair on the global routes
