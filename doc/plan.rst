@@ -594,7 +594,10 @@ root's cell for the first level of every gated branch, so a size-16 root
 gave 2,054 size-16 buffers (run record 2026-12-24 tree density). The tree builder lets a
 root drive 16 sub-branches, so ``flow/clock_fanout.tcl`` splits such a
 buffer into two copies on the same input, each with the half of the loads
-on its side, and every sink keeps its number of stages. Left to itself the
+on its side, and every sink keeps its number of stages. The split repeats
+until no tree buffer drives more than 8 loads, because the port flops'
+buffers can leave a net with more than twice the limit and each copy adds a
+load to the net above it. Left to itself the
 builder used ``sg13g2_buf_16`` at every level, a tenth of the cell area in
 the register arrays (run record 2026-12-24 first sign-off).
 

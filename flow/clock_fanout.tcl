@@ -3,8 +3,28 @@
 # Split every tree buffer that drives more loads than the limit
 # The tree builder lets the root buffer of a branch drive 16 sub-branches, against the kit's limit of 8.
 # A copy of the buffer on the same input takes the half of the loads on its side, so every sink keeps
-# the same number of stages. Returns the names of the nets whose pins changed.
+# the same number of stages. Passes repeat until no buffer is over the limit, since a net can carry more
+# than twice the limit after the port flops' buffers, and each copy adds a load to the net above it.
+# Returns the names of the nets whose pins changed.
 proc split_clock_fanout {limit} {
+  set touched {}
+  set pass 0
+  while {1} {
+    incr pass
+    lassign [split_clock_fanout_pass $limit] split nets
+    lappend touched {*}$nets
+    puts "Clock fanout: pass $pass split $split buffers that drove more than $limit loads"
+    if {$split == 0} {
+      break
+    }
+    if {$pass == 10} {
+      error "Clock fanout: buffers over the limit after $pass passes"
+    }
+  }
+  return [lsort -unique $touched]
+}
+
+proc split_clock_fanout_pass {limit} {
   set block [ord::get_db_block]
   set touched {}
   set split 0
@@ -43,9 +63,12 @@ proc split_clock_fanout {limit} {
 
     # Add the copy on the buffer's input, at the middle of its loads
     set input_net [[$buffer findITerm A] getNet]
-    set name [$buffer getName]_split
-    set copy [odb::dbInst_create $block $master $name]
-    set copy_net [odb::dbNet_create $block [$net getName]_split]
+    set suffix ""
+    while {[$block findInst [$buffer getName]_split$suffix] ne "NULL" || [$block findNet [$net getName]_split$suffix] ne "NULL"} {
+      set suffix [expr {$suffix eq "" ? 2 : $suffix + 1}]
+    }
+    set copy [odb::dbInst_create $block $master [$buffer getName]_split$suffix]
+    set copy_net [odb::dbNet_create $block [$net getName]_split$suffix]
     $copy_net setSigType CLOCK
     [$copy findITerm A] connect $input_net
     [$copy findITerm X] connect $copy_net
@@ -63,6 +86,5 @@ proc split_clock_fanout {limit} {
     lappend touched [$net getName] [$copy_net getName] [$input_net getName]
     incr split
   }
-  puts "Clock fanout: split $split buffers that drove more than $limit loads"
-  return [lsort -unique $touched]
+  return [list $split $touched]
 }
