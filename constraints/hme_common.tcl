@@ -22,9 +22,9 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Bound the asynchronous resets
-# Each reset pin enters both domains through two-flop synchronizers, and fab_rst_n also clears its own synchronizer at once. Neither has a clock edge to hold against, and one core period bounds the spread of the release.
+# Each reset pin enters both domains through two-flop synchronizers, and fab_rst_n also clears its own synchronizer at once. Neither has a clock edge to hold against, and the mode file's reset_bound limits the spread of the release.
 set reset_ports [get_ports {core_rst_n fab_rst_n}]
 set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0.0 -clock fab_clk [get_ports fab_rst_n]
-set_max_delay 7.142 -ignore_clock_latency -from $reset_ports
+set_max_delay $reset_bound -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports

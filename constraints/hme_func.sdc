@@ -22,6 +22,8 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set_max_delay 32.0 -from [get_ports scan_en]
 }
 
+# One core period bounds the release of the resets
+set reset_bound 7.142
 source constraints/hme_common.tcl
 source /opt/signoff/sdc.tcl
 

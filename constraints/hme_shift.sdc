@@ -15,6 +15,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# One shift period bounds the release of the resets
+# test_mode takes the reset pins past their synchronizers to the synchronous resets of the whole block, about 7 ns of reset tree at the slow corner, and in this mode only the 25 MHz shift clock captures them.
+set reset_bound 40.0
 source constraints/hme_common.tcl
 source /opt/signoff/sdc.tcl
 
