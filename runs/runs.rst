@@ -161,3 +161,35 @@ record says otherwise. A dash means that the stage did not produce the figure.
      - 0
      - 148 after eleven rounds, 1 after the clean passes; routing, DRC and LVS pass
      - 2,526 hold buffers (2.14%) after the repair on the global routes
+   * - `2026-12-25-fanout-split <2026-12-25-fanout-split.rst>`_, committed flow from ``flow_p``'s placement with the repeated fanout split (``flow_q``, views in ``flow_q2``)
+     - GDS and full sign-off run with record, open on antennas, slack, clocks and slews
+     - -1.167 (slow, extracted); -0.32 on the global routes
+     - -21.7
+     - -0.204 (fast, extracted), -0.182 (slow)
+     - 0
+     - 138 after eleven rounds, 1 after the clean passes; routing, DRC and LVS pass
+     - 1,915,200 um2 of cells, 65.8% over the L; 2,085 hold buffers (1.78%)
+   * - `2026-12-25-fanout-split <2026-12-25-fanout-split.rst>`_, trial: late registers to the mean on ``flow_p``'s global routes (``flow_rt``)
+     - repair on the global routes, not kept
+     - -0.95 (global routes)
+     - -65.7
+     - -0.21 (global routes)
+     - -
+     - -
+     - 110 balancing buffers
+   * - `2026-12-25-fanout-split <2026-12-25-fanout-split.rst>`_, trial: late registers to the mean in the tree stage (``flow_r``)
+     - repair on the global routes, not kept
+     - -0.58 (global routes)
+     - -11.8
+     - -0.25 (global routes)
+     - 0
+     - -
+     - 94 balancing buffers
+   * - `2026-12-25-fanout-split <2026-12-25-fanout-split.rst>`_, trial: hold repair on ``flow_p``'s routed wires (``flow_ph2``)
+     - reroute of 617 nets, stopped at 515 violations
+     - -
+     - -
+     - -0.128 (repair's own estimate)
+     - -
+     - 515 after five rounds and two clean passes
+     - about 300 hold buffers
