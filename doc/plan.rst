@@ -672,13 +672,18 @@ Detailed routing follows for eleven rounds, then fill with plain fill cells.
 The route clean stage (``flow/route_clean.tcl``) then routes the nets of the
 router's last violations again, in the way described below for the routed
 repair, and leaves every other wire and cell in place. Each pass takes the
-nets of the previous pass's violations, up to three passes. The stage then
+nets of the previous pass's violations, up to three passes, and with them
+every net whose pins lie within 50 um and come within 1.5 um of a
+violation. A diode inserted into the routed wires sits under its
+neighbours' wires, and the short between its net and a neighbour's came
+back each time the two nets alone were routed again. With the local nets
+around them, one pass took 123 such violations to none (run record
+2026-12-25 fanout split and the committed flow's record). The stage then
 removes the fill, checks the antenna rule on the routed wires, inserts
 diodes on the nets that break it and routes those nets again, followed by
 up to three more clean passes and the fill. When more violations are left
 after those passes than before the diodes, the stage keeps the database
-from before the diodes,
-since shorts are worse than antennas. The final views come from its
+from before the diodes, since shorts are worse than antennas. The final views come from its
 database.
 
 The repair of slews, setup and hold on the extracted routed wires
