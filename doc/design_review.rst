@@ -99,13 +99,15 @@ First review
      - Macro input hold is repaired with budgeted delay, and fast-corner hold
        is measured at 60 ps before the freeze.
      - ``make hold-margin`` on a routed database. On the database of run
-       record 2026-12-25 macro clocks ahead of the registers (flow folder
-       ``flow_n``), 89 endpoints fail hold at 40 ps (worst -0.164 ns) and
-       167 at 60 ps (worst -0.184 ns), on the fast corner's extraction,
-       against the 10,545 changes that 4% of its instances allows. The
-       macro clock pins hang ahead of the registers there by about 0.65 ns
-       at the slow corner. That database has had no repair on its routed
-       wires, so the figure is not final.
+       record 2026-12-25 fanout split (flow folder ``flow_q2``), 57
+       endpoints fail hold at 40 ps (worst -0.204 ns) and 106 at 60 ps
+       (worst -0.224 ns), on the fast corner's extraction, against the
+       10,521 changes that 4% of its instances allows. The ECO on that
+       database changed 1.01% of its instances and met hold at 60 ps
+       before its routing. The macro clock pins hang ahead of the
+       registers, by about 0.65 ns at the slow corner in run record
+       2026-12-25 macro clocks ahead of the registers. The database has had
+       no repair on its routed wires, so the figure is not final.
    * - R11
      - A box sized by a utilization setting gives arms narrower than a macro.
      - minor

@@ -677,7 +677,8 @@ every net whose pins lie within 50 um and come within 1.5 um of a
 violation. A diode inserted into the routed wires sits under its
 neighbours' wires, and the short between its net and a neighbour's came
 back each time the two nets alone were routed again. With the local nets
-around them, one pass took 123 such violations to none (run record
+around them, one pass took 123 such violations to none in a trial, but
+the stage's own run on the same routed database left 103 of 103 (run record
 2026-12-25 fanout split and the committed flow's record). The stage then
 removes the fill, checks the antenna rule on the routed wires, inserts
 diodes on the nets that break it and routes those nets again, followed by

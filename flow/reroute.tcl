@@ -111,7 +111,8 @@ proc remove_violating_wires {block report} {
 # A diode or buffer inserted into a routed database sits under the wires of its neighbours, and the short
 # between its net and a neighbour's came back each time the two nets alone were rerouted (111 violations
 # through three passes). Rerouting every net whose pins lie within a small span and whose pin box comes
-# within the halo of a violation gives the pair room, and one pass took 123 such violations to 0 in a trial.
+# within the halo of a violation gives the pair room. One pass took 123 such violations to 0 in a trial, but
+# the stage's first run with it stayed at 103, so it is not yet known to be enough.
 # Returns the count of nets whose wires were removed.
 proc remove_local_wires_near {block report halo span} {
   set dbu [$block getDbUnitsPerMicron]

@@ -210,6 +210,67 @@ that it touched were rerouted and left 515 violations after five rounds,
 at 515 again, the same symptom as the diodes' routes. A version without
 the locking changed 591 cells and rerouted 1,128 nets and was stopped.
 
+Local nets in the clean passes
+------------------------------
+
+On the diode database of ``flow_qs`` (123 violations after the diodes'
+five rounds), a trial pass took the 111 nets of the violations and also the
+408 nets whose pins lie within a 50 um box that comes within 1.5 um of a
+violation, and routed the 519 nets again::
+
+    Trial: 111 nets in violations and 408 short nets near them rerouted
+    [INFO DRT-0199]   Number of violations = 3093.
+    [INFO DRT-0199]   Number of violations = 166.
+    [INFO DRT-0199]   Number of violations = 84.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The clean passes of the route clean stage and of the ECO now take those
+local nets as well (``flow/reroute.tcl``, ``remove_local_wires_near``).
+The committed stage with this change was then run on a copy of ``flow_q``
+(flow folder ``flow_q3``) and did not repeat the trial's result. Its first
+clean passes left the same Metal3 short (one violation through three
+passes, with 22 and then 11 local nets). The diodes went on 231 nets and
+their rounds ended at 103 violations, and the first clean pass with the
+local nets (90 nets in violations and 339 around them) ended at 103 again::
+
+    Rerouting: pass 1 of 5_5_final takes 90 nets in 103 router violations and 339 local nets around them
+    [INFO DRT-0199]   Number of violations = 103.
+
+The run was stopped in its second pass to land this record, so no
+database came from it. Why the same kind of pass cleared the trial's
+violations and not these was not found.
+
+ECO on this database
+--------------------
+
+``make eco FLOW_WORK=build/flow_q2`` with the committed ECO script, figures
+from its log (slow corner setup, hold at 60 ps, transitions against
+0.8 ns)::
+
+    ECO before the repair
+      setup at the slow corner  -1.167 ns, 110 endpoints below zero
+      hold at the fast corner   -0.224 ns, 107 endpoints below zero
+      transitions               1417 pins over their limit, worst slack -0.664 ns
+    ECO: 36 of 266 gates on short paths slowed by a slower variant
+    ECO after the hold repair
+      setup at the slow corner  -1.167 ns, 63 endpoints below zero
+      hold at the fast corner   0.050 ns, 0 endpoints below zero
+      hold at the slow corner   0.108 ns
+      transitions               201 pins over their limit, worst slack -0.443 ns
+      changed share                          1.01% of instances, limit 4%
+      hold buffer share                      2.22% of cell area, limit 10%
+    ECO: 2455 nets rerouted for the ECO
+
+Its reroute fell slowly over its first ten rounds and was stopped to land
+this record, as on the previous databases::
+
+    28,155  3,315  3,023  2,076  1,862  1,791  1,747  1,718  1,694  1,676
+
+The run never reached its clean passes, so the local nets around the
+violations were not tried on it.
+
 Project checks
 --------------
 
@@ -234,8 +295,16 @@ Not run or not finished
       Route clean: 111 router violations left after the diodes
       Route clean: the database before the diodes is kept
 
-- Why the clean passes cannot clear the shorts beside new cells, after the
-  diodes and after the routed hold repair alike, was not found.
+- The diode step was run again on ``5_5_routed`` in a copy (flow folder
+  ``flow_qs``, 235 diode nets, 123 violations after its five rounds). Each
+  of the first twelve violations in its report is a Metal2 short at a new
+  diode cell, between the diode's own net and another net whose wire
+  crosses the cell (``ANTENNA_918`` on ``net56236`` against ``_104731_``,
+  ``ANTENNA_898`` on ``net49080`` against
+  ``u_sequencer.g_context[3].u_context.h0[23]``). Rerouting the two nets of
+  each violation gives the same short again, so the neighbours that keep
+  their wires leave the pair no other way to the diode's pin. The hold
+  repair's shorts were not examined in the same way.
 - No repair runs on the routed wires.
-- The ECO was not run on this database, and the ECO's sign-off run has not
-  been made.
+- The ECO's reroute on this database was stopped after ten rounds, and the
+  ECO's sign-off run has not been made.

@@ -193,3 +193,19 @@ record says otherwise. A dash means that the stage did not produce the figure.
      - -
      - 515 after five rounds and two clean passes
      - about 300 hold buffers
+   * - `2026-12-25-fanout-split <2026-12-25-fanout-split.rst>`_, trial: diodes on ``flow_q``'s routed wires, then one clean pass with the local nets around each violation (``flow_qs``)
+     - route clean, kept as a change to the clean passes
+     - -
+     - -
+     - -
+     - -
+     - 123 after the diodes' rounds, 0 after the pass
+     - 235 diode nets
+   * - `2026-12-25-fanout-split <2026-12-25-fanout-split.rst>`_, committed route clean stage with the local nets, on a copy of ``flow_q`` (``flow_q3``)
+     - route clean, stopped in its second pass after the diodes
+     - -
+     - -
+     - -
+     - -
+     - 1 after the first clean passes, 103 after the diodes and one pass with the local nets
+     - 231 diode nets

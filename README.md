@@ -29,10 +29,10 @@ DRC and LVS checks do not find). The stage's diodes on the routed wires
 left 111 violations, so it kept the database from before them. The run was
 made with `--record` on commit `6c6a641` (run record 2026-12-25 fanout
 split and the committed flow's record). The figures below come from that
-run and the runs named in the table. CI passed on commit `3c97fc3` in a
-fresh clone, with an empty HOME, in 22 minutes; the commits after it change
-the scan shift constraints, which CI reads only in its early sign-off run,
-and documents.
+run and the runs named in the table. CI passed on commit `da1d324` in a
+fresh clone, with an empty HOME, in 15 minutes; the commits after it change
+documents and the clean passes of the route clean stage and the ECO, which
+CI does not run.
 
 The RTL is frozen (see the plan, RTL freeze). Its files are unchanged since
 commit `04cbe8f`.
@@ -61,7 +61,7 @@ commit `04cbe8f`.
 | Port register skew, slow corner | 0.5 ns | 0.573 ns, 36 of 311 over | sign-off run |
 | Static IR drop | 3% per rail | VDD 0.24%, VSS 0.40% | sign-off run |
 | Power, workload activity | none set | 31.5 mW | sign-off run |
-| ECO at 60 ps and 0.8 ns | setup met, at most 4% changed | on the previous database (`flow_n`): 1.16% changed, hold met at 60 ps, setup -0.485 ns, 201 pins over 0.8 ns, before its routing; not signed off | `make eco`, `runs/2026-12-25-macro-clocks-ahead.rst` |
+| ECO at 60 ps and 0.8 ns | setup met, at most 4% changed | 1.01% changed, hold met at 60 ps, setup -1.167 ns as in the base, 201 pins over 0.8 ns, before its routing; not signed off | `make eco` on the sign-off database, `runs/2026-12-25-fanout-split.rst` |
 
 Closed: the specification and interface guide, the bit-accurate reference
 model, full-size RTL of every unit, the bench with its workload figures,
@@ -69,8 +69,9 @@ coverage and mutants, the four-state simulation, the floorplan and grid,
 scan stitching and the shift simulation, placement and clock tree with the
 timing bar met, global routing without overflow, the repair on the global
 routes, detailed routing with the route clean stage (no violation left on
-the two databases before this one, one on this one), the flow stages through GDS (with the project's own final step), the ECO stage
-and its constraints, and full sign-off runs in both modes at every corner.
+the two databases before this one, one on this one), the flow stages
+through GDS (with the project's own final step), the ECO stage and its
+constraints, and full sign-off runs in both modes at every corner.
 On the latest database, gate-level simulation, equivalence, the RTL match,
 structure, crossings, routing, DRC, LVS, power, IR drop and parasitics
 pass.
@@ -82,9 +83,9 @@ Open:
   operand register's. Hold misses by 0.204 ns at the fast corner on 57
   endpoints and by 0.182 ns at the slow corner on 26, where capture clocks
   arrive up to 0.9 ns after launch clocks. Both come from the spread of
-  register clock arrivals: about 600 registers behind the macro stacks'
-  open ends arrive more than half a nanosecond after the mean on the routed
-  wires. Two trials that hung them on earlier nets were not kept (run
+  register clock arrivals. On the routed wires of the committed flow's
+  previous database, 609 registers, nearly all behind the macro stacks'
+  open ends, arrived more than 0.6 ns after the mean. Two trials that hung them on earlier nets were not kept (run
   record 2026-12-25 fanout split).
 - No repair runs on the routed wires. The routed repair (`make
   route-repair`) rerouted more than a thousand nets on an earlier database
@@ -93,8 +94,13 @@ Open:
   violations, mostly Metal2 shorts, that clean passes did not reduce.
   Rerouting converges for a few dozen nets (the route clean stage).
 - Antennas (235 nets). Diodes on the routed wires went on all of them, but
-  their rerouted nets kept 111 violations, the same Metal2 shorts beside new
-  cells, so the route clean stage kept the database from before the diodes.
+  their rerouted nets kept 111 violations, Metal2 shorts at the new diodes
+  between each diode's net and a net whose wire crosses it, so the route
+  clean stage kept the database from before the diodes. The clean passes
+  now also route the local nets around each violation again. A trial pass
+  of that kind took 123 violations after the diodes to none, but the
+  stage's own run on the same database stayed at 103 and was stopped, so
+  the database of record does not have it.
   Slews over 1.2 ns (36 pins).
 - Port register skew (0.573 ns against 0.5 at the slow corner, 36 of 311
   port registers, the worst one early) and clock-pin slew at the typical
@@ -106,15 +112,15 @@ Open:
   floorplan check's window of 45 to 65%.
 - Four mutants survive. Working through the RTL found no input that exposes
   them: an extra pending bit that the next issued operation waits for
-  anyway (`hme_microcode.sv:91`), a divide pipeline that empties within the reset
-  length (`hme_divide.sv:50`), a capture register that every use reloads
+  anyway (`hme_microcode.sv:91`), a divide pipeline that empties within the
+  reset length (`hme_divide.sv:50`), a capture register that every use reloads
   (`hme_sequencer.sv:515`), and an exponential table read on idle cycles
   (`hme_exp.sv:343`).
-- The ECO (`make eco`) on the previous record's database changed 1.16% of
-  the instances and met hold at 60 ps before routing, with setup at
-  -0.485 ns and 201 pins over 0.8 ns; its routing had not finished. It has
-  not been run on this database, and its sign-off run (`make eco-signoff`)
-  has not been made.
+- The ECO (`make eco`) on this database changed 1.01% of the instances and
+  met hold at 60 ps before routing, with setup at -1.167 ns as in the base
+  and 201 pins over 0.8 ns. Its reroute of 2,455 nets falls slowly, as on
+  the previous databases, and its sign-off run (`make eco-signoff`) has not
+  been made.
 - The design is about 2.5 times the planned cell count; the locked limits
   still state the planned 32,000 with a ceiling of 64,000, which the
   sign-off size bar (1.5 times) still allows.
