@@ -34,7 +34,7 @@ project-checks:
 	status=0; \
 	for target in fourstate fourstate-selftest check-floorplan check-floorplan-selftest check-layout check-layout-selftest \
 	  check-hold-share check-hold-share-selftest hold-margin hold-margin-selftest scan-shift scan-shift-selftest \
-	  check-eco-sdc check-eco-sdc-selftest; do \
+	  check-eco-sdc check-eco-sdc-selftest clock-skew clock-skew-selftest; do \
 	  $(MAKE) --no-print-directory $$target CHECK_ODB=$(FINAL_ODB) PLACED_ODB=$(FINAL_ODB) || { echo "project check $$target FAILED"; status=1; }; \
 	done; \
 	exit $$status

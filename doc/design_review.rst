@@ -5,8 +5,10 @@ The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. Each finding below states
 the failing case that was worked through the plan, its severity, what changed,
 and the test or run in this repository that covers it. Findings R1 to R11
-come from the first review and S1 to S8 from a second review of the plan. F
-rows are faults found by the project's own work.
+come from the first review and S1 to S8 from a second review of the plan.
+K1 to K10 come from a review of the redesigned clock distribution, given
+only the requirements and the plan. C1 to C6 are faults that a review of the
+run of record 2026-12-25 fanout split found in the implementation.
 
 The bench runs named below are the ``+test=`` runs of ``tb/hme_tb.sv``.
 Which of them pass on the current design is recorded in the run records.
@@ -205,3 +207,94 @@ Second review
      - ``window`` run (a ``FAB_STATUS`` read with its address phase on each
        edge from the fabric release to the one after the clearing edge,
        expecting 1 up to the clearing edge and 0 after it).
+
+Clock distribution review
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - A channel tap at the mouth has about 1.1 ns of tree below it, and if
+       the builder does not balance through the taps, the channel flops
+       land 0.8 to 1.1 ns after the others and scan links into a channel
+       miss hold.
+     - serious
+     - The builder balances the taps' trees against the flops with delay
+       buffers ahead of the taps. The clock tree stage reports the
+       registers behind each tap against the clock's mean.
+     - Clock tree stage report and ``make clock-skew`` (run record
+       2026-12-26 clock distribution).
+   * - K2
+     - Joining the macros to their tap's input gives a lead fixed by
+       geometry, 0.3 to 1.1 ns, outside the 0.5 to 0.8 ns window.
+     - serious
+     - The macro buffer moves along the tap's branch until the lead is
+       within 0.1 ns of 0.7 ns.
+     - Clock tree stage report and ``make clock-skew``, which fails outside
+       0.5 to 0.9 ns.
+   * - K3
+     - Two macro clock pins joined to a tree net add about 100 fF of wire
+       that the builder never saw, a fanout of 10 and a typical transition
+       near 0.2 ns.
+     - serious
+     - A buffer of the macros' own, at the middle of their clock pins, adds
+       one load to the tree net, and the fanout split runs after it.
+     - Sign-off fanout and clock-pin slew checks.
+   * - K4
+     - Chain 0 appears to be 68 flops longer than the others, since the
+       ``fab_clk`` flops lead it.
+     - serious
+     - No change to the design: the bands are cut so that every chain, the
+       ``fab_clk`` flops included, holds 1,680 or 1,681 flops. The plan now
+       says so.
+     - ``make scan-shift`` (chain lengths and a flush through every chain).
+   * - K5
+     - ``A_MEN`` and ``A_WEN`` need 0.32 and 0.45 ns of setup, so the early
+       macro clock costs the enable paths more than the plan stated.
+     - minor
+     - The budget takes the offset of 0.7 ns from those pins, which leaves
+       every enable path at least 5.7 ns.
+     - Sign-off setup at the slow corner.
+   * - K6
+     - Copies of the clock gates beside their registers take 2,200 or more
+       ``sg13g2_slgcp_1`` and 68,000 um2 that the plan did not count.
+     - minor
+     - Copying was dropped: on the placement of the run of record it takes
+       7,078 copies, and each gate keeps its own tree.
+     - The placement trial in run record 2026-12-26 clock distribution.
+   * - K7
+     - The longest clock route depends on the height of the ``core_clk``
+       pin, which the plan did not fix.
+     - minor
+     - The plan gives the pin at y = 549 um and derives the insertion delay
+       from the farthest sink.
+     - CI floorplan check (pin sides) and ``make clock-skew``.
+   * - K8
+     - Thousands of clock gate copies have no match by name in the
+       equivalence check.
+     - minor
+     - Moot, since the gates are not copied.
+     - Sign-off ``equiv``.
+   * - K9
+     - The skew script measures only the slow corner and only against the
+       capture flops, so the typical clock-pin transition and the launching
+       registers' hold at the macros are not measured there.
+     - minor
+     - Those stay with the sign-off's clock-pin slew and hold checks, which
+       run at every corner, and the script's report says what it measures.
+     - Sign-off timing and slew checks.
+   * - K10
+     - With 3 ns of insertion delay, an output leaves 0.8 ns from the port
+       register to the pin.
+     - minor
+     - No change: the port budgets count from the mean clock arrival at the
+       registers, which the constraints take after the tree is built.
+     - Sign-off port budget and skew checks.
+

@@ -441,10 +441,13 @@ Scan chains
 Every flop is replaced by ``sg13g2_sdfrbpq_1`` before the power grid is
 built. The chains are stitched after global placement and before detailed
 placement by ``flow/scan_stitch.tcl``. It sorts the ``core_clk`` flops by
-height into eight bands of equal count, one for each chain, and orders each
-band as a serpentine over rows about 30 um high. Of the four ways through a
-band, the one whose ends lie nearest the chain's pins is taken. At 11
-contexts the 13,443 flops give chains of 1,681 and 1,680 flops.
+height into eight bands, one for each chain, and orders each band as a
+serpentine over rows about 30 um high. The bands are cut so that every chain
+holds the same number of flops to within one, counting the ``fab_clk`` flops
+that lead chain 0, so chain 0's band holds that many fewer ``core_clk``
+flops. Of the four ways through a band, the one whose ends lie nearest the
+chain's pins is taken. At 11 contexts the 13,443 flops of both clocks give
+chains of 1,681 and 1,680 flops.
 
 All ``fab_clk`` flops lead chain 0 in a serpentine of their own. The last of
 them passes into the ``core_clk`` flops through ``scan_lockup_latch``
@@ -586,64 +589,124 @@ the workload's power.
 Clock tree
 ----------
 
-Each clock has one tree, built after placement. The kit's fanout limit of 8
-binds the tree as well as the logic, so leaf clusters hold at most 8 sinks
-within 60 um. Trunk buffers are ``sg13g2_buf_4`` and ``sg13g2_buf_8``, one
-every 200 um, and the root is an ``sg13g2_buf_8``. The builder also uses the
-root's cell for the first level of every gated branch, so a size-16 root
-gave 2,054 size-16 buffers (run record 2026-12-24 tree density). The tree builder lets a
-root drive 16 sub-branches, so ``flow/clock_fanout.tcl`` splits such a
-buffer into two copies on the same input, each with the half of the loads
-on its side, and every sink keeps its number of stages. The split repeats
-until no tree buffer drives more than 8 loads, because the port flops'
-buffers can leave a net with more than twice the limit and each copy adds a
-load to the net above it. Left to itself the
-builder used ``sg13g2_buf_16`` at every level, a tenth of the cell area in
-the register arrays (run record 2026-12-24 first sign-off).
+Sinks
+~~~~~
 
-The tree's nets get no non-default rule. By default the builder gives the
-upper half of each tree's levels doubled spacing on every layer, and in the
-context register array those nets carried 439 of the 649 violations that
-eleven rounds of detailed routing left (run record 2026-12-25 tree without
-spacing rule).
+``core_clk`` clocks 13,327 flops, 203 clock gates and the 13 macros, and
+``fab_clk`` clocks the 116 registers of the AHB slave and its half of the
+bridge. Most core flops sit behind a clock gate, and the datapath is placed
+bit by bit, so each bit of a context register lies beside the same bit of
+the operand bus and one gate's 32 to 192 registers spread over the whole
+context array. In the run of record 2026-12-25 fanout split the median gated
+net spanned 1,000 um (half perimeter), and the gated nets' trees held 132 pF
+of the 153 pF of estimated clock wire. Copying each gate beside its
+registers was worked out on that placement and rejected: with at most 6
+registers within 40 um for each copy, it takes 7,078 copies, because the
+nearest registers of one gate lie about 30 um apart. Each gate therefore
+keeps its own tree, and the builder balances the gated trees against the
+rest.
 
-The macros block Metal1 to Metal4, so a clock wire can reach a channel
-between two macros, or the strip between a stack and the core edge, only
-through its open end. The tree builder places its buffers as if wires could
-cross the macros, and global routing of such a tree found clock nets at three
-to four times their estimate. After the tree, ``flow/clock_pockets.tcl``
-therefore finds every clock load that no L-shaped wire from its driver can
-reach without crossing a macro, and drives it through an ``sg13g2_buf_8`` at
-the open end that gives the shortest such path. The placement estimate and the
-repair after the tree then see the detour that the router will take.
+Budget
+~~~~~~
 
-The tree builder balances the latency of its branches with chains of delay
-buffers, and it treats the macro clock pins as the branches with the least
-latency. Its chains put the coupling macros' clock 2.3 ns after their
-capture flops' at the slow corner, so every read of those macros missed
-setup. ``flow/cts.tcl`` moves each macro clock pin to the net ahead of its
-chain and removes the delay buffers left without loads. The macros then
-hang on an earlier branch than the registers, by about 0.65 ns at the slow
-corner on average, which gives the read paths that much more time and
-takes the same amount off the hold requirement at the macro inputs. Repair
-after the tree left 1,535 hold buffers instead of 2,720 (run record
-2026-12-25 macro clocks ahead of the registers).
+The ``core_clk`` pin is on the west edge at y = 549 um. The longest clock
+route runs from it to the far ends of the west stack's channels, which a
+wire reaches only through their east mouths: about 2,500 um to the mouth and
+790 um along the channel. With a buffer every 200 um, at about 0.15 ns for
+each buffered segment at the slow corner, that takes about 2.5 ns, and the
+leaf level and a clock gate add about 0.5 ns. The tree is designed for about
+3 ns of insertion delay at the slow corner, the same for every register.
 
-The sign-off holds every register on a port path to 0.5 ns of their mean
-clock arrival. The flops of the solver port and of the coupling unit's
-Norton path sit near the notch, where their branches cross the east macro
-stack several times through its open ends, and arrived up to 1.05 ns after
-the mean. ``flow/port_clocks.tcl`` gives each group of late port flops on
-one leaf net a new ``sg13g2_buf_4`` at its centre, fed from the nearest net
-up the same branch that reaches it without crossing a macro and that brings
-the group to the mean. Clock gates keep their place, since their flops
-follow them. Each pass takes the mean again, and three passes took the
-latest port flop from 1.28 ns to 0.14 ns after the mean on the placement
-estimate (run record 2026-12-25 macro clocks ahead of the registers).
+=================================== ======================================
+Item                                Budget at the slow corner
+=================================== ======================================
+Insertion delay, ``core_clk``       about 3 ns
+Register skew, ``core_clk``         0.3 ns from the mean, macros apart
+Port registers                      within 0.5 ns of their mean arrival
+Macro clock offset                  0.6 to 0.8 ns ahead of the capture
+                                    flops
+Clock-pin transition                150 ps at the typical corner
+Loads per tree buffer or gate       8 at most, the kit's fanout limit
+=================================== ======================================
 
-The constraints are read again once the tree is built (``flow/cts.tcl``),
-so that the port budgets count from the mean clock arrival, and setup and
-hold are then repaired at the slow and fast corners.
+The setup uncertainty is 3% of the period, 0.214 ns, and sign-off derates
+every cell and wire by 5% on the unshared part of the launch and capture
+clock paths. Two registers that share the tree down to their leaf region
+lose about 0.05 ns to that derate, and two at opposite ends of the L, which
+share only the first part of the trunk, lose about 0.2 ns. A skew of 0.3 ns
+keeps the tree's total cost under 0.75 ns of the 7.142 ns cycle. The port
+budgets count from the mean clock arrival at the registers, so the
+insertion delay itself does not shorten them.
+
+A macro read arrives 5.15 ns after the macro clock, so a macro clock at the
+register mean leaves about 1.6 ns for the capture flop. The data inputs need
+0.85 to 1.03 ns of hold at the slow corner and about 0.4 ns at the fast
+corner, and their setup is negative, but ``A_MEN`` and ``A_WEN`` need 0.32
+and 0.45 ns of setup. An earlier macro clock adds to the read's margin and
+takes the same amount off the input hold and off the enables' setup. The
+offset of 0.7 ns keeps every enable path at least 5.7 ns long, takes most
+of the data inputs' hold at the slow corner, and about half of it at the
+fast corner, where the rest is repaired with delay cells (see the design
+review's finding on the early macro clock).
+
+Structure
+~~~~~~~~~
+
+The clock tree stage works in three steps around the builder
+(``clock_tree_synthesis``):
+
+1. Before the builder (``flow/clock_tree.tcl``), each macro channel gets a
+   tap, an ``sg13g2_buf_8`` at the mouth that faces the logic, which drives
+   every clock sink inside the channel. The tree reaches the tap without
+   crossing a macro, and the builder makes the channel's own tree inside
+   the channel. The third parameter macro and the two tables get a tap of
+   the same kind beside their pins, which drives the sinks of the 60 um
+   strip in front of them. A clock gate whose registers lie, at least 90%
+   of them, in one channel or strip is moved to their centre, so that it
+   hangs on the tap too. The macro clock pins are taken off the clock, so
+   that the builder neither balances them nor delays them.
+2. The builder makes one tree for each clock over the taps, the clock gates
+   and the ungated flops, with leaf clusters of 8 within 60 um,
+   ``sg13g2_buf_4`` and ``sg13g2_buf_8`` every 200 um, and an
+   ``sg13g2_buf_8`` root. It balances the gated trees and the taps' trees
+   against the flops.
+3. After the builder (``flow/cts.tcl``), each pair of macros, or lone
+   macro, gets an ``sg13g2_buf_8`` at the middle of its clock pins. Its
+   input starts on the tap's input net and moves one tree buffer at a
+   time, down the tap's own tree while the macros lead their capture flops
+   by more than 0.7 ns, or up the branch while they lead by less, and stops
+   within 0.1 ns of that offset. The builder lets its root drive 16
+   branches, so
+   ``flow/clock_fanout.tcl`` then splits any tree buffer with more than 8
+   loads into copies on the same input.
+
+The 60 um corridors between the stacks and the edges that they face give
+every channel a second mouth for signal routes, but the tree reaches them
+only around a stack. No register belongs there: in the run of record the
+west corridor held 99 context registers and the east corridor 54 registers
+of the Norton lane, none with a pin in the corridor. Both corridors are
+hard placement blockages.
+
+Routing of the clock nets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Clock nets are routed on Metal4 and Metal5, which carry about a third of
+the demand of Metal2 and Metal3, so that a clock wire has fewer neighbours
+and its extracted capacitance stays near the estimate. Every stage's
+estimate uses the mean of those two layers' values for clock wires
+(``flow/wire_rc.tcl``). The tree's nets get no non-default rule, because
+the doubled spacing rule left 439 of 649 routing violations in the context
+array (run record 2026-12-25 tree without spacing rule).
+
+Measurement
+~~~~~~~~~~~
+
+``scripts/report_clock_skew.tcl`` reports, for each clock, the insertion
+delay, the spread of the register arrivals with the macros set apart, the
+registers behind each tap, each macro's offset from its capture flops, and
+the spread of the port registers. The clock tree stage prints it on the
+placement estimate, and ``make clock-skew`` on the extracted routed wires
+at the slow corner.
 
 Routing and final views
 -----------------------

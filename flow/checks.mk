@@ -87,3 +87,24 @@ hold-margin-selftest:
 	else \
 	  echo "hold-margin-selftest: the check passed at 600 ps"; exit 1; \
 	fi
+
+# Clock arrivals at the slow corner within the plan's budgets
+SKEW_SPEF ?= $(FLOW_RESULTS)/6_final_slow.spef
+.PHONY: clock-skew clock-skew-selftest
+clock-skew:
+	mkdir -p $(CHECKS_BUILD)
+	set -o pipefail; HME_REPORT_DB=$(CHECK_ODB) HME_REPORT_SPEF=$(SKEW_SPEF) $(CHECK_OPENROAD) scripts/check_clock_skew.tcl 2>&1 | tee $(CHECKS_BUILD)/clock_skew.log
+	grep -q "^CLOCK SKEW PASS" $(CHECKS_BUILD)/clock_skew.log
+
+# The check must fail with three delay cells ahead of one branch of the tree
+clock-skew-selftest:
+	mkdir -p $(CHECKS_BUILD)
+	HME_PLANT_LATE=1 HME_REPORT_DB=$(CHECK_ODB) HME_REPORT_SPEF=placement $(CHECK_OPENROAD) scripts/check_clock_skew.tcl \
+	  > $(CHECKS_BUILD)/clock_skew_selftest.log 2>&1; \
+	status=$$?; grep -E "FAIL|CLOCK SKEW" $(CHECKS_BUILD)/clock_skew_selftest.log; \
+	if [ $$status -ne 0 ] && grep -q "registers more than" $(CHECKS_BUILD)/clock_skew_selftest.log \
+	  && grep -q "^  FAIL  core_clk" $(CHECKS_BUILD)/clock_skew_selftest.log; then \
+	  echo "clock-skew-selftest: the check caught the late branch"; \
+	else \
+	  echo "clock-skew-selftest: the check missed the late branch"; exit 1; \
+	fi

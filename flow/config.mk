@@ -90,9 +90,12 @@ export MAX_ROUTING_LAYER = Metal5
 # were between 53 such nets and their neighbours, so the tree is built without the rule.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 200 -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_buffer sg13g2_buf_4 \
-  -apply_ndr none
+  -apply_ndr none -macro_clustering_size 8 -macro_clustering_max_diameter 60
+# The builder counts clock gates and the project's channel taps with the macros, in clusters of 4 within
+# 1,569 um by default, so they get the registers' clusters of 8 within 60 um.
 # The flow's own repair after the tree would time the ports against ideal clocks, so the project's hook reads the constraints again first.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(HME_ROOT)/flow/clock_tree.tcl
 export POST_CTS_TCL = $(HME_ROOT)/flow/cts.tcl
 export SETUP_SLACK_MARGIN = 0.05
 # Hold is repaired to 50 ps above zero, so the base also holds most endpoints at the ECO's 60 ps uncertainty.

@@ -4,79 +4,149 @@
 # The port budgets then count from the mean clock arrival at the registers, and the clocks are propagated.
 set ::clock_tree_built 1
 read_sdc $::env(HME_FUNC_SDC)
-
-source $::env(HME_ROOT)/flow/clock_pockets.tcl
-
-# Take the macros off the balancing delay
-# The tree builder balances the macros' branches against the registers' with chains of delay buffers.
-# Those chains put the coupling macros' clock 2.3 ns after their capture flops' at the slow corner, and
-# every read of those macros then missed setup by up to 1.5 ns. Each macro clock pin is moved to the net
-# ahead of its chain, so that the macros hang on an earlier branch than the registers, as the macro read
-# and input hold budgets assume. Delay buffers left without loads are removed.
 set block [ord::get_db_block]
-set moved_pins 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL"} {
-      continue
-    }
-    set source $net
-    set driver [net_driver $source]
-    while {$driver ne "" && [string match delaybuf_* [[$driver getInst] getName]]} {
-      set source [[[$driver getInst] findITerm A] getNet]
-      set driver [net_driver $source]
-    }
-    if {$source ne $net} {
-      $iterm disconnect
-      $iterm connect $source
-      incr moved_pins
-    }
-  }
-}
-set removed_buffers 0
-set removed 1
-while {$removed > 0} {
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {![string match delaybuf_* [$inst getName]]} {
-      continue
-    }
-    set output [[$inst findITerm X] getNet]
-    if {$output ne "NULL" && [llength [net_loads $output]] > 0} {
-      continue
-    }
-    odb::dbInst_destroy $inst
-    if {$output ne "NULL"} {
-      odb::dbNet_destroy $output
-    }
-    incr removed
-  }
-  incr removed_buffers $removed
-}
-puts "Clock tree: $moved_pins macro clock pins moved ahead of their delay chains, $removed_buffers delay buffers removed"
 
-# Enter the macro stacks' pockets at their mouths
-enter_clock_pockets
+# Clock the macros ahead of their capture flops
+# Each pair of macros, or lone macro, gets a buffer of its own at the middle of their clock pins. Its input
+# starts on the tap's input net and moves one tree buffer at a time, down the tap's own tree while the macros
+# lead their capture flops by more than the planned offset, or up the branch while they lead by less. The
+# tree's nets gain one load each, instead of the wire along a channel to two clock pins.
+set macro_offset 0.7
+source $::env(HME_ROOT)/scripts/report_clock_skew.tcl
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set tap_macros [dict create]
+foreach entry $::clock_taps {
+  lassign $entry macro_name pin tap_name
+  dict lappend tap_macros $tap_name [list $macro_name $pin]
+}
 
-# Bring the late port registers to the mean
-source $::env(HME_ROOT)/flow/port_clocks.tcl
-estimate_parasitics -placement
-# Each pass takes the mean again, since moving the late flops lowers it.
-report_port_arrivals core_clk "before balancing"
-foreach pass {1 2 3} {
-  balance_port_registers core_clk 0.3
+# Lead of the macros over their capture flops with the macro buffer on a net
+proc macro_lead {buffer net capture_mean macro_pin} {
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
   estimate_parasitics -placement
-  report_port_arrivals core_clk "after pass $pass"
+  return [expr {$capture_mean - [clock_arrival $macro_pin]}]
 }
+
+estimate_parasitics -placement
+dict for {tap_name macros} $tap_macros {
+  set capture {}
+  set pins {}
+  set x 0
+  set y 0
+  foreach macro $macros {
+    lassign $macro macro_name pin
+    set inst [$block findInst $macro_name]
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [register_loads [$output getNet] 0] {
+        set arrival [clock_arrival [sta_pin [[$load getInst] findITerm CLK]]]
+        if {$arrival ne ""} {
+          lappend capture $arrival
+        }
+      }
+    }
+    set clock_pin [$inst findITerm $pin]
+    lappend pins $clock_pin
+    set box [$clock_pin getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set capture_mean [mean $capture]
+
+  # Nets up the tap's branch, from its input net to the root
+  set upward {}
+  set net [[[$block findInst $tap_name] findITerm A] getNet]
+  while {$net ne ""} {
+    lappend upward $net
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK"} {
+          set next [$input getNet]
+        }
+      }
+    }
+    set net $next
+  }
+
+  # Nets down the tap's own tree, each time through the tree buffer nearest the macros' clock pins
+  set centre_x [expr {$x / [llength $pins]}]
+  set centre_y [expr {$y / [llength $pins]}]
+  set downward {}
+  set net [[[$block findInst $tap_name] findITerm X] getNet]
+  while {$net ne ""} {
+    lappend downward $net
+    set next ""
+    set nearest 1e12
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match clkbuf* [$inst getName]]} {
+        continue
+      }
+      lassign [instance_centre $inst] inst_x inst_y
+      set distance [expr {abs($inst_x - $centre_x) + abs($inst_y - $centre_y)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set next [[$inst findITerm X] getNet]
+      }
+    }
+    set net $next
+  }
+
+  set buffer [odb::dbInst_create $block $buffer_master "${tap_name}_macro"]
+  set output [odb::dbNet_create $block "${tap_name}_macro_clock"]
+  $output setSigType CLOCK
+  [$buffer findITerm X] connect $output
+  foreach clock_pin $pins {
+    $clock_pin connect $output
+  }
+  place_at $buffer $centre_x $centre_y
+  global_connect
+  set macro_pin [sta_pin [lindex $pins 0]]
+
+  # Try the tap's input first, then go down the tap's tree while the lead is too large, or up while too small
+  set chosen [lindex $upward 0]
+  set lead [macro_lead $buffer $chosen $capture_mean $macro_pin]
+  if {$lead > $macro_offset + 0.1} {
+    set candidates $downward
+  } elseif {$lead < $macro_offset - 0.1} {
+    set candidates [lrange $upward 1 end]
+  } else {
+    set candidates {}
+  }
+  foreach net $candidates {
+    set previous_lead $lead
+    set previous $chosen
+    set lead [macro_lead $buffer $net $capture_mean $macro_pin]
+    set chosen $net
+    if {abs($lead - $macro_offset) > abs($previous_lead - $macro_offset)} {
+      set lead [macro_lead $buffer $previous $capture_mean $macro_pin]
+      set chosen $previous
+      break
+    }
+    if {abs($lead - $macro_offset) <= 0.1} {
+      break
+    }
+  }
+  puts [format "Clock tree: %s on %s leads %d capture flops by %.3f ns" \
+    "${tap_name}_macro" [$chosen getName] [llength $capture] $lead]
+}
+detailed_placement
 
 # Hold the tree's buffers to the fanout limit
 source $::env(HME_ROOT)/flow/clock_fanout.tcl
 split_clock_fanout 8
 estimate_parasitics -placement
+report_clock_skew_summary
 report_worst_slack -max
 report_worst_slack -min
 

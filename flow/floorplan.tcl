@@ -115,6 +115,15 @@ put_macro RM_IHPSG13_1P_256x16_c2_bm_bist u_divide.u_table {} $divide_x $core_bo
 set halo 10.0
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
+# Keep every cell out of the corridors beside the stacks
+# A corridor gives the channels a second mouth for signal routes, but a clock wire reaches it only around
+# a stack. No register belongs there: an earlier run placed 99 context registers and 54 registers of the
+# Norton lane in the corridors, none with a pin there, and their clocks arrived late.
+set south_top [expr {$y - $back_gap}]
+create_blockage -region [list $core_left $west_bottom [expr {$west_x - $halo}] $core_top]
+create_blockage -region [list [expr {$east_x + $memory_width + $halo}] $core_bottom $core_right $south_top]
+puts "Corridors: west x < [expr {$west_x - $halo}] above y $west_bottom, east x > [expr {$east_x + $memory_width + $halo}] below y $south_top"
+
 # Keep the macro channels' mouths free in global placement
 # Routes leave a channel mostly through its open end, so the placer must not fill it.
 set mouth 30.0

@@ -37,3 +37,19 @@ proc write_corner_spefs {stem} {
   adjust_rc -cc_factor 0.88 -gndc_factor 0.88
   write_spef ${stem}_fast.spef
 }
+
+# Estimate clock wires on their routing layers
+# Clock nets are routed on Metal4 and Metal5 (flow/fastroute.tcl), so their estimate takes the mean of
+# those layers' values in place of the kit flow's clock wire.
+foreach corner {slow fast} {
+  set resistance 0.0
+  set capacitance 0.0
+  foreach layer {Metal4 Metal5} {
+    set line [lsearch -inline -regexp $rc_lines "set_layer_rc\\s+-layer\\s+$layer\\s"]
+    set words [regexp -all -inline {\S+} $line]
+    set resistance [expr {$resistance + [lindex $words [expr {[lsearch -exact $words -resistance] + 1}]] / 2.0}]
+    set capacitance [expr {$capacitance + [lindex $words [expr {[lsearch -exact $words -capacitance] + 1}]] / 2.0}]
+  }
+  set scale [dict get {slow 1.12 fast 0.88} $corner]
+  set_wire_rc -clock -resistance $resistance -capacitance [expr {$capacitance * $scale}] -corner $corner
+}
