@@ -345,6 +345,40 @@ in that box.
 An earlier box of 2,236.80 um by 2,236.92 um was sized from the cell area
 without tie cells and gave 54.7%.
 
+The cell area grows by about a third from the first floorplan database to
+the routed one. In the run of record 2026-12-25 fanout split it grew from
+1,389,520 um2 to 1,915,212 um2, by class (``make area-classes``):
+
+==================================================== ===========
+Class                                                Growth, um2
+==================================================== ===========
+Scan flops in place of plain flops (13,443)          195,128
+Buffers of timing-driven global placement's repair   133,768
+Clock tree buffers                                   105,210
+Hold buffers                                         34,047
+Slew, capacitance and fanout repair                  24,158
+Scan chain buffers and the lockup latch              17,021
+Timing repair buffers and resized cells              10,810
+Antenna diodes                                       3,821
+Port buffers                                         1,686
+Three clock gate copies, less seven tie cells        41
+==================================================== ===========
+
+Every repair of slews holds them 35% under the 1.2 ns limit, at 0.78 ns,
+so that the ECO's 0.8 ns limit needs no change of its own. At the resize
+step after placement that margin costs 474 buffers and 7,400 um2, against
+419 nets left over 0.8 ns without it. The buffers of global placement's
+repair are kept, because without them the resize step inserted 17,407
+buffers in place of 801. The tie cells that hold the reset pins of the
+flops without a reset (15,145 cells and 110,000 um2 from synthesis) are
+shared after global placement, up to 8 pins within a 40 um square, which
+removes about 10,900 of them and 79,000 um2.
+
+The floorplan check holds the routed utilization over the L to 45 to 65%.
+The upper end leaves room for the ECO: 4% of the instances, about 5,000
+cells, mostly delay cells of about 15 um2, add about 2 points, and the
+ECO's changes must be placed among the base's cells without moving them.
+
 Memories
 --------
 

@@ -108,3 +108,10 @@ clock-skew-selftest:
 	else \
 	  echo "clock-skew-selftest: the check missed the late branch"; exit 1; \
 	fi
+
+# Cell area by class, and its growth from the first floorplan database
+AREA_BASE ?= $(FLOW_RESULTS)/2_1_floorplan.odb
+.PHONY: area-classes
+area-classes:
+	mkdir -p $(CHECKS_BUILD)
+	set -o pipefail; HME_CHECK_DB=$(CHECK_ODB) HME_BASE_DB=$(AREA_BASE) $(CHECK_OPENROAD) scripts/report_area_classes.tcl 2>&1 | tee $(CHECKS_BUILD)/area_classes.log

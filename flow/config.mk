@@ -71,6 +71,9 @@ export PLACE_DENSITY ?= 0.65
 export SLEW_MARGIN = 35
 # Timing-driven placement weights the nets of the pick and the operand bus, which span the context array.
 export GPL_TIMING_DRIVEN = 1
+# Its first round comes at 63% overflow and keeps its repair's buffers, 13,266 cells and 130,000 um2 in the
+# run of record. Without them (GPL_KEEP_OVERFLOW = 0) the repair after placement inserted 17,407 buffers
+# in 3,985 nets instead of 801, so they are kept.
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(HME_ROOT)/flow/place.tcl
 export POST_DETAIL_PLACE_TCL = $(HME_ROOT)/flow/place_repair.tcl

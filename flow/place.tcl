@@ -93,6 +93,64 @@ foreach inst [$block getInsts] {
 }
 puts "Placement: moved $moved tie cells to their macro pins"
 
+# Share tie cells between nearby pins
+# Synthesis gives every flop without a reset a tie cell of its own on RESET_B, 15,145 tie cells of
+# 110,000 um2 in the run of record. One tie cell now drives up to 8 pins, the kit's fanout limit, within
+# a 40 um square of the placement.
+set tie_limit 8
+set tie_reach [expr {round(40 * $dbu)}]
+set tie_groups [dict create]
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![string match sg13g2_tie* $master_name] || [string match scan_* [$inst getName]]} {
+    continue
+  }
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set output $iterm
+    }
+  }
+  if {$output eq ""} {
+    continue
+  }
+  # A tie on a port, such as a scan output that synthesis holds low, or on a macro pin keeps its own cell
+  set kept [expr {[llength [[$output getNet] getBTerms]] > 0}]
+  foreach load [[$output getNet] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      set kept 1
+    }
+  }
+  if {$kept} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  dict lappend tie_groups [list $master_name [expr {$x / $tie_reach}] [expr {$y / $tie_reach}]] $output
+}
+set removed 0
+dict for {key outputs} $tie_groups {
+  set keeper ""
+  set count 0
+  foreach output $outputs {
+    set net [$output getNet]
+    set loads [lsearch -all -inline -not -exact [$net getITerms] $output]
+    if {$keeper eq "" || $count + [llength $loads] > $tie_limit} {
+      set keeper $net
+      set count [llength $loads]
+      continue
+    }
+    foreach load $loads {
+      $load disconnect
+      $load connect $keeper
+    }
+    incr count [llength $loads]
+    odb::dbInst_destroy [$output getInst]
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+puts "Placement: removed $removed tie cells whose pins now share a tie cell"
+
 # Move the read capture flops to their macro pins
 # A macro's read data arrives 5.15 ns after its clock at the slow corner and its outputs drive at most
 # 64 fF, so each flop that takes a data output straight into D is set just outside that pin. Global
