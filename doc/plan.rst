@@ -769,20 +769,27 @@ Detailed routing follows for eleven rounds, then fill with plain fill cells.
 The route clean stage (``flow/route_clean.tcl``) then routes the nets of the
 router's last violations again, in the way described below for the routed
 repair, and leaves every other wire and cell in place. Each pass takes the
-nets of the previous pass's violations, up to three passes, and with them
-every net whose pins lie within 50 um and come within 1.5 um of a
-violation. A diode inserted into the routed wires sits under its
-neighbours' wires, and the short between its net and a neighbour's came
-back each time the two nets alone were routed again. With the local nets
-around them, one pass took 123 such violations to none in a trial, but
-the stage's own run on the same routed database left 103 of 103 (run record
-2026-12-25 fanout split and the committed flow's record). The stage then
-removes the fill, checks the antenna rule on the routed wires, inserts
-diodes on the nets that break it and routes those nets again, followed by
-up to three more clean passes and the fill. When more violations are left
-after those passes than before the diodes, the stage keeps the database
-from before the diodes, since shorts are worse than antennas. The final views come from its
-database.
+nets of the previous pass's violations, and with them every net whose pins
+lie within 50 um and come within 1.5 um of a violation. Each pass runs in a
+session of its own, because a second detailed route in one session starts
+from the first one's violations and reports them again: a pass after the
+diodes in one session reported the diodes' 103 violations a second time,
+where the same pass as the first route of a session left none. The passes
+stop when no violation is left, after three at most.
+
+The stage then removes the fill, checks the antenna rule on the routed
+wires, inserts diodes on the nets that break it and routes those nets
+again, followed by up to three more passes and the fill. The router never
+moves a net that keeps its wires, so a neighbour's Metal2 across a new
+diode's pin left the diode's net no access point without a short. Every net
+with a Metal1 or Metal2 shape within 0.5 um of a new diode is therefore
+routed again with the diodes' nets. On a copy of the run of record's routed
+database, 30 cells inserted at known places left 21 Metal2 shorts without
+that step and none with it, and the run of record's 235 antenna nets left 5
+after their route and none after one pass (run record 2026-12-26 clock
+distribution). When more violations are left after the diodes than before
+them, the stage keeps the database from before the diodes, since shorts
+are worse than antennas. The final views come from its database.
 
 The repair of slews, setup and hold on the extracted routed wires
 (``flow/route_repair.tcl``, ``make route-repair``) is not part of

@@ -47,10 +47,22 @@ route:
 	rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb
 	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Route the nets of the last router violations again
+# Route the nets of the last router violations again, add the antenna diodes and route their nets
+# Each pass runs in a session of its own, since a second detailed route in one session reports the first
+# one's violations again. The passes stop when none is left, after three at most.
+ROUTE_CLEAN = $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/route_clean.tcl
 route-clean:
-	rm -f $(FLOW_RESULTS)/5_5_*
-	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/route_clean.tcl RUN_LOG_NAME_STEM=5_5_clean
+	rm -f $(FLOW_RESULTS)/5_5_* $(FLOW_WORK)/reports/ihp-sg13g2/hme/$(HME_RTL)/5_5_*
+	for pass in 1 2 3; do \
+	  ROUTE_CLEAN_STEP=clean ROUTE_CLEAN_PASS=$$pass $(ROUTE_CLEAN) RUN_LOG_NAME_STEM=5_5_clean_$$pass || exit 1; \
+	  if [ "$$(cat $(FLOW_RESULTS)/5_5_routed.left)" -eq 0 ]; then break; fi; \
+	done
+	ROUTE_CLEAN_STEP=antenna $(ROUTE_CLEAN) RUN_LOG_NAME_STEM=5_5_antenna
+	for pass in 1 2 3; do \
+	  if [ "$$(cat $(FLOW_RESULTS)/5_5_final.left)" -eq 0 ]; then break; fi; \
+	  ROUTE_CLEAN_STEP=final ROUTE_CLEAN_PASS=$$pass $(ROUTE_CLEAN) RUN_LOG_NAME_STEM=5_5_final_$$pass || exit 1; \
+	done
+	ROUTE_CLEAN_STEP=fill $(ROUTE_CLEAN) RUN_LOG_NAME_STEM=5_5_fill
 	test -s $(FLOW_RESULTS)/5_5_clean.odb
 
 # Repair the last timing misses on the extracted routed wires

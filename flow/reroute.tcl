@@ -32,6 +32,99 @@ proc route_open_nets {block name end_iteration} {
     -droute_end_iter $end_iteration -verbose 1
 }
 
+# Remove the wires that cross new cells
+# The router moves no net that keeps its wires, so a neighbour's Metal2 across a new cell's pin
+# leaves the new net no access point without a short. Every net with a Metal1 or Metal2 shape, or a
+# via onto Metal2, within the halo of a new cell is routed again with the changed nets.
+# Returns the count of nets whose wires were removed.
+proc remove_wires_over {block insts halo} {
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {round($halo * $dbu)}]
+  set bin [expr {10 * $dbu}]
+  set boxes {}
+  set index {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] - $halo}]
+    set y1 [expr {[$box yMin] - $halo}]
+    set x2 [expr {[$box xMax] + $halo}]
+    set y2 [expr {[$box yMax] + $halo}]
+    for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+      for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+        dict lappend index $bx,$by [llength $boxes]
+      }
+    }
+    lappend boxes [list $x1 $y1 $x2 $y2]
+  }
+
+  # Find the nets with a low shape in a box
+  set low_layers {Metal1 Metal2}
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set crossing {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set found 0
+    $iterator begin $wire
+    while {!$found && [$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        set x1 [$shape xMin]
+        set y1 [$shape yMin]
+        set x2 [$shape xMax]
+        set y2 [$shape yMax]
+        set near {}
+        for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+          for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+            if {[dict exists $index $bx,$by]} {
+              lappend near {*}[dict get $index $bx,$by]
+            }
+          }
+        }
+        if {[llength $near] == 0} {
+          continue
+        }
+        set layers [list [[odb::dbWirePathShape_layer_get $path_shape] getName]]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        }
+        if {[lindex $layers 0] ni $low_layers && [lindex $layers end] ni $low_layers} {
+          continue
+        }
+        foreach i $near {
+          lassign [lindex $boxes $i] box_x1 box_y1 box_x2 box_y2
+          if {$x2 >= $box_x1 && $x1 <= $box_x2 && $y2 >= $box_y1 && $y1 <= $box_y2} {
+            set found 1
+            break
+          }
+        }
+        if {$found} {
+          break
+        }
+      }
+    }
+    if {$found} {
+      lappend crossing $net
+    }
+  }
+
+  foreach net $crossing {
+    odb::dbWire_destroy [$net getWire]
+  }
+  return [llength $crossing]
+}
+
 # Insert antenna diodes and route their nets again
 # The diodes are placed with every other cell locked, so that no routed wire loses its pin.
 proc repair_routed_antennas {block name end_iteration} {
@@ -48,11 +141,13 @@ proc repair_routed_antennas {block name end_iteration} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  set diodes {}
   set diode_nets {}
   foreach inst [$block getInsts] {
     if {[dict exists $existing [$inst getName]]} {
       continue
     }
+    lappend diodes $inst
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -70,6 +165,8 @@ proc repair_routed_antennas {block name end_iteration} {
   if {[dict size $diode_nets] == 0} {
     return 0
   }
+  set crossing [remove_wires_over $block $diodes 0.5]
+  puts "Rerouting: $crossing nets whose wires cross the diodes"
   route_open_nets $block $name $end_iteration
   return [dict size $diode_nets]
 }
@@ -111,8 +208,9 @@ proc remove_violating_wires {block report} {
 # A diode or buffer inserted into a routed database sits under the wires of its neighbours, and the short
 # between its net and a neighbour's came back each time the two nets alone were rerouted (111 violations
 # through three passes). Rerouting every net whose pins lie within a small span and whose pin box comes
-# within the halo of a violation gives the pair room. One pass took 123 such violations to 0 in a trial, but
-# the stage's first run with it stayed at 103, so it is not yet known to be enough.
+# within the halo of a violation gives the pair room. One pass took 123 such violations to 0 in a trial.
+# A run of the stage that stayed at 103 reported the diode route's own 103 violations again, since its
+# pass was not the first detailed route of its session.
 # Returns the count of nets whose wires were removed.
 proc remove_local_wires_near {block report halo span} {
   set dbu [$block getDbUnitsPerMicron]
@@ -175,7 +273,9 @@ proc report_violations {report} {
 
 # Route the nets of a router report's violations again, until none is left
 # Rerouting the nets of one report can leave violations among the nets that it moved, so the nets of each
-# pass's own report are taken in turn. Returns the number of violations in the last report.
+# pass's own report are taken in turn. A detailed route after the first in one session starts from the
+# earlier markers and reports them again, so only a session's first pass counts its own violations.
+# Returns the number of violations in the last report.
 proc clean_violations {block report name end_iteration passes} {
   for {set pass 1} {$pass <= $passes} {incr pass} {
     set count [report_violations $report]

@@ -1,47 +1,103 @@
 # Rerouting of the last router violations and antenna repair
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-set block [ord::get_db_block]
 source $::env(HME_ROOT)/flow/reroute.tcl
 set rounds $::env(REPAIR_ROUTE_END_ITERATION)
 
-# Route the nets in the router's last violations again
-# Every other net keeps its wires, so the timing of the routed database stands.
-set left [clean_violations $block $::env(REPORTS_DIR)/5_route_drc.rpt 5_5_clean $rounds 3]
-puts "Route clean: $left router violations left"
-write_db $::env(RESULTS_DIR)/5_5_routed.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_5_routed.sdc
-
-# Repair antennas on the routed wires
-# The repair on the global routes leaves about 200 nets that break the rule once detailed routing has
-# drawn their wires. The fill is taken out first, since the diodes need free sites.
-remove_fillers
-set diode_nets [repair_routed_antennas $block 5_5_antenna $rounds]
-puts "Route clean: $diode_nets nets rerouted with antenna diodes"
-
-# Route the nets of the violations that the diodes' routes left
-set diode_left 0
-if {$diode_nets > 0} {
-  set diode_left [clean_violations $block $::env(REPORTS_DIR)/5_5_antenna_drc.rpt 5_5_final $rounds 3]
-  puts "Route clean: $diode_left router violations left after the diodes"
+# Write the count of violations that a step left, for the make target's loop
+proc write_left {name count} {
+  set file [open $::env(RESULTS_DIR)/$name.left w]
+  puts $file $count
+  close $file
 }
 
-# Keep the database before the diodes if their routes left more violations
-# The nets rerouted for the diodes kept 59 violations, most of them Metal2 shorts, through two passes
-# in one run, while a second pass cleared 77 in another. Shorts are worse than antennas, so the
-# antennas are then left for the pending list.
-if {$diode_left > $left} {
-  puts "Route clean: the database before the diodes is kept"
-  file copy -force $::env(RESULTS_DIR)/5_5_routed.odb $::env(RESULTS_DIR)/5_5_clean.odb
-  file copy -force $::env(RESULTS_DIR)/5_5_routed.sdc $::env(RESULTS_DIR)/5_5_clean.sdc
-  exit
+# Run one step of the stage in this session
+# A second detailed_route in one session starts from the first one's violations and reports them again,
+# so a clean pass after it counted violations that its own route had cleared. The make target therefore
+# runs each pass (ROUTE_CLEAN_STEP, ROUTE_CLEAN_PASS) in a session of its own.
+set pass [expr {[info exists ::env(ROUTE_CLEAN_PASS)] ? $::env(ROUTE_CLEAN_PASS) : 1}]
+
+# Stop a pass that has no report of the pass before, which found no net to take
+proc require_report {report} {
+  if {![file exists $report]} {
+    puts "Route clean: no report [file tail $report], so this pass has nothing to route"
+    exit
+  }
 }
+switch $::env(ROUTE_CLEAN_STEP) {
+  clean {
+    # Route the nets in the router's last violations again
+    # Every other net keeps its wires, so the timing of the routed database stands.
+    if {$pass == 1} {
+      load_design 5_route.odb 5_route.sdc
+      set report $::env(REPORTS_DIR)/5_route_drc.rpt
+    } else {
+      load_design 5_5_routed.odb 5_5_routed.sdc
+      set report $::env(REPORTS_DIR)/5_5_clean_[expr {$pass - 1}]_1_drc.rpt
+    }
+    require_report $report
+    set left [clean_violations [ord::get_db_block] $report 5_5_clean_$pass $rounds 1]
+    puts "Route clean: pass $pass leaves $left router violations"
+    write_left 5_5_routed $left
+    write_db $::env(RESULTS_DIR)/5_5_routed.odb
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/5_5_routed.sdc
+  }
+  antenna {
+    # Repair antennas on the routed wires
+    # The repair on the global routes leaves about 200 nets that break the rule once detailed routing has
+    # drawn their wires. The fill is taken out first, since the diodes need free sites.
+    load_design 5_5_routed.odb 5_5_routed.sdc
+    remove_fillers
+    set diode_nets [repair_routed_antennas [ord::get_db_block] 5_5_antenna $rounds]
+    puts "Route clean: $diode_nets nets rerouted with antenna diodes"
+    if {$diode_nets == 0} {
+      file copy -force $::env(RESULTS_DIR)/5_5_routed.left $::env(RESULTS_DIR)/5_5_final.left
+    } else {
+      write_left 5_5_final [report_violations $::env(REPORTS_DIR)/5_5_antenna_drc.rpt]
+    }
+    write_db $::env(RESULTS_DIR)/5_5_final.odb
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/5_5_final.sdc
+  }
+  final {
+    # Route the nets of the violations that the diodes' routes left
+    load_design 5_5_final.odb 5_5_final.sdc
+    if {$pass == 1} {
+      set report $::env(REPORTS_DIR)/5_5_antenna_drc.rpt
+    } else {
+      set report $::env(REPORTS_DIR)/5_5_final_[expr {$pass - 1}]_1_drc.rpt
+    }
+    require_report $report
+    set left [clean_violations [ord::get_db_block] $report 5_5_final_$pass $rounds 1]
+    puts "Route clean: pass $pass after the diodes leaves $left router violations"
+    write_left 5_5_final $left
+    write_db $::env(RESULTS_DIR)/5_5_final.odb
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/5_5_final.sdc
+  }
+  fill {
+    # Keep the database before the diodes if their routes left more violations
+    # Shorts are worse than antennas, so the antennas are then left for the pending list.
+    set read_left {name {
+      set file [open $::env(RESULTS_DIR)/$name.left]
+      set count [string trim [read $file]]
+      close $file
+      return $count
+    }}
+    set before [apply $read_left 5_5_routed]
+    set after [apply $read_left 5_5_final]
+    if {$after > $before} {
+      puts "Route clean: $after violations after the diodes against $before before, so the database before them is kept"
+      file copy -force $::env(RESULTS_DIR)/5_5_routed.odb $::env(RESULTS_DIR)/5_5_clean.odb
+      file copy -force $::env(RESULTS_DIR)/5_5_routed.sdc $::env(RESULTS_DIR)/5_5_clean.sdc
+      exit
+    }
 
-# Refill the rows and reconnect the supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_antennas -report_file $::env(REPORTS_DIR)/5_5_antennas.log
-
-write_db $::env(RESULTS_DIR)/5_5_clean.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_5_clean.sdc
+    # Refill the rows and reconnect the supplies
+    load_design 5_5_final.odb 5_5_final.sdc
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_antennas -report_file $::env(REPORTS_DIR)/5_5_antennas.log
+    puts "Route clean: $after router violations left"
+    write_db $::env(RESULTS_DIR)/5_5_clean.odb
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/5_5_clean.sdc
+  }
+}
