@@ -765,9 +765,11 @@ Every stage estimates its wires with the kit flow's layer values, and
 extraction rules are nominal, so the routed extraction is scaled in the same
 way and written as one SPEF per corner.
 
-Detailed routing follows for eleven rounds, then fill with plain fill cells.
-The route clean stage (``flow/route_clean.tcl``) then routes the nets of the
-router's last violations again, in the way described below for the routed
+Detailed routing runs until no violation is left, within 16 rounds, and the
+rows are filled with plain fill cells. With the clock on Metal4 and Metal5 it
+left none after eight rounds (run record 2026-12-26 clock distribution).
+The route clean stage (``flow/route_clean.tcl``) then routes the nets of any
+violations that the router left again, in the way described below for the routed
 repair, and leaves every other wire and cell in place. Each pass takes the
 nets of the previous pass's violations, and with them every net whose pins
 lie within 50 um and come within 1.5 um of a violation. Each pass runs in a

@@ -113,9 +113,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Overflow over the macro stacks falls slowly, by about a fifth every five rounds, so global routing gets more rounds.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 80 -congestion_report_iter_step 10 -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
-# Detailed routing stops after 10 rounds, so that the stage writes a database to repair and judge. Rounds 11
-# and 12 took 20 minutes each for 12% fewer violations, and the routed repair's own rounds continue from there.
-export DETAILED_ROUTE_END_ITERATION = 10
+# Detailed routing runs until no violation is left, within 16 rounds. With the designed clock tree on Metal4
+# and Metal5 it left none after eight rounds, in 59 minutes at eight threads; before, it still had 138 after
+# eleven rounds, and rounds 11 and 12 took 20 minutes each for 12% fewer.
+export DETAILED_ROUTE_END_ITERATION = 16
 # The flow's antenna repair after detailed routing would run the router again through all of the stage's
 # rounds, up to three times, so the routed repair inserts the diodes and routes them in rounds of its own.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
