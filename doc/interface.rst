@@ -159,6 +159,13 @@ ERROR takes two cycles, as AHB-Lite requires. Byte and halfword writes to a
 memory change only their own byte lanes, and a word write to one half of a
 64-bit word leaves the other half unchanged.
 
+``ahb_hrdata`` is not defined in the data phase of a write, except for
+writes to the two tables. A table is read only for an exponential or divide
+in a step and for a host read, never in an idle cycle. A write to a table
+answers with the entry that the table's last read returned, which is the
+entry of your own last read of that table if no strobe was accepted in
+between.
+
 Where requests meet
 -------------------
 

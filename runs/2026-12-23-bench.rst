@@ -132,3 +132,84 @@ mutant bars, with six survivors:
 
 The first two need a test that reaches the state, and the last two need the
 interface guide to define the outcome first.
+
+Survivors of the full sign-off
+------------------------------
+
+The last full sign-off run passed both mutant bars, with 29 of 30 mutants
+caught over all modules and 17 of 20 in control logic, and left four
+survivors. Three of them change no output under any input that the
+interface guide allows. The fourth changed ``ahb_hrdata`` in the data phase
+of a table write, which the interface guide now defines (Arowana-HME
+interface, Responses).
+
+``hme_microcode.sv:91`` sets bit 0 of the decoded ``needs`` of context 7,
+the bit of ``H``. The pending bit of ``H`` is set only by issues 9, 16 and
+23, which write ``H``, and the operation after each of them (issues 10, 17
+and 24) reads ``H`` as its ``a`` operand, so it needs ``H`` already. A
+context issues in program order, and no other operation is decoded while
+``H`` is pending. A load starts with no bit pending, because a context is
+freed only after every result of its limb is written back, and the core
+reset clears the bits. The entry past issue 35 writes ``H`` and needs it
+too. The ready flag, and with it every pick, is the same in every reachable
+state. This corrects the earlier note that the mutant needs a test.
+
+``hme_divide.sv:50`` leaves the divide's ten valid bits out of the core
+reset. The operand bus and the multiply-add's valid bits are cleared on the
+first reset edge, so the divide's input valid is low from the second reset
+cycle on and its valid bits are empty 11 cycles into the reset. With the
+16-cycle minimum of ``core_rst_n`` and two or three synchronizer cycles at
+each end, the core logic stays in reset for at least 15 cycles. A quotient
+that leaves the divide during the reset can write only the ``X`` or ``T``
+register of a context, and a new limb writes both (issues 2 and 6) before
+it reads them (issues 5 and 8). The seed table's enable and capture have
+resets of their own. Only a reset shorter than the specified minimum could
+bring a stale quotient to a running context.
+
+``hme_sequencer.sv:515`` also enables a parameter capture register in the
+cycle after a host write. That register is read only by a context in the
+two load cycles and by the host path in the cycle that ends a host read,
+and each of these follows the capture of its own read. A write is never
+started in the two read cycles of a load, so its capture comes at the
+earliest on the edge that ends the second load cycle, where the context
+still takes the old value. A host write cannot start before the previous
+host read has ended. The extra capture
+can therefore show only in the data phase of a later write to the same
+parameter memory, which the interface guide leaves undefined. It would load
+whatever the macro drives after a write with ``A_REN`` low. The kit's model
+changes ``A_DOUT`` only on a read, and every read is captured in the next
+cycle, so the register reloads the value that it holds. No run with the
+kit's models can tell the mutant apart.
+
+``hme_exp.sv:343`` holds the exponential table enabled in every cycle. The
+macro then reads the address of its last access on every idle cycle and
+the capture register follows it, so a write that comes after another table
+write answers with the entry that the earlier write left, instead of the
+entry of the table's last read.
+``+test=ahb`` now reads one entry of each table, writes two other entries,
+and checks that both writes answer with the entry read. With the mutant
+applied by hand to a copy of the RTL, that run fails on the second write,
+which answers with the first written entry (the entry read, XOR
+``0x0F0F``), and the other eleven runs pass::
+
+    ERROR [261000 ns, core cycle 36582] second table write at 2110 answers 96942238, expected the last read 96942d37
+    BENCH FAIL
+
+With the new check in ``+test=ahb``, ``signoff run signoff/hme.toml --only
+lock,design,bench,mutants`` (3 threads) passed all twelve runs and drew the
+same mutants::
+
+    PASS  bench        16 of 16 items passed, 142 s
+    PASS  mutants      2 of 2 items passed, 407 s
+    98,control,caught,test=ahb,rtl/hme_exp.sv:343: u_exp.table_enable stuck at 1
+
+============================ ======================= =======================
+Mutant bar                   Before                  After
+============================ ======================= =======================
+All modules (at least 85%)   29 of 30, 1 survivor    29 of 30, 1 survivor
+Control logic (at least 70%) 17 of 20, 3 survivors   18 of 20, 2 survivors
+============================ ======================= =======================
+
+The survivors left are the first three above, and no run that keeps to the
+interface guide can catch them. Coverage and the gate-level runs were not
+repeated with the new check.

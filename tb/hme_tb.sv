@@ -1220,12 +1220,13 @@ module hme_tb;
 
   // Write a byte, halfword or word and follow it in the shadow
   logic [15:0] touched_words [$];
+  logic [31:0] write_answer;
 
   task automatic write_sized(input logic [15:0] address, input logic [2:0] size, input logic [31:0] value);
-    logic [31:0] unused, lane_mask, word;
+    logic [31:0] lane_mask, word;
     int result, waits;
     lane_mask = size == 0 ? 32'hFF << (8 * address[1:0]) : size == 1 ? 32'hFFFF << (8 * address[1:0]) : 32'hFFFF_FFFF;
-    ahb_transfer(1, address, size, value, unused, result, waits);
+    ahb_transfer(1, address, size, value, write_answer, result, waits);
     if (result != OKAY) begin
       fail($sformatf("write of size %0d at %h: response %0d", size, address, result));
       return;
@@ -1749,6 +1750,29 @@ module hme_tb;
     write_sized(limb_address(2, 2) + 3, 3'd0, {4{8'hBD}});
     expect_sized(limb_address(2, 2), 3'd2, "limb state after a byte write");
     $display("%s byte and halfword writes checked", now());
+
+    // Write answers of the tables
+    // Read one entry and write two others. A table read on idle cycles would make the second write
+    // answer with the first written entry.
+    for (int table_kind = 0; table_kind < 2; table_kind++) begin
+      logic [15:0] read_at;
+      logic [31:0] entry;
+      int result, waits;
+      read_at = table_kind == 0 ? exp_address(60) : recip_address(60);
+      ahb_transfer(0, read_at, 3'd2, 32'd0, entry, result, waits);
+      if (result != OKAY || entry !== shadow_get(read_at))
+        fail($sformatf("table read at %h: response %0d, data %h", read_at, result, entry));
+      write_sized(read_at + 16'h10, 3'd2, entry ^ 32'h0000_0F0F);
+      if (write_answer !== entry)
+        fail($sformatf("first table write at %h answers %h, expected the last read %h", read_at + 16'h10,
+                       write_answer, entry));
+      write_sized(read_at + 16'h20, 3'd2, entry ^ 32'h0000_F0F0);
+      if (write_answer !== entry)
+        fail($sformatf("second table write at %h answers %h, expected the last read %h", read_at + 16'h20,
+                       write_answer, entry));
+      expect_sized(read_at + 16'h10, 3'd2, "table entry after its write");
+    end
+    $display("%s write answers of both tables checked", now());
 
     // Restore the words the engine reads, then run a step
     restore_touched();
