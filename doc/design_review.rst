@@ -101,15 +101,13 @@ First review
      - Macro input hold is repaired with budgeted delay, and fast-corner hold
        is measured at 60 ps before the freeze.
      - ``make hold-margin`` on a routed database. On the database of run
-       record 2026-12-25 fanout split (flow folder ``flow_q2``), 57
-       endpoints fail hold at 40 ps (worst -0.204 ns) and 106 at 60 ps
-       (worst -0.224 ns), on the fast corner's extraction, against the
-       10,521 changes that 4% of its instances allows. The ECO on that
-       database changed 1.01% of its instances and met hold at 60 ps
-       before its routing. The macro clock pins hang ahead of the
-       registers, by about 0.65 ns at the slow corner in run record
-       2026-12-25 macro clocks ahead of the registers. The database has had
-       no repair on its routed wires, so the figure is not final.
+       record 2026-12-26 clock distribution (flow folder ``flow_s2``), 14
+       endpoints fail hold at 40 ps (worst -0.051 ns) and 56 at 60 ps
+       (worst -0.071 ns), on the fast corner's extraction, against the
+       10,341 changes that 4% of its instances allows. The macros lead their
+       capture flops by 0.71 to 0.91 ns at the slow corner there, and hold
+       buffers take 0.29% of the cell area. The database has had no repair
+       on its routed wires, and the ECO has not been run on it.
    * - R11
      - A box sized by a utilization setting gives arms narrower than a macro.
      - minor
@@ -297,4 +295,70 @@ Clock distribution review
      - No change: the port budgets count from the mean clock arrival at the
        registers, which the constraints take after the tree is built.
      - Sign-off port budget and skew checks.
+
+Review of the run of record
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The worst setup path launches 1.04 ns after it captures, and 609
+       registers arrive more than 0.6 ns after the mean behind the stacks'
+       open ends, which also gives the worst hold misses.
+     - serious
+     - The tree stage is designed from the floorplan: taps at the channels'
+       open sides, macros on buffers of their own at a measured lead,
+       corridors free of cells, clock nets on Metal4 and Metal5.
+     - Run record 2026-12-26 clock distribution and ``make clock-skew``: 267
+       of 13,327 registers more than 0.3 ns from the mean on the extracted
+       wires, against 2,338; the check still fails its 1% bound.
+   * - C2
+     - Five procedures patch the builder's tree, each for the last one's
+       symptom, and the mouth nets extract at two to three times their
+       estimate.
+     - serious
+     - The mouth buffers, the move of macro pins ahead of the delay chains
+       and the port balancing are removed; the fanout split stays.
+     - Run record 2026-12-26 clock distribution (port skew 0.336 ns in the
+       sign-off run, passing).
+   * - C3
+     - The repair before routing ends at -0.32 ns while the sign-off reads
+       -1.167 ns.
+     - serious
+     - Clock wires are estimated on their routing layers. Long signal wires
+       still extract about 20% above their estimate, and that is not yet
+       corrected.
+     - Run record 2026-12-26 clock distribution: -0.35 ns on the global
+       routes against -0.767 ns in sign-off; the 20 worst setup endpoints
+       differ by 0.30 to 0.90 ns, the hold endpoints by 0.06 to 0.17 ns.
+   * - C4
+     - Detailed routing was stopped after ten rounds and never converged.
+     - serious
+     - The routing stage runs until no violation is left, within 16 rounds.
+     - Run record 2026-12-26 clock distribution: no violation after eight
+       rounds.
+   * - C5
+     - Cells inserted into a routed database leave Metal2 shorts that
+       rerouting the pair recreates, and a trial and the stage disagreed.
+     - serious
+     - Nets whose wires cross a new diode are rerouted with it, and every
+       pass of the route clean stage runs in a session of its own.
+     - Run record 2026-12-26 clock distribution: 21 shorts to none on 30
+       inserted cells; 229 diode nets routed to no violation in ``flow_s2``.
+       The routed hold repair and the ECO do not use the fix yet.
+   * - C6
+     - Cell area grows 38% to the routed database, and the 65% bound on
+       routed utilization has no stated reason.
+     - minor
+     - The growth is split by class in the plan's Size section, tie cells
+       are shared after placement, and the bound is given its reason there.
+     - ``make area-classes``; run record 2026-12-26 clock distribution
+       (10,911 tie cells removed in ``flow_s4``).
 

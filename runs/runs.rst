@@ -209,3 +209,35 @@ record says otherwise. A dash means that the stage did not produce the figure.
      - -
      - 1 after the first clean passes, 103 after the diodes and one pass with the local nets
      - 231 diode nets
+   * - `2026-12-26-clock-distribution <2026-12-26-clock-distribution.rst>`_, trial: the designed tree stage on the record's placement (``flow_s1``)
+     - tree stage, three tries (the last after the fix that takes ``A_CLK`` by name)
+     - -0.92 before the stage's repair
+     - -
+     - -0.20 before the stage's repair
+     - -
+     - -
+     - 4 registers more than 0.3 ns from the mean, macros 0.73 to 0.80 ns ahead (placement estimate)
+   * - `2026-12-26-clock-distribution <2026-12-26-clock-distribution.rst>`_, committed flow from synthesis with the designed tree, corridors blocked and clock nets on Metal4 and Metal5 (``flow_s2``)
+     - GDS and full sign-off run with record, open on antennas, slack, clocks and slews
+     - -0.767 (slow, extracted); -0.35 on the global routes
+     - -9.66
+     - -0.051 (fast, extracted), -0.080 (slow)
+     - 0
+     - 0 after eight rounds of detailed routing, 0 after the diodes; routing, DRC and LVS pass
+     - 1,878,470 um2 of cells, 64.9% over the L; 0.29% hold buffers; 16 antenna nets
+   * - `2026-12-26-clock-distribution <2026-12-26-clock-distribution.rst>`_, trial: global placement's repair buffers not kept (``flow_s3``)
+     - placement, stopped in the repair after the resize step
+     - -0.91 (placement estimate, when stopped)
+     - -235
+     - -
+     - -
+     - -
+     - 17,407 buffers inserted by the resize step, against 801
+   * - `2026-12-26-clock-distribution <2026-12-26-clock-distribution.rst>`_, committed flow with shared tie cells (``flow_s4``)
+     - repair on the global routes; detailed routing started
+     - -0.27 (global routes)
+     - -1.36
+     - +0.05 (global routes)
+     - 0
+     - -
+     - 10,911 tie cells removed, about 79,000 um2
