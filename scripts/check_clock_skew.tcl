@@ -2,7 +2,7 @@
 
 # Usage: openroad -no_splash -exit scripts/check_clock_skew.tcl, with HME_REPORT_DB naming a database with a
 # clock tree and HME_REPORT_SPEF its slow-corner parasitics (the flow's 6_final_slow.spef), or "placement".
-# With HME_PLANT_LATE set, a chain of delay cells is put ahead of one third-level buffer of the tree first.
+# With HME_PLANT_LATE set, a chain of delay cells is put ahead of one third-level buffer of the core_clk tree first.
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -31,7 +31,7 @@ set block [ord::get_db_block]
 if {[info exists ::env(HME_PLANT_LATE)]} {
   set leaf ""
   foreach inst [$block getInsts] {
-    if {[string match clkbuf_3_* [$inst getName]]} {
+    if {[string match clkbuf_3_*core_clk* [$inst getName]]} {
       set leaf $inst
       break
     }

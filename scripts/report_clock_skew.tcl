@@ -146,7 +146,8 @@ proc report_clock_skew_summary {} {
       set offset [expr {[mean $capture] - $macro_arrival}]
       puts [format "MACRO %s clock %.3f capture flops %d mean %.3f offset %.3f" \
         [get_full_name $macro] $macro_arrival [llength $capture] [mean $capture] $offset]
-      dict lappend figures $clock offsets $offset
+      set offsets [expr {[dict exists $figures $clock offsets] ? [dict get $figures $clock offsets] : {}}]
+      dict set figures $clock offsets [concat $offsets $offset]
     }
   }
 
