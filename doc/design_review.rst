@@ -101,12 +101,12 @@ First review
      - Macro input hold is repaired with budgeted delay, and fast-corner hold
        is measured at 60 ps before the freeze.
      - ``make hold-margin`` on a routed database. On the database of run
-       record 2026-12-26 clock distribution (flow folder ``flow_s2``), 14
-       endpoints fail hold at 40 ps (worst -0.051 ns) and 56 at 60 ps
-       (worst -0.071 ns), on the fast corner's extraction, against the
-       10,341 changes that 4% of its instances allows. The macros lead their
-       capture flops by 0.71 to 0.91 ns at the slow corner there, and hold
-       buffers take 0.29% of the cell area. The database has had no repair
+       record 2026-12-26 clock distribution (flow folder ``flow_s4``), 19
+       endpoints fail hold at 40 ps (worst -0.074 ns) and 51 at 60 ps
+       (worst -0.094 ns), on the fast corner's extraction, against the
+       9,934 changes that 4% of its instances allows. The macros lead their
+       capture flops by 0.735 to 0.860 ns at the slow corner there, and hold
+       buffers take 0.31% of the cell area. The database has had no repair
        on its routed wires, and the ECO has not been run on it.
    * - R11
      - A box sized by a utilization setting gives arms narrower than a macro.
@@ -316,9 +316,10 @@ Review of the run of record
      - The tree stage is designed from the floorplan: taps at the channels'
        open sides, macros on buffers of their own at a measured lead,
        corridors free of cells, clock nets on Metal4 and Metal5.
-     - Run record 2026-12-26 clock distribution and ``make clock-skew``: 267
+     - Run record 2026-12-26 clock distribution and ``make clock-skew``: 53
        of 13,327 registers more than 0.3 ns from the mean on the extracted
-       wires, against 2,338; the check still fails its 1% bound.
+       wires of ``flow_s4`` (267 on ``flow_s2``), against 2,338 on the
+       record's database; the check passes on ``flow_s4``.
    * - C2
      - Five procedures patch the builder's tree, each for the last one's
        symptom, and the mouth nets extract at two to three times their
@@ -326,8 +327,8 @@ Review of the run of record
      - serious
      - The mouth buffers, the move of macro pins ahead of the delay chains
        and the port balancing are removed; the fanout split stays.
-     - Run record 2026-12-26 clock distribution (port skew 0.336 ns in the
-       sign-off run, passing).
+     - Run record 2026-12-26 clock distribution (port skew 0.250 ns in the
+       sign-off run of ``flow_s4``, passing).
    * - C3
      - The repair before routing ends at -0.32 ns while the sign-off reads
        -1.167 ns.
@@ -336,14 +337,15 @@ Review of the run of record
        still extract about 20% above their estimate, and that is not yet
        corrected.
      - Run record 2026-12-26 clock distribution: -0.35 ns on the global
-       routes against -0.767 ns in sign-off; the 20 worst setup endpoints
-       differ by 0.30 to 0.90 ns, the hold endpoints by 0.06 to 0.17 ns.
+       routes against -0.767 ns in sign-off on ``flow_s2`` (-0.27 against
+       -0.765 on ``flow_s4``); the 20 worst setup endpoints differ by 0.30
+       to 0.90 ns, the hold endpoints by 0.06 to 0.17 ns. Not fixed.
    * - C4
      - Detailed routing was stopped after ten rounds and never converged.
      - serious
      - The routing stage runs until no violation is left, within 16 rounds.
      - Run record 2026-12-26 clock distribution: no violation after eight
-       rounds.
+       rounds on ``flow_s2`` and seven on ``flow_s4``.
    * - C5
      - Cells inserted into a routed database leave Metal2 shorts that
        rerouting the pair recreates, and a trial and the stage disagreed.
@@ -351,7 +353,8 @@ Review of the run of record
      - Nets whose wires cross a new diode are rerouted with it, and every
        pass of the route clean stage runs in a session of its own.
      - Run record 2026-12-26 clock distribution: 21 shorts to none on 30
-       inserted cells; 229 diode nets routed to no violation in ``flow_s2``.
+       inserted cells; 229 and 183 diode nets routed to no violation in
+       ``flow_s2`` and ``flow_s4``.
        The routed hold repair and the ECO do not use the fix yet.
    * - C6
      - Cell area grows 38% to the routed database, and the 65% bound on
@@ -360,5 +363,5 @@ Review of the run of record
      - The growth is split by class in the plan's Size section, tie cells
        are shared after placement, and the bound is given its reason there.
      - ``make area-classes``; run record 2026-12-26 clock distribution
-       (10,911 tie cells removed in ``flow_s4``).
+       (10,911 tie cells removed in ``flow_s4``, routed utilization 62.9%).
 

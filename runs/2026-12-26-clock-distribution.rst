@@ -252,6 +252,63 @@ check's own bad-input run (``make clock-skew-selftest``: three delay cells
 ahead of one third-level buffer) failed as it must, with 611 registers
 outside.
 
+The same flow with shared tie cells
+-----------------------------------
+
+``flow_s4`` is the committed flow with the tie cells shared (commit
+``033ca0c``) from ``flow_s2``'s floorplan. Placement removed 10,911 tie
+cells and ended at 0.00 ns; the repair on the global routes ended at
+-0.27 ns / TNS -1.36 ns, hold +0.05 ns, with no overflow. Detailed routing
+ran at twelve threads: 67,110, 34,268, 31,807, 1,589, 163, 6 and 0
+violations in seven rounds. The route clean stage put diodes on 183 nets,
+and one pass after them left no violation. ``signoff run --record`` on
+commit ``3d0eeb6`` (``build/signoff/s4``)::
+
+    SIGNOFF OPEN hme (not signed off): 25 passed; open: antenna, slack, clocks, electrical
+    fail setup/func/slow_1p08V_125C: -0.76523 ns (at least 0), u_sequencer.g_context[4].u_context.operation[20]$_DFF_PP_/Q to u_sequencer.fma_b[10]$_DFF_P_/D; 67 of 28589 endpoints miss, by 16.08 ns in all
+    fail hold/func/fast_1p32V_m40C: -0.073818 ns (at least 0), u_divide.stage1_dividend[29]$_DFF_P_/Q to u_fma.stage2_tag[2]$_DFF_P_/SCD; 19 of 28531 endpoints miss, by 0.2743 ns in all
+    fail slew/func/typ_1p20V_25C: 257.08 ps (at most 150), u_fma.stage2_tag[2]$_DFF_P_/CLK; 16 of 13444 pins over
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - ``flow_s2``
+     - ``flow_s4`` (shared tie cells)
+   * - setup, slow corner (WNS, endpoints, TNS)
+     - -0.767 ns, 49, -9.66 ns
+     - -0.765 ns, 67, -16.08 ns
+   * - hold, fast / typical / slow (WNS, endpoints)
+     - -0.051 (12) / -0.058 (7) / -0.080 (4)
+     - -0.074 (19) / -0.085 (9) / -0.124 (7)
+   * - port register skew
+     - 0.336 ns
+     - 0.250 ns
+   * - clock-pin slew, typical corner
+     - 256 ps on 14 pins
+     - 257 ps on 16 pins
+   * - slew over 1.2 ns, slow corner; antenna nets
+     - 73 pins; 16
+     - 71 pins; 13
+   * - cell area, utilization over the L
+     - 1,878,470 um2, 64.9%
+     - 1,800,197 um2, 62.9%
+   * - power, clock latency
+     - 30.6 mW, 3.18 ns
+     - 30.8 mW, 3.14 ns
+   * - ``make clock-skew``: registers more than 0.3 ns from the mean
+     - 267 of 13,327, fails
+     - 53 of 13,327, passes (spread 0.501 ns from 1% to 99%)
+   * - hold endpoints at 40 and 60 ps; hold buffers
+     - 14 and 56; 0.29%
+     - 19 and 51; 0.31%
+
+Every project check passes on ``flow_s4``'s database (``make
+project-checks``), the clock skew check among them: insertion 2.910 to
+3.658 ns at the slow corner, the macros 0.735 to 0.860 ns ahead of their
+capture flops, the port registers within 0.174 ns of their mean.
+``flow_s4`` is the database of record from here on.
+
 Estimate against extraction
 ---------------------------
 
@@ -387,14 +444,27 @@ argument for the other three. Sign-off's mutant check on ``flow_s2`` counted 29 
    :width: 420
    :alt: GDS of flow_s2 after the route clean stage, with the corridors beside the two stacks free of cells
 
+A calibrated estimate, tried before routing
+-------------------------------------------
+
+``flow_s5`` took ``flow_s4``'s floorplan through placement, the tree and
+the repair on the global routes with two changes that were not committed:
+the slow corner's wire capacitance estimated 15% higher (1.288 in place of
+1.12 times the kit's values) and hold repaired to 150 ps in place of 50 ps.
+The repair then saw -1.39 ns / TNS -333.6 ns before and -0.68 ns / TNS
+-13.68 ns after, with hold +0.09 ns and 907 hold buffers (242 in
+``flow_s4``). It was not routed, so whether the repair then meets what the
+sign-off reads is not known.
+
 What was not done
 -----------------
 
 - The clock nets are routed on their own layers but not before the signal
   nets; the router takes all nets together.
-- The estimate of long signal wires was not calibrated to the extraction,
-  so the repair before routing still sees 0.3 to 0.9 ns less than the
-  sign-off on the worst setup paths.
+- The estimate of long signal wires was not calibrated to the extraction in
+  the committed flow, so the repair before routing still sees 0.3 to 0.9
+  ns less than the sign-off on the worst setup paths; the calibrated trial
+  (``flow_s5``) was not routed.
 - A leaf net of the builder's tree for the multiply-add's third stage joins
   one flop 1,400 um from its other four loads (0.324 pF), which gives the
   256 ps clock-pin slew. The builder made that net; nothing after it moved

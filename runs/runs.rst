@@ -234,10 +234,18 @@ record says otherwise. A dash means that the stage did not produce the figure.
      - -
      - 17,407 buffers inserted by the resize step, against 801
    * - `2026-12-26-clock-distribution <2026-12-26-clock-distribution.rst>`_, committed flow with shared tie cells (``flow_s4``)
-     - repair on the global routes; detailed routing started
-     - -0.27 (global routes)
-     - -1.36
-     - +0.05 (global routes)
+     - GDS and full sign-off run with record, open on antennas, slack, clock-pin slew and slews; every project check passes
+     - -0.765 (slow, extracted); -0.27 on the global routes
+     - -16.08
+     - -0.074 (fast, extracted), -0.124 (slow)
+     - 0
+     - 0 after seven rounds of detailed routing, 0 after the diodes; routing, DRC and LVS pass
+     - 1,800,197 um2 of cells, 62.9% over the L; 10,911 tie cells removed; 13 antenna nets
+   * - `2026-12-26-clock-distribution <2026-12-26-clock-distribution.rst>`_, trial: slow-corner wire estimate 15% higher and hold repaired to 150 ps (``flow_s5``)
+     - repair on the global routes, not routed, not committed
+     - -0.68 (calibrated global-route estimate)
+     - -13.68
+     - +0.09 (global routes)
      - 0
      - -
-     - 10,911 tie cells removed, about 79,000 um2
+     - 907 hold buffers

@@ -20,19 +20,19 @@ clocks, resets, scan, floorplan and power grid) and `doc/interface.rst`
 The design is **not signed off**. The latest full sign-off run gives
 `SIGNOFF OPEN`: 25 checks pass, routing, DRC, LVS and port skew among them,
 and antennas, slack, clock-pin slew and slews stay open, each listed in
-`signoff/pending`. It is on a database that the committed flow built from
-synthesis (flow folder `flow_s2`) with the clock tree designed from the
-floorplan: taps at the macro channels, the macros on buffers of their own
-0.7 ns ahead of their capture flops, the corridors beside the stacks kept
-free of cells, and clock nets on Metal4 and Metal5. Detailed routing
-converged to no violation in eight rounds, and the route clean stage routed
-the antenna diodes to no violation. The run was made with `--record` on
-commit `836cf36` (run record 2026-12-26 clock distribution). The figures
-below come from that run and the runs named in the table. CI passed on
-commit `19a8135` in a fresh clone, with an empty HOME, in 19.5 minutes; the
-commits after it change the routing rounds, documents and the bench's
-`ahb` run. The shared tie cells (commit `033ca0c`) are not in that
-database.
+`signoff/pending`. Every project check passes on the same database. It was
+built by the committed flow from synthesis (flow folder `flow_s4`) with the
+clock tree designed from the floorplan: taps at the macro channels, the
+macros on buffers of their own about 0.7 ns ahead of their capture flops,
+the corridors beside the stacks kept free of cells, clock nets on Metal4 and
+Metal5, and tie cells shared after placement. Detailed routing converged to
+no violation in seven rounds, and the route clean stage routed the antenna
+diodes to no violation. The run was made with `--record` on commit
+`3d0eeb6` (run record 2026-12-26 clock distribution, which also holds the
+first such database, `flow_s2`, recorded on `836cf36`). The figures below
+come from that run and the runs named in the table. CI passed on commit
+`19a8135` in a fresh clone, with an empty HOME, in 19.5 minutes; see the
+end of this section for the last commit that CI ran.
 
 The RTL is frozen (see the plan, RTL freeze). Its files are unchanged since
 commit `04cbe8f`.
@@ -48,25 +48,25 @@ commit `04cbe8f`.
 | Control outputs known after reset (Icarus) | no X or Z | pass, 17 checks | `make project-checks` on the sign-off database |
 | Starting utilization over the L | 52% | 52.3% | `runs/2026-12-24-channel-mouths.rst` |
 | Die area | at most 5,255,200 um2 | 5,255,189 um2 | sign-off run |
-| Utilization over the L, routed | check window 45 to 65% | 64.9% | `make project-checks` on the sign-off database |
+| Utilization over the L, routed | check window 45 to 65% | 62.9% | `make project-checks` on the sign-off database |
 | Scan chains | 8, balanced within one flop | 1,681 and 1,680 flops; shift simulation passes on all eight | `make project-checks` |
 | Cells | about 32,000 planned | 79,493 logic cells at 11 contexts | sign-off run |
-| Global routing overflow | 0 | 0, with 58.0% of Metal2 in use | `runs/2026-12-26-clock-distribution.rst` |
-| Detailed routing violations | 0 | 0 after eight rounds, 0 after the antenna diodes | `runs/2026-12-26-clock-distribution.rst` |
+| Global routing overflow | 0 | 0, with 58.1% of Metal2 in use | `runs/2026-12-26-clock-distribution.rst` |
+| Detailed routing violations | 0 | 0 after seven rounds, 0 after the antenna diodes | `runs/2026-12-26-clock-distribution.rst` |
 | Routing, DRC, LVS | clean | pass | sign-off run |
-| Antennas | clean | 16 nets | sign-off run |
-| Setup, slow corner, extracted | 7.142 ns | -0.767 ns (49 endpoints, TNS -9.66 ns) | sign-off run |
-| Hold, fast corner, extracted | 40 ps uncertainty | -0.051 ns (12 endpoints); -0.058 ns typical, -0.080 ns slow | sign-off run |
-| Register clock skew, slow corner, extracted | 0.3 ns from the mean (plan), at most 1% outside | 267 of 13,327 outside (2.0%), insertion 2.934 to 3.695 ns | `make clock-skew` |
-| Macro clock lead over capture flops | 0.5 to 0.9 ns (plan) | 0.707 to 0.913 ns | `make clock-skew` |
-| Port register skew, slow corner | 0.5 ns | 0.336 ns | sign-off run |
-| Clock-pin slew, typical corner | 150 ps | 256 ps on 14 pins | sign-off run |
-| Slew, slow corner | 1.2 ns | 73 pins over (worst 1.566 ns) | sign-off run |
-| Hold endpoints at 40 ps and at the ECO's 60 ps | fit 4% of instances (10,341) | 14 and 56 | `make project-checks` on the sign-off database |
-| Hold buffers | at most 10% of cell area | 0.29% | `make project-checks` on the sign-off database |
-| Static IR drop | 3% per rail | VDD 0.065%, VSS 0.065% | sign-off run |
-| Power, workload activity | none set | 30.6 mW (clock 14.1 mW) | sign-off run |
-| ECO at 60 ps and 0.8 ns | setup met, at most 4% changed | not run on this database; on the previous one, 1.01% changed before its routing, not signed off | `runs/2026-12-25-fanout-split.rst` |
+| Antennas | clean | 13 nets | sign-off run |
+| Setup, slow corner, extracted | 7.142 ns | -0.765 ns (67 endpoints, TNS -16.08 ns) | sign-off run |
+| Hold, fast corner, extracted | 40 ps uncertainty | -0.074 ns (19 endpoints); -0.085 ns typical, -0.124 ns slow | sign-off run |
+| Register clock skew, slow corner, extracted | 0.3 ns from the mean (plan), at most 1% outside | 53 of 13,327 outside (0.4%), insertion 2.910 to 3.658 ns | `make clock-skew` |
+| Macro clock lead over capture flops | 0.5 to 0.9 ns (plan) | 0.735 to 0.860 ns | `make clock-skew` |
+| Port register skew, slow corner | 0.5 ns | 0.250 ns | sign-off run |
+| Clock-pin slew, typical corner | 150 ps | 257 ps on 16 pins | sign-off run |
+| Slew, slow corner | 1.2 ns | 71 pins over (worst 1.834 ns) | sign-off run |
+| Hold endpoints at 40 ps and at the ECO's 60 ps | fit 4% of instances (9,934) | 19 and 51 | `make project-checks` on the sign-off database |
+| Hold buffers | at most 10% of cell area | 0.31% | `make project-checks` on the sign-off database |
+| Static IR drop | 3% per rail | VDD and VSS 0.066% | sign-off run |
+| Power, workload activity | none set | 30.8 mW (clock 14.2 mW) | sign-off run |
+| ECO at 60 ps and 0.8 ns | setup met, at most 4% changed | not run on this database; on an earlier one, 1.01% changed before its routing, not signed off | `runs/2026-12-25-fanout-split.rst` |
 
 Closed: the specification and interface guide, the bit-accurate reference
 model, full-size RTL of every unit, the bench with its workload figures,
@@ -82,36 +82,32 @@ structure, crossings, routing, DRC, LVS, port skew, power, IR drop and
 parasitics pass.
 
 Open:
-- Setup misses by 0.767 ns at the slow corner on 49 endpoints (TNS
-  -9.66 ns), in the sequencer's operand and retire registers and the host
-  read path. The repair before routing saw -0.35 ns: the long signal wires
-  extract about 20% above their global-route estimate (run record
-  2026-12-26 clock distribution), and no repair runs on the routed wires.
-- Hold misses by 0.051 ns at the fast corner on 12 endpoints and by 0.080
-  ns at the slow corner on 4, all on scan links from the exponential unit's
-  pipeline into the multiply-add's, whose clocks arrive early after routing.
-- On the extracted wires, 267 registers lie more than 0.3 ns from the mean
-  clock arrival (the plan allows 1%), and one macro pair leads its capture
-  flops by 0.913 ns against 0.9 (`make clock-skew` fails).
-- Clock-pin slew at the typical corner: 256 ps on 14 pins, on one leaf net
-  of the tree builder that joins a flop 1,400 um from its other loads.
-- Antennas (16 nets) and slews over 1.2 ns at the slow corner (73 pins,
-  many on nets that carry diodes). A routed repair of these is not yet a
-  stage of `make layout`.
+- Setup misses by 0.765 ns at the slow corner on 67 endpoints (TNS
+  -16.08 ns), in the sequencer's operand, state and retire registers and
+  the host read path. The repair before routing saw -0.27 ns: the long
+  signal wires extract about 20% above their global-route estimate, and no
+  repair runs on the routed wires. A calibrated estimate was tried before
+  routing and not routed (run record 2026-12-26 clock distribution).
+- Hold misses by 0.074 ns at the fast corner on 19 endpoints and by 0.124
+  ns at the slow corner on 7, all on scan links into the multiply-add's
+  pipeline.
+- Clock-pin slew at the typical corner: 257 ps on 16 pins, on leaf nets of
+  the tree builder in the multiply-add's gated trees; in `flow_s2` the
+  worst joined a flop 1,400 um from its other loads.
+- Antennas (13 nets) and slews over 1.2 ns at the slow corner (71 pins,
+  the worst on nets that carry diodes). A routed repair of these is not
+  yet a stage of `make layout`.
 - The clock nets are routed on their own layers, but not ahead of the
   signal nets.
 - The routed hold repair and the ECO do not yet reroute the nets that cross
   their new cells, which the route clean stage now does for its diodes.
 - The ECO has not been run on this database, and its sign-off run (`make
   eco-signoff`) has not been made.
-- The flow with shared tie cells (flow folder `flow_s4`) was being routed
-  at the end of this work; its figures are not in the table.
 - Three mutants survive; the bench record gives the argument for each.
 - The design is about 2.5 times the planned cell count; the locked limits
   state it as measured, with the planned 32,000 and a ceiling of 64,000,
   which the sign-off size bar (1.5 times) still allows.
-- Every open sign-off item and project check is listed in `signoff/pending`
-  with its figure.
+- Every open sign-off item is listed in `signoff/pending` with its figure.
 
 ## Tools
 
