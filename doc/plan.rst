@@ -740,7 +740,10 @@ delay, the spread of the register arrivals with the macros set apart, the
 registers behind each tap, each macro's offset from its capture flops, and
 the spread of the port registers. The clock tree stage prints it on the
 placement estimate, and ``make clock-skew`` on the extracted routed wires
-at the slow corner.
+at the slow corner. That check fails when more than 1% of a clock's
+registers lie more than 0.3 ns from its mean, when a port register lies more
+than 0.5 ns from the port registers' mean, or when a macro leads its capture
+flops by less than 0.5 ns or more than 0.9 ns.
 
 Routing and final views
 -----------------------
