@@ -31,8 +31,8 @@ diodes to no violation. The run was made with `--record` on commit
 `3d0eeb6` (run record 2026-12-26 clock distribution, which also holds the
 first such database, `flow_s2`, recorded on `836cf36`). The figures below
 come from that run and the runs named in the table. CI passed on commit
-`19a8135` in a fresh clone, with an empty HOME, in 19.5 minutes; see the
-end of this section for the last commit that CI ran.
+`3d0eeb6` in a fresh clone, with an empty HOME, in 17 minutes; the commits
+after it change documents, the run records and `signoff/pending`.
 
 The RTL is frozen (see the plan, RTL freeze). Its files are unchanged since
 commit `04cbe8f`.
