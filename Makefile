@@ -8,6 +8,7 @@ include model/Makefile.inc
 include flow/flow.mk
 include flow/checks.mk
 include flow/eco.mk
+include flow/eco_checks.mk
 
 .PHONY: bench function early ci signoff project-checks
 

@@ -917,6 +917,20 @@ clock tree must stay. ``make eco-signoff`` runs it, with ``ECO_FLOW`` and
 ``ECO_BASE_FLOW`` naming the work folders of the ECO and the base under
 ``build/``.
 
+Change checks
+~~~~~~~~~~~~~
+
+``make check-eco-changes`` compares the ECO's ``6_final.odb`` with the
+base's and fails when more than 4% of the base's instances, fill and tap
+cells left out, are added, resized, moved or removed, or when the hold
+buffers that ``make check-hold-share`` counts exceed 10% of cell area in
+either revision. It also fails when a macro, flop, latch, clock gate or
+other cell that drives a clock net has moved, changed size or gone, or when
+a port's pins differ, and you can name other databases with
+``ECO_CHECK_BASE`` and ``ECO_CHECK_DB``. ``make check-eco-changes-selftest``
+shows it failing on a copy of the base with one flop moved, one clock buffer
+resized and 4.5% of the instances changed.
+
 RTL freeze
 ----------
 

@@ -21,9 +21,8 @@ proc expect {condition message} {
 # Hold buffers may take at most this share of cell area, in both revisions
 set limit_pct 10.0
 
-# repair_timing -hold names every buffer it inserts hold<N>
-set hold_name {^hold[0-9]+$}
-set hold_masters {sg13g2_dlygate* sg13g2_buf*}
+# Read the hold buffer definition, which the ECO change check also uses
+source [file join [file dirname [info script]] hold_buffers.tcl]
 set delay_cell sg13g2_dlygate4sd3_1
 
 # Read the database
@@ -46,57 +45,12 @@ if {$block eq "NULL"} {
 }
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
-# Tell whether a master counts as cell area
-proc is_logic {master} {
-  if {[$master isBlock] || [$master isFiller] || [$master isPad] || [$master isEndCap]} {
-    return 0
-  }
-  return [expr {[$master getType] ni {CORE_WELLTAP CORE_SPACER}}]
-}
-
-proc matches_any {name patterns} {
-  foreach pattern $patterns {
-    if {[string match $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Count cells, hold buffers and other delay cells
-proc measure {} {
-  global block dbu hold_name hold_masters
-  set result [dict create cells 0 cell_area 0.0 hold 0 hold_area 0.0 other_delay 0 other_delay_area 0.0 \
-    odd {} by_master {}]
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![is_logic $master]} continue
-    set master_name [$master getName]
-    set area [expr {[$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
-    dict incr result cells
-    dict set result cell_area [expr {[dict get $result cell_area] + $area}]
-    if {[regexp $hold_name [$inst getName]]} {
-      if {[matches_any $master_name $hold_masters]} {
-        dict incr result hold
-        dict set result hold_area [expr {[dict get $result hold_area] + $area}]
-        dict set result by_master $master_name [expr {[dict exists $result by_master $master_name] ? [dict get $result by_master $master_name] + 1 : 1}]
-      } else {
-        dict lappend result odd "[$inst getName] ($master_name)"
-      }
-    } elseif {[string match sg13g2_dlygate* $master_name]} {
-      dict incr result other_delay
-      dict set result other_delay_area [expr {[dict get $result other_delay_area] + $area}]
-    }
-  }
-  return $result
-}
-
 # Plant a chain of delay cells in a copy
 # Enough cells are inserted behind one input port to pass the limit by a point. insert_buffer
 # needs -buffer_name and -net_name, and it makes the names unique by a number, as hold repair does.
 if {[info exists ::env(HME_PLANT_DB)]} {
   read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-  set figures [measure]
+  set figures [measure_hold_buffers $block]
   set master [[ord::get_db] findMaster $delay_cell]
   set cell_size [expr {[$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
   set share [expr {($limit_pct + 1.0) / 100.0}]
@@ -122,7 +76,7 @@ if {[info exists ::env(HME_PLANT_DB)]} {
 }
 
 puts "Cells"
-set figures [measure]
+set figures [measure_hold_buffers $block]
 dict with figures {}
 puts [format "  %d cells of %.0f um2, without macros, fill and taps" $cells $cell_area]
 puts [format "  %d hold buffers of %.0f um2 (%s)" $hold $hold_area [expr {$hold > 0 ? $by_master : "none"}]]
