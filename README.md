@@ -14,6 +14,7 @@ The specification is in `doc/plan.rst` (function, arithmetic, memories,
 clocks, resets, scan, floorplan and power grid) and `doc/interface.rst`
 (ports, streams, registers and the outcome where requests meet).
 `doc/design_review.rst` keeps the review table. Run records are in `runs/`.
+The [Arowana-HME integration notes](doc/integration.rst) are for the chip team that places the block.
 
 ## Status
 
