@@ -49,21 +49,28 @@ route:
 
 # Route the nets of the last router violations again, add the antenna diodes and route their nets
 # Each pass runs in a session of its own, since a second detailed route in one session reports the first
-# one's violations again. The passes stop when none is left, after three at most.
+# one's violations again. The passes stop when none is left, after three at most. The steps take the routed
+# database $(1) and write the databases $(2)_routed, $(2)_final and $(2)_clean.
 ROUTE_CLEAN = $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/route_clean.tcl
+define route_clean_steps
+	rm -f $(FLOW_RESULTS)/$(2)_* $(FLOW_WORK)/reports/ihp-sg13g2/hme/$(HME_RTL)/$(2)_*
+	for pass in 1 2 3; do \
+	  ROUTE_CLEAN_FROM=$(1) ROUTE_CLEAN_TO=$(2) ROUTE_CLEAN_STEP=clean ROUTE_CLEAN_PASS=$$pass \
+	    $(ROUTE_CLEAN) RUN_LOG_NAME_STEM=$(2)_clean_$$pass || exit 1; \
+	  if [ "$$(cat $(FLOW_RESULTS)/$(2)_routed.left)" -eq 0 ]; then break; fi; \
+	done
+	ROUTE_CLEAN_FROM=$(1) ROUTE_CLEAN_TO=$(2) ROUTE_CLEAN_STEP=antenna $(ROUTE_CLEAN) RUN_LOG_NAME_STEM=$(2)_antenna
+	for pass in 1 2 3; do \
+	  if [ "$$(cat $(FLOW_RESULTS)/$(2)_final.left)" -eq 0 ]; then break; fi; \
+	  ROUTE_CLEAN_FROM=$(1) ROUTE_CLEAN_TO=$(2) ROUTE_CLEAN_STEP=final ROUTE_CLEAN_PASS=$$pass \
+	    $(ROUTE_CLEAN) RUN_LOG_NAME_STEM=$(2)_final_$$pass || exit 1; \
+	done
+	ROUTE_CLEAN_FROM=$(1) ROUTE_CLEAN_TO=$(2) ROUTE_CLEAN_STEP=fill $(ROUTE_CLEAN) RUN_LOG_NAME_STEM=$(2)_fill
+	test -s $(FLOW_RESULTS)/$(2)_clean.odb
+endef
+
 route-clean:
-	rm -f $(FLOW_RESULTS)/5_5_* $(FLOW_WORK)/reports/ihp-sg13g2/hme/$(HME_RTL)/5_5_*
-	for pass in 1 2 3; do \
-	  ROUTE_CLEAN_STEP=clean ROUTE_CLEAN_PASS=$$pass $(ROUTE_CLEAN) RUN_LOG_NAME_STEM=5_5_clean_$$pass || exit 1; \
-	  if [ "$$(cat $(FLOW_RESULTS)/5_5_routed.left)" -eq 0 ]; then break; fi; \
-	done
-	ROUTE_CLEAN_STEP=antenna $(ROUTE_CLEAN) RUN_LOG_NAME_STEM=5_5_antenna
-	for pass in 1 2 3; do \
-	  if [ "$$(cat $(FLOW_RESULTS)/5_5_final.left)" -eq 0 ]; then break; fi; \
-	  ROUTE_CLEAN_STEP=final ROUTE_CLEAN_PASS=$$pass $(ROUTE_CLEAN) RUN_LOG_NAME_STEM=5_5_final_$$pass || exit 1; \
-	done
-	ROUTE_CLEAN_STEP=fill $(ROUTE_CLEAN) RUN_LOG_NAME_STEM=5_5_fill
-	test -s $(FLOW_RESULTS)/5_5_clean.odb
+	$(call route_clean_steps,5_route,5_5)
 
 # Repair the last timing misses on the extracted routed wires
 # It rerouted more than a thousand nets in every run so far and left the database worse, so make layout

@@ -17,6 +17,11 @@ proc write_left {name count} {
 # runs each pass (ROUTE_CLEAN_STEP, ROUTE_CLEAN_PASS) in a session of its own.
 set pass [expr {[info exists ::env(ROUTE_CLEAN_PASS)] ? $::env(ROUTE_CLEAN_PASS) : 1}]
 
+# Name the routed database that the stage starts from and the prefix of what it writes
+# The stage cleans the first detailed route (5_route into 5_5) and the routed repair's route (5_6_repair into 5_7).
+set from [expr {[info exists ::env(ROUTE_CLEAN_FROM)] ? $::env(ROUTE_CLEAN_FROM) : "5_route"}]
+set to [expr {[info exists ::env(ROUTE_CLEAN_TO)] ? $::env(ROUTE_CLEAN_TO) : "5_5"}]
+
 # Stop a pass that has no report of the pass before, which found no net to take
 proc require_report {report} {
   if {![file exists $report]} {
@@ -29,49 +34,49 @@ switch $::env(ROUTE_CLEAN_STEP) {
     # Route the nets in the router's last violations again
     # Every other net keeps its wires, so the timing of the routed database stands.
     if {$pass == 1} {
-      load_design 5_route.odb 5_route.sdc
-      set report $::env(REPORTS_DIR)/5_route_drc.rpt
+      load_design $from.odb $from.sdc
+      set report $::env(REPORTS_DIR)/${from}_drc.rpt
     } else {
-      load_design 5_5_routed.odb 5_5_routed.sdc
-      set report $::env(REPORTS_DIR)/5_5_clean_[expr {$pass - 1}]_1_drc.rpt
+      load_design ${to}_routed.odb ${to}_routed.sdc
+      set report $::env(REPORTS_DIR)/${to}_clean_[expr {$pass - 1}]_1_drc.rpt
     }
     require_report $report
-    set left [clean_violations [ord::get_db_block] $report 5_5_clean_$pass $rounds 1]
+    set left [clean_violations [ord::get_db_block] $report ${to}_clean_$pass $rounds 1]
     puts "Route clean: pass $pass leaves $left router violations"
-    write_left 5_5_routed $left
-    write_db $::env(RESULTS_DIR)/5_5_routed.odb
-    write_sdc -no_timestamp $::env(RESULTS_DIR)/5_5_routed.sdc
+    write_left ${to}_routed $left
+    write_db $::env(RESULTS_DIR)/${to}_routed.odb
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/${to}_routed.sdc
   }
   antenna {
     # Repair antennas on the routed wires
     # The repair on the global routes leaves about 200 nets that break the rule once detailed routing has
     # drawn their wires. The fill is taken out first, since the diodes need free sites.
-    load_design 5_5_routed.odb 5_5_routed.sdc
+    load_design ${to}_routed.odb ${to}_routed.sdc
     remove_fillers
-    set diode_nets [repair_routed_antennas [ord::get_db_block] 5_5_antenna $rounds]
+    set diode_nets [repair_routed_antennas [ord::get_db_block] ${to}_antenna $rounds]
     puts "Route clean: $diode_nets nets rerouted with antenna diodes"
     if {$diode_nets == 0} {
-      file copy -force $::env(RESULTS_DIR)/5_5_routed.left $::env(RESULTS_DIR)/5_5_final.left
+      file copy -force $::env(RESULTS_DIR)/${to}_routed.left $::env(RESULTS_DIR)/${to}_final.left
     } else {
-      write_left 5_5_final [report_violations $::env(REPORTS_DIR)/5_5_antenna_drc.rpt]
+      write_left ${to}_final [report_violations $::env(REPORTS_DIR)/${to}_antenna_drc.rpt]
     }
-    write_db $::env(RESULTS_DIR)/5_5_final.odb
-    write_sdc -no_timestamp $::env(RESULTS_DIR)/5_5_final.sdc
+    write_db $::env(RESULTS_DIR)/${to}_final.odb
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/${to}_final.sdc
   }
   final {
     # Route the nets of the violations that the diodes' routes left
-    load_design 5_5_final.odb 5_5_final.sdc
+    load_design ${to}_final.odb ${to}_final.sdc
     if {$pass == 1} {
-      set report $::env(REPORTS_DIR)/5_5_antenna_drc.rpt
+      set report $::env(REPORTS_DIR)/${to}_antenna_drc.rpt
     } else {
-      set report $::env(REPORTS_DIR)/5_5_final_[expr {$pass - 1}]_1_drc.rpt
+      set report $::env(REPORTS_DIR)/${to}_final_[expr {$pass - 1}]_1_drc.rpt
     }
     require_report $report
-    set left [clean_violations [ord::get_db_block] $report 5_5_final_$pass $rounds 1]
+    set left [clean_violations [ord::get_db_block] $report ${to}_final_$pass $rounds 1]
     puts "Route clean: pass $pass after the diodes leaves $left router violations"
-    write_left 5_5_final $left
-    write_db $::env(RESULTS_DIR)/5_5_final.odb
-    write_sdc -no_timestamp $::env(RESULTS_DIR)/5_5_final.sdc
+    write_left ${to}_final $left
+    write_db $::env(RESULTS_DIR)/${to}_final.odb
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/${to}_final.sdc
   }
   fill {
     # Keep the database before the diodes if their routes left more violations
@@ -82,22 +87,22 @@ switch $::env(ROUTE_CLEAN_STEP) {
       close $file
       return $count
     }}
-    set before [apply $read_left 5_5_routed]
-    set after [apply $read_left 5_5_final]
+    set before [apply $read_left ${to}_routed]
+    set after [apply $read_left ${to}_final]
     if {$after > $before} {
       puts "Route clean: $after violations after the diodes against $before before, so the database before them is kept"
-      file copy -force $::env(RESULTS_DIR)/5_5_routed.odb $::env(RESULTS_DIR)/5_5_clean.odb
-      file copy -force $::env(RESULTS_DIR)/5_5_routed.sdc $::env(RESULTS_DIR)/5_5_clean.sdc
+      file copy -force $::env(RESULTS_DIR)/${to}_routed.odb $::env(RESULTS_DIR)/${to}_clean.odb
+      file copy -force $::env(RESULTS_DIR)/${to}_routed.sdc $::env(RESULTS_DIR)/${to}_clean.sdc
       exit
     }
 
     # Refill the rows and reconnect the supplies
-    load_design 5_5_final.odb 5_5_final.sdc
+    load_design ${to}_final.odb ${to}_final.sdc
     filler_placement $::env(FILL_CELLS)
     global_connect
-    check_antennas -report_file $::env(REPORTS_DIR)/5_5_antennas.log
+    check_antennas -report_file $::env(REPORTS_DIR)/${to}_antennas.log
     puts "Route clean: $after router violations left"
-    write_db $::env(RESULTS_DIR)/5_5_clean.odb
-    write_sdc -no_timestamp $::env(RESULTS_DIR)/5_5_clean.sdc
+    write_db $::env(RESULTS_DIR)/${to}_clean.odb
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/${to}_clean.sdc
   }
 }
