@@ -9,6 +9,7 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/eco.mk
 include flow/eco_checks.mk
+include flow/handoff.mk
 
 .PHONY: bench function early ci signoff project-checks
 

@@ -931,6 +931,85 @@ a port's pins differ, and you can name other databases with
 shows it failing on a copy of the base with one flop moved, one clock buffer
 resized and 4.5% of the instances changed.
 
+Hand-off views
+--------------
+
+Each routed revision is handed to the chip as a folder of views, which
+``flow/handoff.tcl`` writes from the revision's final results
+(``6_final.*``). None of them is committed.
+
+=============== ======================= ===========================================
+View            Files                   Source
+=============== ======================= ===========================================
+Layout          ``hme.gds``             copy of ``6_final.gds``
+Abstract        ``hme.lef``             ``write_abstract_lef``, with the
+                                        obstructions written again over the L
+Netlist         ``hme.v``               ``write_verilog`` on the final database,
+                                        without the fill cells
+Timing models   ``hme_slow.lib``,       ``write_timing_model``, one OpenROAD
+                ``hme_typ.lib``,        session per corner
+                ``hme_fast.lib``
+Parasitics      ``hme_slow.spef``,      copies of the final extraction, the
+                ``hme_typ.spef``,       typical one unscaled (``6_final.spef``)
+                ``hme_fast.spef``
+Modes           ``hme_func.sdc``,       the revision's mode constraints read on
+                ``hme_shift.sdc``       the final database and written flat
+=============== ======================= ===========================================
+
+The abstract covers the L on Metal1 to Metal5 and TopMetal1, and gives the
+L again on the OVERLAP layer, so the notch lies outside the block. The
+abstract as the tool writes it obstructs the notch on every layer, because
+the database keeps obstructions over the notch of the rectilinear die, and
+its bloated form covers the whole box on every layer, TopMetal2 included.
+The script therefore replaces the obstructions and keeps the pins as they
+are: the signal pins on Metal2 and Metal3 at the edges, and VDD and VSS as
+the TopMetal1 straps. TopMetal2 stays free for the chip. Note that the
+obstructions also cover the pins, as in the tool's bloated abstract, and
+that the size in the LEF is still the box.
+
+The models describe the functional mode with ``scan_en`` held low, as the
+sign-off reads it. Each is written in a session that loads only its
+corner's libraries, because with several corners loaded the fast model
+would take the slow corner's clock-to-output. The standard cells come from
+the kit flow's copies of the Liberty files that the flow and the sign-off
+read (1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C), and the
+memories from the views that the flow configuration names. The models are
+timed on the flat functional constraints without the driving cell, the port
+delays, the port loads and the clock uncertainty. The driving cell would be
+counted into every arc, and the rest are for the chip to set. The 5% timing
+derates stay.
+
+The netlist leaves out the fill cells, which have supply pins only, and
+keeps the antenna diodes, whose pins are in the SPEF and the GDS. It has no
+supply connections.
+
+=================================== ==============================================
+Target                              Result
+=================================== ==============================================
+``make handoff``                    both folders, and it stops before writing
+                                    anything when the ECO's database is missing
+``make handoff-base``               ``build/handoff/hme`` from the base's results
+                                    (``HANDOFF_DIR``)
+``make handoff-eco``                ``build/handoff/hme_eco`` from the ECO's
+                                    results (``HANDOFF_ECO_DIR``)
+``make check-handoff``              the views of ``HANDOFF_CHECK_DIR`` read back
+                                    against the database ``HANDOFF_CHECK_ODB``,
+                                    by default the base's
+``make check-handoff-selftest``     the check on a copy with an empty typical
+                                    model and a netlist cut five instances short
+=================================== ==============================================
+
+The check fails on a missing or empty view. It reads the abstract and
+requires the database's ports as pins, the box as its size, no obstruction
+or pin in the notch and an OVERLAP outline of exactly the L's area. It reads
+each model and requires the corner's voltage and temperature, the pins
+``core_clk`` and ``fab_clk``, and an arc from ``core_clk`` on every stream
+pin. It links the netlist on the kit's LEF files and requires as many
+instances as the database has instances with signal pins. The SPEF, GDS and
+SDC files are checked by their headers and clocks only. Each hand-off target
+runs the check on its own folder, and the check prints
+``HANDOFF CHECK PASS`` or ``HANDOFF CHECK FAIL`` on its last line.
+
 RTL freeze
 ----------
 
