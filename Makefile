@@ -41,12 +41,28 @@ project-checks:
 	done; \
 	exit $$status
 
-# Every result from a clean checkout to GDS, the sign-off command and the project's checks
-# This takes hours and stays out of CI.
+# The project's own checks on the ECO revision against its base
+.PHONY: eco-checks
+eco-checks:
+	status=0; \
+	for target in check-eco-changes check-eco-changes-selftest; do \
+	  $(MAKE) --no-print-directory $$target || { echo "ECO check $$target FAILED"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory scan-shift FINAL_NETLIST=$(ECO_RESULTS)/6_final.v || { echo "ECO check scan-shift FAILED"; status=1; }; \
+	exit $$status
+
+# Both revisions from a clean checkout to GDS, the sign-off command on each, the project's checks and the
+# hand-off views
+# This takes hours and stays out of CI. A failing step is reported and the later ones still run, except
+# that nothing runs without the base's layout.
 signoff:
-	rm -rf build/flow build/signoff/hme
+	rm -rf build/flow build/signoff/hme build/signoff/hme_eco build/handoff
 	$(MAKE) model layout
 	status=0; \
+	$(MAKE) eco || status=1; \
 	signoff run signoff/hme.toml -j $(SIGNOFF_JOBS) --out build/signoff/hme || status=1; \
+	signoff run signoff/hme_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/hme_eco || status=1; \
 	$(MAKE) project-checks || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
