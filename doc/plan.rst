@@ -766,7 +766,15 @@ Every stage estimates its wires with the kit flow's layer values, and
 ``flow/wire_rc.tcl`` scales their capacitance to the sign-off's corners,
 1.12 times at the slow corner and 0.88 times at the fast corner. The kit's
 extraction rules are nominal, so the routed extraction is scaled in the same
-way and written as one SPEF per corner.
+way and written as one SPEF per corner. The slow corner's estimate carries
+another 15%: on the first database routed with the designed clock tree, the
+nets that the global routes put over 30 fF extracted at 1.07 to 1.21 times
+their estimate, and the 20 worst setup endpoints read 0.30 to 0.90 ns worse
+on the extracted wires than on the estimate that the repair had used. Short
+nets extract below their estimate, so the fast corner keeps the sign-off's
+figure, and hold is repaired to 150 ps instead, since the 20 worst hold
+endpoints read 0.06 to 0.17 ns worse extracted (run record 2026-12-26 clock
+distribution).
 
 Detailed routing runs until no violation is left, within 16 rounds, and the
 rows are filled with plain fill cells. With the clock on Metal4 and Metal5 it
@@ -796,31 +804,37 @@ distribution). When more violations are left after the diodes than before
 them, the stage keeps the database from before the diodes, since shorts
 are worse than antennas. The final views come from its database.
 
-The repair of slews, setup and hold on the extracted routed wires
-(``flow/route_repair.tcl``, ``make route-repair``) is not part of
-``make layout``. On each database so far it changed more than a thousand
-nets, whose rerouting among the fixed wires did not converge and left the
-timing worse than before (run record 2026-12-25 tree without spacing rule). The routed wires are extracted first in a
-session of their own (``flow/route_extract.tcl``), since extraction rewrites
-the wires in memory and a detailed route after it in the same session found
-two million violations. The repair reads the extracted wires over placement
-estimates, which serve the nets that it changes. Global-route estimates
-would rest on routes read back from the guides, which miss a pin of some
-nets. A second detailed route in a new session routes every net that has a
-global route, whether or not it is routed already, so the stage removes the
-global routes of every net that keeps its wires (``flow/reroute.tcl``).
-On a database built with the tree's rule, those nets also lose the rule,
-since the router would check them against their own buffers with the rule's
-spacing, and their wires keep the rule's spacing. The nets that it routes again get fresh
-global routes first. They are the nets that the repair changed and every
-net in a violation that the first detailed route left. Wires with extended
-points at macro and port pins read back without error once the extraction
-is out of the session, so those nets keep their wires.
-The stage then inserts the antenna diodes with every other cell locked and
-routes their nets in the same way, since the flow's own antenna loop would
-repeat every round of detailed routing. The ECO script routes its changes
-with the same steps. The final views are written by ``flow/final.tcl`` and
-not by the flow's own report step, which stops on the notch's obstructions.
+The routed repair (``flow/route_repair.tcl``, ``make route-repair``) then
+repairs slews, setup and hold on the extracted wires of the cleaned
+database, and the route clean stage's passes clean its route in turn. The
+routed wires are extracted first in a session of their own
+(``flow/route_extract.tcl``), since extraction rewrites the wires in memory
+and a detailed route after it in the same session found two million
+violations. The repair reads the extracted wires over placement estimates,
+which serve only the nets that it changes. Global-route estimates would
+rest on routes read back from the guides, which miss a pin of some nets.
+The repair aims at 20 ps of setup and 30 ps of hold above the limits and
+at 10% below the slew limit, since only the nets that it changes are
+estimated. Every other cell is locked while the new and resized cells are
+legalized. The nets of every added, resized or moved cell lose their
+wires, and so does every net with a Metal1 or Metal2 shape within 0.5 um
+of such a cell, as for the diodes. A detailed route in a new session
+routes every net that has a global route, whether or not it is routed
+already, so the stage removes the global routes of every net that keeps its
+wires (``flow/reroute.tcl``).
+
+The same stage splits the clock nets whose register pins see more than
+0.19 ns of transition at the slow corner, which is about the sign-off's
+150 ps at the typical corner. The tree builder joined a few registers to
+leaf nets that span up to 1,200 um. Each such net keeps its buffer for the
+loads near it, and a copy of the buffer on the same input drives the
+farther of two clusters of its loads from their centre, so every register
+keeps its number of stages. The split comes after the timing repair, which
+stops on inconsistent parasitics once nets have been changed from Tcl, so
+its effect on the clock arrivals is seen first on the extracted wires of
+the final database.
+
+The final views are written by ``flow/final.tcl`` and not by the flow's own report step, which stops on the notch's obstructions.
 
 ECO revision
 ------------

@@ -101,8 +101,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(HME_ROOT)/flow/clock_tree.tcl
 export POST_CTS_TCL = $(HME_ROOT)/flow/cts.tcl
 export SETUP_SLACK_MARGIN = 0.05
-# Hold is repaired to 50 ps above zero, so the base also holds most endpoints at the ECO's 60 ps uncertainty.
-export HOLD_SLACK_MARGIN = 0.05
+# Hold is repaired to 150 ps above zero. The 20 worst hold endpoints of the first database routed with the
+# designed clock tree read 0.06 to 0.17 ns worse extracted than on the global routes, and a margin of 50 ps
+# left 12 misses at the fast corner; the margin also keeps the base's endpoints at the ECO's 60 ps.
+export HOLD_SLACK_MARGIN = 0.15
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(HME_ROOT)/flow/route.tcl
@@ -123,5 +125,16 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Rounds of detailed routing after the routed repair, and again after its antenna diodes. The first round
 # passes over the whole die, and took 5.5 minutes at three threads for 293 rerouted nets in a trial.
 export REPAIR_ROUTE_END_ITERATION = 5
+# The routed repair aims a little past the limits, since the nets that it changes are estimated until they
+# are routed again and every other net keeps its extracted wires.
+export ROUTE_REPAIR_SLEW_MARGIN = 10
+export ROUTE_REPAIR_SETUP_MARGIN = 0.02
+export ROUTE_REPAIR_HOLD_MARGIN = 0.03
+# Register clock pins slower than this at the slow corner break the sign-off's 150 ps at the typical one
+# (0.355 ns slow read 257 ps typical in the run of record).
+export ROUTE_REPAIR_CLOCK_SLEW = 0.19
+# Rounds of the routed repair's own detailed route. In the first trial 22,768 violations fell to 334 in six
+# rounds and to 321 in the next ten, which took 25 minutes, so the route clean passes take them after eight.
+export ROUTE_REPAIR_END_ITERATION = 8
 # Decap cells break the kit's rule M1.b, so the rows are filled with plain fill cells.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

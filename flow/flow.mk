@@ -72,18 +72,18 @@ endef
 route-clean:
 	$(call route_clean_steps,5_route,5_5)
 
-# Repair the last timing misses on the extracted routed wires
-# It rerouted more than a thousand nets in every run so far and left the database worse, so make layout
-# does not run it.
+# Repair slews, setup and hold on the extracted routed wires, route the changed nets, and clean the result
+# Extraction runs in a session of its own, since it rewrites the database's wires in memory.
 route-repair:
-	rm -f $(FLOW_RESULTS)/5_4_repair* $(FLOW_RESULTS)/5_4_routed*.spef
-	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
-	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
-	test -s $(FLOW_RESULTS)/5_4_repair.odb
+	rm -f $(FLOW_RESULTS)/5_6_* $(FLOW_WORK)/reports/ihp-sg13g2/hme/$(HME_RTL)/5_6_*
+	ROUTE_EXTRACT_FROM=5_5_clean ROUTE_EXTRACT_TO=5_6_routed $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_6_extract
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_6_repair
+	test -s $(FLOW_RESULTS)/5_6_repair.odb
+	$(call route_clean_steps,5_6_repair,5_7)
 
 # The project's final step writes the views, since the flow's own stops on the notch
-# FINISH_FROM=5_route takes the routed database as detailed routing left it, and 5_4_repair the routed repair's.
-FINISH_FROM ?= 5_5_clean
+# FINISH_FROM=5_5_clean takes the routed database before the routed repair.
+FINISH_FROM ?= 5_7_clean
 finish:
 	rm -f $(FLOW_RESULTS)/6_*
 	cp $(FLOW_RESULTS)/$(FINISH_FROM).odb $(FLOW_RESULTS)/6_1_fill.odb
@@ -94,7 +94,7 @@ finish:
 	$(FLOW_MAKE) do-gds
 
 # Every stage from synthesis to GDS
-layout: synth floorplan place cts grt grt-repair route route-clean finish
+layout: synth floorplan place cts grt grt-repair route route-clean route-repair finish
 
 # Floorplan and scan targets on the placed design
 check-floorplan:

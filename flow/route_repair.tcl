@@ -3,8 +3,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 # The routed constraints were written from the project's own with the tree built.
 # They are not read again, since OpenSTA fails once an input delay with a reference pin is replaced.
-load_design 5_route.odb 5_route.sdc
+load_design 5_5_clean.odb 5_5_clean.sdc
 set block [ord::get_db_block]
+source $::env(HME_ROOT)/flow/reroute.tcl
 
 # Note every cell's master and place
 proc cell_state {inst} {
@@ -18,11 +19,8 @@ proc cell_states {block} {
   }
   return $states
 }
-set fill_masters $::env(FILL_CELLS)
 remove_fillers
 set before [cell_states $block]
-
-source $::env(HME_ROOT)/flow/reroute.tcl
 
 # Read the extracted wires over placement estimates
 # The estimates serve only the nets that the repair changes. Without them the repair falls back to
@@ -31,23 +29,73 @@ source $::env(HME_ROOT)/flow/reroute.tcl
 # (RSZ-0074, GRT-0703).
 estimate_parasitics -placement
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_routed_$corner.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_6_routed_$corner.spef
 }
-puts "Routed repair: slack before"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -violators
+
+proc report_figures {label} {
+  puts "Routed repair: $label"
+  puts [format "  setup at the slow corner  %.3f ns, %d endpoints below zero" \
+    [sta::worst_slack -max -corner slow] [sta::endpoint_violation_count max]]
+  report_tns
+  puts [format "  hold at the fast corner   %.3f ns" [sta::worst_slack -min -corner fast]]
+  puts [format "  hold at the slow corner   %.3f ns, %d endpoints below zero" \
+    [sta::worst_slack -min -corner slow] [sta::endpoint_violation_count min]]
+  puts [format "  slews                     %d pins over their limit" [sta::max_slew_violation_count]]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+report_figures "before"
+
+# Find the clock nets that give registers slow edges
+# The tree builder joined a few registers to leaf nets up to 1,200 um wide, and their clock pins read 0.26 to
+# 0.36 ns at the slow corner, where the sign-off allows 150 ps at the typical corner (about 0.2 ns slow).
+set clock_slew $::env(ROUTE_REPAIR_CLOCK_SLEW)
+set slow_clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"
+      || ![string match sg13g2_buf_* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$inst getMaster] isSequential]} {
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  if {$worst > $clock_slew} {
+    lappend slow_clock_nets [list [$net getName] $worst]
+  }
+}
 
 # Repair slews, setup and hold on the extracted wires
-repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
-repair_timing -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
+# The slew margin covers only the estimates of the nets that the repair changes, so it is smaller than
+# the one before routing.
+repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -setup_margin 0.0 -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) -verbose
+report_figures "after the repair, with changed nets estimated"
 
-# Hold the tree's buffers to the fanout limit
-# This comes after the repairs, since the global-route estimates of an earlier version stopped on EST-0104
-# or EST-0005 once nets had changed under them from Tcl.
+# Split each slow clock net between its buffer and a copy near its far loads
+# This comes after the repairs, which stop on EST-0104 once nets have changed under them from Tcl. The
+# split nets are timed again only on their new wires.
 source $::env(HME_ROOT)/flow/clock_fanout.tcl
-set clock_nets [split_clock_fanout 8]
+set clock_nets {}
+foreach entry $slow_clock_nets {
+  lassign $entry name worst
+  set net [$block findNet $name]
+  set far [far_clock_loads $net]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    incr loads [$iterm isInputSignal]
+  }
+  if {[llength $far] == 0 || [llength $far] == $loads} {
+    continue
+  }
+  puts [format "Routed repair: clock net %s split, %d of %d loads moved, register pins at %.3f ns" \
+    $name [llength $far] $loads $worst]
+  lappend clock_nets {*}[split_clock_net $block $net $far]
+}
 
 # Legalize the new and resized cells
 # Cells that the repair left alone are locked meanwhile, so that the legalizer moves none of their routed wires.
@@ -68,26 +116,29 @@ check_placement -verbose
 
 # Remove the wires of every net whose pins were added, resized or moved
 set after [cell_states $block]
+set changed_cells {}
 set touched_nets {}
 foreach name [dict keys $after] {
   if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
     continue
   }
-  foreach iterm [[$block findInst $name] getITerms] {
+  set inst [$block findInst $name]
+  lappend changed_cells $inst
+  foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
       dict set touched_nets [$net getName] $net
     }
   }
 }
-foreach name $clock_nets {
-  dict set touched_nets $name [$block findNet $name]
-}
 set removed_cells 0
 foreach name [dict keys $before] {
   if {![dict exists $after $name]} {
     incr removed_cells
   }
+}
+foreach name $clock_nets {
+  dict set touched_nets $name [$block findNet $name]
 }
 foreach net [dict values $touched_nets] {
   set wire [$net getWire]
@@ -96,30 +147,15 @@ foreach net [dict values $touched_nets] {
   }
 }
 
-# Route the changed nets again, with the nets in router violations
-set violating [remove_violating_wires $block $::env(REPORTS_DIR)/5_route_drc.rpt]
-puts "Routed repair: [dict size $touched_nets] nets rerouted for the repair, $violating for their router violations,\
-  $removed_cells cells removed"
-route_open_nets $block 5_4_repair $::env(REPAIR_ROUTE_END_ITERATION)
+# Remove the wires that cross the changed cells
+# A neighbour's Metal2 across a new or resized cell's pin would leave its net no access point.
+set crossing [remove_wires_over $block $changed_cells 0.5]
+puts "Routed repair: [llength $changed_cells] cells added, resized or moved, $removed_cells removed;\
+  [dict size $touched_nets] nets rerouted for them and $crossing nets that cross them"
 
-# Repair antennas on the routed wires
-repair_routed_antennas $block 5_4_antenna $::env(REPAIR_ROUTE_END_ITERATION)
+# Route the open nets
+# This is the session's only detailed route, so its report counts its own violations.
+route_open_nets $block 5_6_repair $::env(ROUTE_REPAIR_END_ITERATION)
 
-# Refill the rows and reconnect the supplies
-filler_placement $fill_masters
-global_connect
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_repair_antennas.log
-
-write_db $::env(RESULTS_DIR)/5_4_repair.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_repair.sdc
-
-# Report the result on fresh parasitics
-write_corner_spefs $::env(RESULTS_DIR)/5_4_repair
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_repair_$corner.spef
-}
-puts "Routed repair: slack after"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -violators
+write_db $::env(RESULTS_DIR)/5_6_repair.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_6_repair.sdc

@@ -8,10 +8,16 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # at 0.88 times their capacitance. With nominal estimates every repair aimed at the typical wire, and the
 # setup miss grew by 0.5 ns between the flow's extraction and the sign-off's. Each of the kit flow's
 # commands is given again for each corner with its capacitance scaled.
+# The slow corner's estimate carries 15% more on top. On the first database routed with the designed clock
+# tree, nets that the global routes estimated at over 30 fF extracted at 1.07 to 1.21 times that estimate,
+# and the 20 worst setup endpoints read 0.30 to 0.90 ns worse extracted than estimated, mostly on long nets
+# driven by small gates. Short nets extract below their estimate, so the fast corner, where hold is
+# checked, keeps the sign-off's figure.
+set estimate_scale {slow 1.288 fast 0.88}
 set platform_rc [open $::env(PLATFORM_DIR)/setRC.tcl]
 set rc_lines [split [read $platform_rc] "\n"]
 close $platform_rc
-foreach {corner scale} {slow 1.12 fast 0.88} {
+foreach {corner scale} $estimate_scale {
   foreach line $rc_lines {
     if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line]} {
       continue
@@ -50,6 +56,6 @@ foreach corner {slow fast} {
     set resistance [expr {$resistance + [lindex $words [expr {[lsearch -exact $words -resistance] + 1}]] / 2.0}]
     set capacitance [expr {$capacitance + [lindex $words [expr {[lsearch -exact $words -capacitance] + 1}]] / 2.0}]
   }
-  set scale [dict get {slow 1.12 fast 0.88} $corner]
+  set scale [dict get $estimate_scale $corner]
   set_wire_rc -clock -resistance $resistance -capacitance [expr {$capacitance * $scale}] -corner $corner
 }

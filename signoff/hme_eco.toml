@@ -32,6 +32,25 @@ sdc = ["constraints/hme_eco_shift.sdc"]
 start = "build/$base/results/ihp-sg13g2/hme/design/6_final.odb"
 keep = ["logic", "ports", "pins", "outline", "clock_tree"]
 
+# At most 4% of the base's instances are added, resized, moved or removed
+# The base's count is the ECO's placed cells less those that it added, with those that it removed.
+[[goal]]
+figure = "eco_changed_share"
+value = "(cells_added + cells_resized + cells_moved + cells_removed) / (placed_cells - cells_added + cells_removed)"
+max = 0.04
+
+[[goal]]
+figure = "eco_cells_added"
+value = "cells_added"
+
+[[goal]]
+figure = "eco_cells_resized"
+value = "cells_resized"
+
+[[goal]]
+figure = "eco_cells_moved"
+value = "cells_moved"
+
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
