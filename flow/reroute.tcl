@@ -32,12 +32,31 @@ proc route_open_nets {block name end_iteration} {
     -droute_end_iter $end_iteration -verbose 1
 }
 
+# Width plus height of the box around a net's cell pins, in database units
+proc pin_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  if {[llength $xs] == 0} {
+    return 0
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
 # Remove the wires that cross new cells
 # The router moves no net that keeps its wires, so a neighbour's Metal2 across a new cell's pin
-# leaves the new net no access point without a short. Every net with a Metal1 or Metal2 shape, or a
-# via onto Metal2, within the halo of a new cell is routed again with the changed nets.
+# leaves the new net no access point without a short. Every local net (pins within the span) with a
+# Metal1 or Metal2 shape, or a via onto Metal2, within the halo of a new cell is routed again with the
+# changed nets. Longer nets keep their wires: rerouted among the routed wires, 888 nets wider than 200 um
+# grew by 78,381 um in a trial, some to four times their length, while 570 local nets grew by 836 um.
+# A long net that does block a pin is taken by the route clean passes from its violation.
 # Returns the count of nets whose wires were removed.
-proc remove_wires_over {block insts halo} {
+proc remove_wires_over {block insts halo {span 50}} {
+  set span [expr {round($span * [$block getDbUnitsPerMicron])}]
   set dbu [$block getDbUnitsPerMicron]
   set halo [expr {round($halo * $dbu)}]
   set bin [expr {10 * $dbu}]
@@ -68,7 +87,7 @@ proc remove_wires_over {block insts halo} {
       continue
     }
     set wire [$net getWire]
-    if {$wire eq "NULL"} {
+    if {$wire eq "NULL" || [pin_span $net] > $span} {
       continue
     }
     set found 0
@@ -293,4 +312,30 @@ proc clean_violations {block report name end_iteration passes} {
     set report $::env(REPORTS_DIR)/${name}_${pass}_drc.rpt
   }
   return [report_violations $report]
+}
+
+# Hold the nets that pass the fanout limit only through antenna diodes
+# The repair counts the diodes as loads, and in the first routed repair it split 32 such nets with small
+# buffers whose new wires detoured around the routed ones (up to 2.48 ns of slew). The sign-off counts no
+# diode. Returns the held nets, for the caller to release after its repairs.
+proc hold_diode_fanout_nets {block} {
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set loads 0
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+        incr diodes [string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]
+      }
+    }
+    if {$diodes > 0 && $loads > 8 && $loads - $diodes <= 8} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  return $held
 }

@@ -68,12 +68,19 @@ foreach net [$block getNets] {
   }
 }
 
+# Hold the nets that pass the fanout limit only through antenna diodes
+set diode_nets [hold_diode_fanout_nets $block]
+puts "Routed repair: [llength $diode_nets] nets over the fanout limit only through antenna diodes held"
+
 # Repair slews, setup and hold on the extracted wires
 # The slew margin covers only the estimates of the nets that the repair changes, so it is smaller than
 # the one before routing.
 repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -setup_margin 0.0 -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) -verbose
+foreach net $diode_nets {
+  $net setDoNotTouch 0
+}
 report_figures "after the repair, with changed nets estimated"
 
 # Split each slow clock net between its buffer and a copy near its far loads
