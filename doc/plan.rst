@@ -855,9 +855,10 @@ Running the ECO
 
 The ECO is a script on the base's routed database. The base's RTL, scripts
 and constraints stay as they are, so that ``make layout`` still rebuilds the
-base. You run the ECO with ``make eco``. It reads ``6_final.odb`` and
-``6_final.spef`` from the results folder that ``ECO_BASE`` names, and writes
-its own results into the flow variant ``eco`` of the work folder.
+base. You run the ECO with ``make eco``. It reads ``6_final.odb`` and the
+nominal, slow and fast extraction (``6_final.spef``, ``6_final_slow.spef``
+and ``6_final_fast.spef``) from the results folder that ``ECO_BASE`` names,
+and writes its own results into the flow variant ``eco`` of the work folder.
 
 ============================= ==============================================
 Variable                      Meaning
@@ -869,55 +870,133 @@ Variable                      Meaning
 ``ECO_VARIANT``               flow variant of the ECO, by default ``eco``
 ``ECO_SLEW_MARGIN``           percent below 0.8 ns that the slew repair aims
                               for, by default 10
-``ECO_ROUTE_END_ITERATION``   rounds of detailed routing, by default 20
+``ECO_ROUTE_END_ITERATION``   rounds of the first detailed route of the
+                              changes, by default 20
 ============================= ==============================================
 
-``eco/hme_eco.tcl`` reads the base with ``constraints/hme_eco_func.sdc`` and
-the base's parasitics at the slow and the fast corner. It removes the fill
-and locks every instance in place. The flops and clock gates may take no
-other size, and the clock nets and the buffers that drive them are left
-untouched. Slews are then repaired to 0.8 ns, less the margin above, and
-hold to 60 ps of uncertainty with the flow's hold margin of 50 ps, while
-setup keeps the flow's setup margin.
+``eco/hme_eco.tcl`` reads the base with ``constraints/hme_eco_func.sdc`` at
+the slow, typical and fast corners. The typical corner is added to the
+flow's two for this script, on the nominal extraction, because the hold
+target covers it. The script removes the fill and locks every instance in
+place. The flops and clock gates may take no other size, and the clock nets
+and the buffers that drive them are left untouched. Slews are then repaired
+to 0.8 ns, less the margin above. The slew repair's buffers can lengthen the
+worst setup path (by 18 ps on ``flow_s4``), so the tool's setup repair then
+works on that path alone, since the ECO may leave setup no worse than the
+base's. Hold is repaired last, to 60 ps of uncertainty with the flow's hold
+margin of 50 ps, while setup keeps the flow's setup margin of 50 ps.
 
-Hold is repaired in two steps. The gates that the most short paths share
-are tried first in their slower variants, a lower drive or a delay cell in
-place of a buffer, and each gate keeps the variant that brings its paths
-nearest above the target without a setup or slew miss. The hold repair of
-the tool then adds delay cells to the paths that are still short. Only the
-new and resized cells are legalized, so no other cell moves.
+Hold program
+^^^^^^^^^^^^
 
-The script then counts the changes against the instances of the base, fill
+Hold is repaired by a linear program over the segments that the short paths
+share, after section 4 of "A Path-Oriented Approach for Reducing Hazards in
+Asynchronous Designs" (Yu and Subrahmanyam), "The Hazard-Avoidance
+Procedure". A delay on a segment that many short paths share serves all of
+them at once, and a segment can take no more delay than the setup slack of
+every long path through it allows.
+
+A segment is the output net of a gate on a short path, or the arc into the
+endpoint of a short path. The short paths are the three worst paths into
+every endpoint whose hold slack is below the 50 ps margin at the fast,
+typical or slow corner. Each segment ``s`` takes a delay in ns at the slow
+corner, split into a part ``r`` from a slower variant of its gate and a part
+``b`` from a delay cell::
+
+    minimize    sum over s of   r(s) + 4 b(s)       (4.2 b(s) on an output net)
+    such that   sum over s on p of   k(c) (r(s) + b(s))  >=  0.05 - slack(p, c)
+                                        for every short path p at corner c
+                r(s) + b(s)  <=  max(0, setup(s) - 0.05)
+                0 <= r(s) <= R(s),   b(s) >= 0
+
+Here ``setup(s)`` is the worst setup slack at the slow corner through the
+segment, that is the slack of the gate's output pin or of the endpoint, and
+``R(s)`` is the most delay that a slower variant of the gate adds within
+that bound and the slew limit. ``R(s)`` is zero for flops, macros, clock
+cells and endpoint arcs. Each variant is tried on the design and its delay
+measured before the program is written. ``k(c)`` turns delay at the slow
+corner into delay at corner ``c``. It is one factor per corner, measured in
+the session as the median ratio of a gate's delay on its short path at
+``c`` to its delay on its long path at the slow corner, over the gates of
+the segments, so it includes the derating of 5%.
+
+A delay cell costs four times as much as a resize per ns, because it is a
+new instance with a net to route, and its area counts as hold buffer. A cell
+on an output net costs a little more than one ahead of a single endpoint,
+since it also delays the net's other loads. A net shared by two short paths
+therefore still wins over two endpoint cells.
+
+``eco/hold_lp.py`` solves the program with the HiGHS solver of scipy. Before
+it does, every path whose segments cannot reach its requirement even at
+their bounds is listed in the log and dropped, and the tool's own hold
+repair takes it. Every coefficient is positive, so the segments at their
+bounds then meet every remaining path, and the program always has a
+solution. The ECO stops when the solver fails.
+
+The delays are then turned into cells. A gate with a resize delay takes the
+least slow of its measured variants whose delay covers it. A segment with a
+delay cell part takes a cell that steps up from ``sg13g2_buf_1`` through
+the three delay cells until its measured delay covers that part. Every path
+row has positive coefficients, so rounding a delay up can never leave a
+path short that the program met. Only the setup bound can break, and the
+least covering choice spends the least of it. Each choice is therefore
+checked against the setup slack and the slew limit on the changed design
+and steps down a size when it fails, and a path that is left short goes to
+the next step.
+
+The tool's ``repair_timing -hold`` then takes the paths that are still
+short, with the same margins. The change report gives the endpoints below
+zero that each part fixed.
+
+Checks and routing
+^^^^^^^^^^^^^^^^^^
+
+Only the new and resized cells are legalized, so no other cell moves. The
+script then counts the changes against the instances of the base, fill
 cells left out. It stops with an error before any routing when more than 4%
 of them are added, resized, moved or removed, when hold buffers take more
 than 10% of cell area, when a macro, flop or clock tree cell has changed, or
 when setup at the slow corner is below zero and worse than the base's.
 Hold buffers are counted as in ``make check-hold-share``, every cell named
 ``hold<N>`` with the base's included, together with every cell that the ECO
-turned into a delay cell. Otherwise the wires of every net whose pins
-changed are removed, those nets are routed globally and in detail, and the
-nets of the violations that this routing leaves are routed again in up to
-three passes, as in the route clean stage. The rows are then filled again,
-and the script writes ``6_1_fill.odb`` and
-``6_1_fill.sdc``. ``make eco`` then writes the final views with
-``flow/final.tcl`` and the GDS with the flow's ``do-gds``.
+turned into a delay cell.
+
+Otherwise the wires of every net whose pins changed are removed, and with
+them the wires of every net with a Metal1 or Metal2 shape within 0.5 um of
+an added, resized or moved cell, as the route clean stage does for its
+diodes. The open nets are routed once, and the session writes
+``6_eco_routed``. The route clean stage (``flow/route_clean.tcl``) then
+runs on it with ``ROUTE_CLEAN_FROM=6_eco_routed`` and
+``ROUTE_CLEAN_TO=6_eco``. It routes the nets of the violations that are
+left again, adds the antenna diodes and fills the rows, each pass in a
+session of its own, since a second detailed route in one session reports
+the first one's violations again. ``make eco`` copies ``6_eco_clean`` to
+``6_1_fill``, writes the final views with ``flow/final.tcl`` and the GDS
+with the flow's ``do-gds``. A last session of the script reports setup,
+hold and slews at the three corners on the extraction of the final views.
 
 =================================== ========================================
 Result in the ECO's variant         Contents
 =================================== ========================================
-``logs/.../6_eco.log``              setup, hold and slews before the repair,
-                                    after each repair and after routing
+``logs/.../6_eco.log``              setup, hold and slews before the repair
+                                    and after each repair, and every choice
+                                    of the hold program
+``logs/.../6_eco_report.log``       setup, hold and slews after routing
 ``reports/.../6_eco_changes.rpt``   instances added, resized, moved and
-                                    removed, their share against 4%, and
-                                    the hold buffer share against 10%
+                                    removed, their share against 4%, the
+                                    hold buffer share against 10%, the size
+                                    and solve time of the hold program, and
+                                    the endpoints that each part of the
+                                    hold repair fixed
+``results/.../6_eco_hold.*``        the hold program and its solution
 ``results/.../6_final.*``           database, netlist, DEF, SPEF and GDS
 =================================== ========================================
 
 The repair judges setup and hold on the base's extracted wires, and the
 nets that it changes are estimated until they are routed. The figures after
-routing come from fresh extraction at the end of the log. The functional
-constraints leave ``scan_en`` free in the flow, so the repair also covers
-the shift paths, and the sign-off judges the shift mode on its own.
+routing come from fresh extraction. The functional constraints leave
+``scan_en`` free in the flow, so the repair also covers the shift paths,
+and the sign-off judges the shift mode on its own.
 
 ``make check-eco-sdc`` reads both ECO constraint files, with the files that
 they source, and fails unless each sets 60 ps of hold uncertainty on every

@@ -6,27 +6,48 @@ ECO_BASE ?= $(FLOW_RESULTS)
 ECO_WORK ?= $(FLOW_WORK)
 ECO_VARIANT ?= eco
 ECO_RESULTS = $(ECO_WORK)/results/ihp-sg13g2/hme/$(ECO_VARIANT)
+ECO_REPORTS = $(ECO_WORK)/reports/ihp-sg13g2/hme/$(ECO_VARIANT)
 ECO_SLEW_MARGIN ?= 10
 ECO_ROUTE_END_ITERATION ?= 20
 ECO_SDCS = constraints/hme_eco_func.sdc constraints/hme_eco_shift.sdc
+# The hold program's solver needs scipy, so the script is handed the interpreter that make itself runs.
+ECO_PYTHON := $(shell $(PYTHON) -c "import sys; print(sys.executable)")
 ECO_MAKE = HME_ECO_BASE=$(abspath $(ECO_BASE)) HME_ECO_SDC=$(CURDIR)/constraints/hme_eco_func.sdc \
-	HME_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) HME_ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
+	HME_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) HME_ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) HME_ECO_PYTHON=$(ECO_PYTHON) \
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(abspath $(ECO_WORK)) FLOW_VARIANT=$(ECO_VARIANT) HME_RTL=design NUM_CORES=$(or $(NUM_CORES),8) TMPDIR=/tmp
+ECO_ROUTE_CLEAN = ROUTE_CLEAN_FROM=6_eco_routed ROUTE_CLEAN_TO=6_eco $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/route_clean.tcl
 
 .PHONY: eco eco-signoff check-eco-sdc check-eco-sdc-selftest
 
-# Repair the routed base at the ECO figures, then write its views and GDS
+# Repair the routed base at the ECO figures, route the changes, then write its views and GDS
+# The repair session routes the changed nets once. Each clean pass after it runs in a session of its own,
+# since a second detailed route in one session reports the first one's violations again.
 eco: check-eco-sdc
 	test -s $(ECO_BASE)/6_final.odb
+	test -s $(ECO_BASE)/6_final.spef
 	test -s $(ECO_BASE)/6_final_slow.spef
 	test -s $(ECO_BASE)/6_final_fast.spef
-	rm -f $(ECO_RESULTS)/6_*
+	rm -f $(ECO_RESULTS)/6_* $(ECO_REPORTS)/6_*
 	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/eco/hme_eco.tcl RUN_LOG_NAME_STEM=6_eco
-	test -s $(ECO_RESULTS)/6_1_fill.odb
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	test -s $(ECO_RESULTS)/6_eco_routed.odb
+	for pass in 1 2 3; do \
+	  ROUTE_CLEAN_STEP=clean ROUTE_CLEAN_PASS=$$pass $(ECO_ROUTE_CLEAN) RUN_LOG_NAME_STEM=6_eco_clean_$$pass || exit 1; \
+	  if [ "$$(cat $(ECO_RESULTS)/6_eco_routed.left)" -eq 0 ]; then break; fi; \
+	done
+	ROUTE_CLEAN_STEP=antenna $(ECO_ROUTE_CLEAN) RUN_LOG_NAME_STEM=6_eco_antenna
+	for pass in 1 2 3; do \
+	  if [ "$$(cat $(ECO_RESULTS)/6_eco_final.left)" -eq 0 ]; then break; fi; \
+	  ROUTE_CLEAN_STEP=final ROUTE_CLEAN_PASS=$$pass $(ECO_ROUTE_CLEAN) RUN_LOG_NAME_STEM=6_eco_final_$$pass || exit 1; \
+	done
+	ROUTE_CLEAN_STEP=fill $(ECO_ROUTE_CLEAN) RUN_LOG_NAME_STEM=6_eco_fill
+	test -s $(ECO_RESULTS)/6_eco_clean.odb
+	cp $(ECO_RESULTS)/6_eco_clean.odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_eco_clean.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/6_eco_clean.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=6_report
 	test -s $(ECO_RESULTS)/6_final.def
+	HME_ECO_STEP=report $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/eco/hme_eco.tcl RUN_LOG_NAME_STEM=6_eco_report
 	$(ECO_MAKE) do-gds
 
 # The sign-off command on the ECO, against the base that it started from
