@@ -871,7 +871,7 @@ Variable                      Meaning
 ``ECO_SLEW_MARGIN``           percent below 0.8 ns that the slew repair aims
                               for, by default 10
 ``ECO_ROUTE_END_ITERATION``   rounds of the first detailed route of the
-                              changes, by default 20
+                              changes, by default 8
 ============================= ==============================================
 
 ``eco/hme_eco.tcl`` reads the base with ``constraints/hme_eco_func.sdc`` at

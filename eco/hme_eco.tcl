@@ -126,7 +126,12 @@ read_corner_spefs $base/6_final
 
 # Repair slews
 # The margin allows for the wires of the changed nets, which are estimated until they are routed again.
+# Nets over the fanout limit only through antenna diodes are held meanwhile.
+set diode_nets [hold_diode_fanout_nets $block]
 repair_design -slew_margin $::env(HME_ECO_SLEW_MARGIN) -verbose
+foreach net $diode_nets {
+  $net setDoNotTouch 0
+}
 report_figures "after the slew repair"
 
 # Win back the setup that the slew repair cost

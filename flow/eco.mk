@@ -8,7 +8,7 @@ ECO_VARIANT ?= eco
 ECO_RESULTS = $(ECO_WORK)/results/ihp-sg13g2/hme/$(ECO_VARIANT)
 ECO_REPORTS = $(ECO_WORK)/reports/ihp-sg13g2/hme/$(ECO_VARIANT)
 ECO_SLEW_MARGIN ?= 10
-ECO_ROUTE_END_ITERATION ?= 20
+ECO_ROUTE_END_ITERATION ?= 8
 ECO_SDCS = constraints/hme_eco_func.sdc constraints/hme_eco_shift.sdc
 # The hold program's solver needs scipy, so the script is handed the interpreter that make itself runs.
 ECO_PYTHON := $(shell $(PYTHON) -c "import sys; print(sys.executable)")

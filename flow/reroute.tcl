@@ -12,6 +12,12 @@
 proc route_open_nets {block name end_iteration} {
   source $::env(FASTROUTE_TCL)
   source $::env(PRE_GLOBAL_ROUTE_TCL)
+
+  # Let clock nets use every signal layer
+  # Metal4 and Metal5 are full in a routed database: two clock nets of 232 um and 159 um that a trial routed
+  # again there grew to 1,724 um and 1,368 um.
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   global_route -congestion_iterations 20 -allow_congestion -verbose \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_$name.rpt
   set kept 0
