@@ -794,9 +794,14 @@ The stage then removes the fill, checks the antenna rule on the routed
 wires, inserts diodes on the nets that break it and routes those nets
 again, followed by up to three more passes and the fill. The router never
 moves a net that keeps its wires, so a neighbour's Metal2 across a new
-diode's pin left the diode's net no access point without a short. Every net
-with a Metal1 or Metal2 shape within 0.5 um of a new diode is therefore
-routed again with the diodes' nets. On a copy of the run of record's routed
+diode's pin left the diode's net no access point without a short. Every
+local net (pins within 50 um) with a Metal1 or Metal2 shape within 0.5 um
+of a new diode is therefore routed again with the diodes' nets. Longer nets
+keep their wires, since long nets routed again among the fixed wires
+detoured by up to four times their length (run record 2026-12-26 routed
+repair), and a long net that blocks a pin is taken by a later pass from its
+violation. Nets routed again may put their clock wires on every signal
+layer, because Metal4 and Metal5 are full by then. On a copy of the run of record's routed
 database, 30 cells inserted at known places left 21 Metal2 shorts without
 that step and none with it, and the run of record's 235 antenna nets left 5
 after their route and none after one pass (run record 2026-12-26 clock
@@ -870,6 +875,8 @@ Variable                      Meaning
 ``ECO_VARIANT``               flow variant of the ECO, by default ``eco``
 ``ECO_SLEW_MARGIN``           percent below 0.8 ns that the slew repair aims
                               for, by default 10
+``ECO_HOLD_MARGIN``           hold slack in ns that the hold repair aims for,
+                              by default 0.05
 ``ECO_ROUTE_END_ITERATION``   rounds of the first detailed route of the
                               changes, by default 8
 ============================= ==============================================
@@ -883,8 +890,10 @@ and the buffers that drive them are left untouched. Slews are then repaired
 to 0.8 ns, less the margin above. The slew repair's buffers can lengthen the
 worst setup path (by 18 ps on ``flow_s4``), so the tool's setup repair then
 works on that path alone, since the ECO may leave setup no worse than the
-base's. Hold is repaired last, to 60 ps of uncertainty with the flow's hold
-margin of 50 ps, while setup keeps the flow's setup margin of 50 ps.
+base's. Hold is repaired last, to 60 ps of uncertainty with a hold margin
+of 50 ps (``ECO_HOLD_MARGIN``), while setup keeps the flow's setup margin of
+50 ps. The repair before routing keeps 150 ps against the error of the
+global-route estimate, which the ECO's extracted wires do not have.
 
 Hold program
 ^^^^^^^^^^^^
@@ -962,9 +971,12 @@ Hold buffers are counted as in ``make check-hold-share``, every cell named
 turned into a delay cell.
 
 Otherwise the wires of every net whose pins changed are removed, and with
-them the wires of every net with a Metal1 or Metal2 shape within 0.5 um of
-an added, resized or moved cell, as the route clean stage does for its
-diodes. The open nets are routed once, and the session writes
+them the wires of every local net (pins within 50 um) with a Metal1 or
+Metal2 shape within 0.5 um of an added, resized or moved cell, as the route
+clean stage does for its diodes. Longer nets keep their wires, because
+rerouted among the wires of a finished database they detour (run record
+2026-12-26 routed repair), and nets over the fanout limit only through
+antenna diodes are held during the slew repair. The open nets are routed once, and the session writes
 ``6_eco_routed``. The route clean stage (``flow/route_clean.tcl``) then
 runs on it with ``ROUTE_CLEAN_FROM=6_eco_routed`` and
 ``ROUTE_CLEAN_TO=6_eco``. It routes the nets of the violations that are
@@ -1006,7 +1018,8 @@ the base's 40 ps. ``signoff/hme_eco.toml`` is the ECO's sign-off
 configuration. It includes the locked limits, takes the ECO constraints as
 its modes, and compares the ECO's layout with the base's routed database,
 where only sizes and buffers may differ and the ports, pins, outline and
-clock tree must stay. ``make eco-signoff`` runs it, with ``ECO_FLOW`` and
+clock tree must stay. Its goals record the cells added, resized and moved,
+and hold their sum with the cells removed to 4% of the base's instances. ``make eco-signoff`` runs it, with ``ECO_FLOW`` and
 ``ECO_BASE_FLOW`` naming the work folders of the ECO and the base under
 ``build/``.
 

@@ -261,7 +261,7 @@ proc hold_endpoints {target} {
   return [llength [find_timing_paths -path_delay min -slack_max $target -group_path_count 1000000 -endpoint_path_count 1]]
 }
 
-set hold_target $::env(HOLD_SLACK_MARGIN)
+set hold_target $::env(HME_ECO_HOLD_MARGIN)
 set setup_margin $::env(SETUP_SLACK_MARGIN)
 set slew_limit [expr {0.8 * (1.0 - $::env(HME_ECO_SLEW_MARGIN) / 100.0)}]
 set variants [slower_variants [size_families [concat $::env(DONT_USE_CELLS) $sequential]]]

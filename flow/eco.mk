@@ -8,12 +8,15 @@ ECO_VARIANT ?= eco
 ECO_RESULTS = $(ECO_WORK)/results/ihp-sg13g2/hme/$(ECO_VARIANT)
 ECO_REPORTS = $(ECO_WORK)/reports/ihp-sg13g2/hme/$(ECO_VARIANT)
 ECO_SLEW_MARGIN ?= 10
+# The ECO repairs hold on extracted wires, so it keeps 50 ps above zero and not the 150 ps that the
+# repair before routing keeps against the global-route estimate.
+ECO_HOLD_MARGIN ?= 0.05
 ECO_ROUTE_END_ITERATION ?= 8
 ECO_SDCS = constraints/hme_eco_func.sdc constraints/hme_eco_shift.sdc
 # The hold program's solver needs scipy, so the script is handed the interpreter that make itself runs.
 ECO_PYTHON := $(shell $(PYTHON) -c "import sys; print(sys.executable)")
 ECO_MAKE = HME_ECO_BASE=$(abspath $(ECO_BASE)) HME_ECO_SDC=$(CURDIR)/constraints/hme_eco_func.sdc \
-	HME_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) HME_ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) HME_ECO_PYTHON=$(ECO_PYTHON) \
+	HME_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) HME_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) HME_ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) HME_ECO_PYTHON=$(ECO_PYTHON) \
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(abspath $(ECO_WORK)) FLOW_VARIANT=$(ECO_VARIANT) HME_RTL=design NUM_CORES=$(or $(NUM_CORES),8) TMPDIR=/tmp
 ECO_ROUTE_CLEAN = ROUTE_CLEAN_FROM=6_eco_routed ROUTE_CLEAN_TO=6_eco $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/route_clean.tcl
