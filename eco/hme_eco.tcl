@@ -326,25 +326,14 @@ foreach corner $hold_corners {
       lappend ratios [expr {$early / $late}]
     }
   }
-  # Take the gates of the corner's 200 worst hold paths where the segments hold too few
-  # On flow_s5a two short paths had only endpoint arcs and no gate at all.
-  if {[llength $ratios] < 20} {
-    foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 200 -endpoint_path_count 1] {
-      foreach pin [[$end path] pins] {
-        set inst [$pin instance]
-        if {$inst eq "NULL" || ![$pin is_driver] || [llength $ratios] >= 200} continue
-        set db_inst [sta::sta_to_db_inst $inst]
-        if {$db_inst eq "NULL" || [[$db_inst getMaster] isSequential] || [[$db_inst getMaster] isBlock]} continue
-        set late [stage_delay $pin slow max]
-        set early [stage_delay $pin $corner min]
-        if {$late ne "" && $early ne "" && $late > 0.005 && $early > 0.0} {
-          lappend ratios [expr {$early / $late}]
-        }
-      }
-    }
-  }
+  # Fall back on the factors measured on flow_s4 where no segment is a gate
+  # On flow_s5a the two short paths held endpoint arcs only. Walking other hold paths for gates instead
+  # crashed OpenSTA (signal 11 in sta::Path::vertex).
   if {[llength $ratios] == 0} {
-    error "ECO: no gate delay measured at the $corner corner for the hold program"
+    dict set factors $corner [dict get {fast 0.335 typ 0.544 slow 0.905} $corner]
+    puts [format "ECO: no gate on the short paths, so added delay at the %s corner is taken as %.3f of the slow corner's" \
+      $corner [dict get $factors $corner]]
+    continue
   }
   set ratios [lsort -real $ratios]
   dict set factors $corner [lindex $ratios [expr {[llength $ratios] / 2}]]
