@@ -333,13 +333,17 @@ Review of the run of record
      - The repair before routing ends at -0.32 ns while the sign-off reads
        -1.167 ns.
      - serious
-     - Clock wires are estimated on their routing layers. Long signal wires
-       still extract about 20% above their estimate, and that is not yet
-       corrected.
-     - Run record 2026-12-26 clock distribution: -0.35 ns on the global
-       routes against -0.767 ns in sign-off on ``flow_s2`` (-0.27 against
-       -0.765 on ``flow_s4``); the 20 worst setup endpoints differ by 0.30
-       to 0.90 ns, the hold endpoints by 0.06 to 0.17 ns. Not fixed.
+     - Clock wires are estimated on their routing layers, the slow corner's
+       estimate carries 15% more for the long nets, and hold is repaired to
+       150 ps before routing. A routed repair stage repairs on the
+       extracted wires, but made both trial databases worse once routed.
+     - Run record 2026-12-26 routed repair: on the same placement and tree,
+       -0.456 ns (10 endpoints) and hold met at every corner in sign-off on
+       ``flow_s5a``, against -0.765 ns (67) and -0.074 ns on ``flow_s4``.
+       The 20 worst hold endpoints agree with the estimate within 0.08 ns;
+       the 20 worst setup endpoints differ by up to 0.51 ns, and the
+       estimate's own worst endpoints by up to 0.96 ns the other way. Not
+       fixed.
    * - C4
      - Detailed routing was stopped after ten rounds and never converged.
      - serious
@@ -350,12 +354,16 @@ Review of the run of record
      - Cells inserted into a routed database leave Metal2 shorts that
        rerouting the pair recreates, and a trial and the stage disagreed.
      - serious
-     - Nets whose wires cross a new diode are rerouted with it, and every
-       pass of the route clean stage runs in a session of its own.
+     - Local nets whose wires cross a new cell are rerouted with it, every
+       pass of the route clean stage runs in a session of its own, and the
+       routed repair and the ECO use the same steps. Long neighbours keep
+       their wires, because rerouted among finished wires they detoured by
+       up to four times their length.
      - Run record 2026-12-26 clock distribution: 21 shorts to none on 30
        inserted cells; 229 and 183 diode nets routed to no violation in
-       ``flow_s2`` and ``flow_s4``.
-       The routed hold repair and the ECO do not use the fix yet.
+       ``flow_s2`` and ``flow_s4``. Run record 2026-12-26 routed repair:
+       the routed repair and the ECO routed to no violation, but 888 long
+       neighbours grew by 78,381 um on ``flow_r1``.
    * - C6
      - Cell area grows 38% to the routed database, and the 65% bound on
        routed utilization has no stated reason.

@@ -12,8 +12,8 @@ the interface guide (Arowana-HME interface).
 
 The block is not signed off yet (``SIGNOFF OPEN``, see `Open items`_). The
 figures in this guide come from the run of record named in
-``signoff/pending``, run record 2026-12-26 clock distribution (flow folder
-``flow_s4``, sign-off on commit ``3d0eeb6``), and will be updated with each
+``signoff/pending``, run record 2026-12-26 routed repair (flow folder
+``flow_s5a``, built by the scripts of commit ``ab5c3ac``), and will be updated with each
 run of record.
 
 Outline
@@ -23,7 +23,8 @@ The die is a box of 2,292.48 um by 2,292.36 um (5,255,189 um2) with its
 northeast quarter removed, which leaves 3,941,392 um2 for the L. That
 quarter, the notch, lies outside the block and holds no rows, cells, wires
 or supply straps. Coordinates are in micrometres from the block's lower-left
-corner, as read from the routed database of ``flow_s4``.
+corner, as read from the routed database of ``flow_s4``, whose floorplan and
+pins ``flow_s5a`` shares.
 
 ============ ===============================================================
 Shape        Coordinates (um)
@@ -159,15 +160,15 @@ The specification allows a static drop of 3% of the supply on each rail, and
 because the drops of your grid and of the block add, the 3% is split between
 the two levels. The sign-off run of record measured the block's share from
 its TopMetal1 straps, taken as ideal supplies, at the workload's power of
-30.77 mW per block (14.2 mW in the clock trees) at the typical corner. That
+30.16 mW per block (13.4 mW in the clock trees) at the typical corner. That
 leaves your grid 3% less the figures below, 2.94% on VDD and 2.93% on VSS,
 up to the straps of each block.
 
 ======= ============ =============== ======================================
 Rail    Worst drop   Share of 1.2 V  Location (um)
 ======= ============ =============== ======================================
-VDD     0.717 mV     0.060%          clock buffer at (641.24, 1,734.57)
-VSS     0.788 mV     0.066%          clock buffer at (486.12, 484.22)
+VDD     0.757 mV     0.063%          clock buffer at (748.30, 517.37)
+VSS     0.823 mV     0.069%          clock buffer at (642.68, 521.94)
 ======= ============ =============== ======================================
 
 Clocks
@@ -196,17 +197,17 @@ out of the port budgets. The figures are from the sign-off run of record.
 ==================== ==================== ====================
 Corner               core_clk             fab_clk
 ==================== ==================== ====================
-slow_1p08V_125C      3.137 ns             0.719 ns
-typ_1p20V_25C        1.960 ns             0.452 ns
-fast_1p32V_m40C      1.301 ns             0.303 ns
+slow_1p08V_125C      3.195 ns             0.718 ns
+typ_1p20V_25C        1.986 ns             0.452 ns
+fast_1p32V_m40C      1.311 ns             0.304 ns
 ==================== ==================== ====================
 
 At the slow corner the 311 core_clk port registers lie within 0.250 ns of
 their mean and the 90 fab_clk port registers within 0.078 ns, against a
 budget of 0.5 ns. Over all 13,327 core_clk registers the insertion delay
-runs from 2.910 ns to 3.658 ns at the slow corner on the extracted wires
-(``make clock-skew`` in run record 2026-12-26 clock distribution, flow
-folder ``flow_s4``).
+runs from 3.004 ns to 3.683 ns at the slow corner on the extracted wires
+(``make clock-skew`` on flow folder ``flow_s5a``, run record 2026-12-26
+routed repair).
 
 Resets
 ------
@@ -322,29 +323,23 @@ Open items
 ----------
 
 The base is not signed off. The sign-off run of record ends in ``SIGNOFF
-OPEN`` with 25 checks passing, among them routing, DRC, LVS, port skew and
-IR drop. These items stay open, as listed in ``signoff/pending``.
+OPEN`` with 25 checks passing, among them routing, DRC, LVS, port skew, IR
+drop and hold at every corner. These items stay open, as listed in
+``signoff/pending``.
 
 ================ ==========================================================
-Item             Figure in ``flow_s4``
+Item             Figure in ``flow_s5a``
 ================ ==========================================================
-Antennas         13 nets break an antenna rule on the routed wires (worst
-                 ratio 239 against 200, on Metal3), left after 183 nets were
-                 given diodes and rerouted
-Setup            -0.765 ns at the slow corner on 67 endpoints (TNS
-                 -16.08 ns), the worst inside the sequencer
-Hold             -0.074 ns fast (19 endpoints), -0.085 ns typical (9) and
-                 -0.124 ns slow (7), on scan links into the multiply-add's
-                 pipeline, with the same figures in the shift mode
-Clock-pin slew   257 ps against 150 ps at the typical corner on 16 of 13,444
+Antennas         23 nets break an antenna rule on the routed wires (ratios
+                 208 to 231 against 200), left after 222 nets were given
+                 diodes and rerouted
+Setup            -0.456 ns at the slow corner on 10 endpoints (TNS
+                 -1.44 ns), the sequencer's operand registers
+Clock-pin slew   176 ps against 150 ps at the typical corner on 6 of 13,444
                  clock pins
-Slews            71 pins over 1.2 ns at the slow corner (worst 1.834 ns)
+Slews            50 pins over 1.2 ns at the slow corner (worst 1.596 ns)
 ================ ==========================================================
 
-The repair before routing saw -0.27 ns of setup, because the long signal
-wires extract about 20% above their estimate, and no repair runs yet on the
-routed wires. All of these lie inside the block, and the Liberty views
-model only the paths at the ports, so your chip-level timing will not show
-them. Until they are closed, the base is not timed clean at 140 MHz at the
-slow corner. The ECO revision and its sign-off (``make eco-signoff``) are
-still to be run.
+All of these lie inside the block, and the Liberty views model only the
+paths at the ports, so your chip-level timing will not show them. Until
+they are closed, the base is not timed clean at 140 MHz at the slow corner.
