@@ -809,9 +809,14 @@ distribution). When more violations are left after the diodes than before
 them, the stage keeps the database from before the diodes, since shorts
 are worse than antennas. The final views come from its database.
 
-The routed repair (``flow/route_repair.tcl``, ``make route-repair``) then
+The routed repair (``flow/route_repair.tcl``, ``make route-repair``)
 repairs slews, setup and hold on the extracted wires of the cleaned
-database, and the route clean stage's passes clean its route in turn. The
+database, and the route clean stage's passes clean its route in turn. It is
+not part of ``make layout``. In three trials it met its targets on its own
+estimates and left the routed database worse than the one it started from
+(run record 2026-12-26 routed repair), so the final views come from the
+route clean stage, and ``make finish FINISH_FROM=5_7_clean`` takes the
+routed repair's result instead. The
 routed wires are extracted first in a session of their own
 (``flow/route_extract.tcl``), since extraction rewrites the wires in memory
 and a detailed route after it in the same session found two million

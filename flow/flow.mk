@@ -73,7 +73,9 @@ route-clean:
 	$(call route_clean_steps,5_route,5_5)
 
 # Repair slews, setup and hold on the extracted routed wires, route the changed nets, and clean the result
-# Extraction runs in a session of its own, since it rewrites the database's wires in memory.
+# Extraction runs in a session of its own, since it rewrites the database's wires in memory. In three trials
+# the repair met its own estimates and the routed result was worse than the database it started from, so
+# make layout does not run it; make finish FINISH_FROM=5_7_clean takes its result.
 route-repair:
 	rm -f $(FLOW_RESULTS)/5_6_* $(FLOW_WORK)/reports/ihp-sg13g2/hme/$(HME_RTL)/5_6_*
 	ROUTE_EXTRACT_FROM=5_5_clean ROUTE_EXTRACT_TO=5_6_routed $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_6_extract
@@ -82,8 +84,7 @@ route-repair:
 	$(call route_clean_steps,5_6_repair,5_7)
 
 # The project's final step writes the views, since the flow's own stops on the notch
-# FINISH_FROM=5_5_clean takes the routed database before the routed repair.
-FINISH_FROM ?= 5_7_clean
+FINISH_FROM ?= 5_5_clean
 finish:
 	rm -f $(FLOW_RESULTS)/6_*
 	cp $(FLOW_RESULTS)/$(FINISH_FROM).odb $(FLOW_RESULTS)/6_1_fill.odb
@@ -94,7 +95,7 @@ finish:
 	$(FLOW_MAKE) do-gds
 
 # Every stage from synthesis to GDS
-layout: synth floorplan place cts grt grt-repair route route-clean route-repair finish
+layout: synth floorplan place cts grt grt-repair route route-clean finish
 
 # Floorplan and scan targets on the placed design
 check-floorplan:
