@@ -156,7 +156,10 @@ Second review
        mode only (run record 2026-12-24 tree density). It changed 1.06% of
        instances, but setup after its routing was -7.86 ns, so it is not
        yet a result. The RTL freeze was declared without it, because the
-       ECO changes no RTL.
+       ECO changes no RTL. On ``flow_s5a`` no endpoint misses hold at 60 ps
+       and 675 pins exceed 0.8 ns at the slow corner; the ECO changed 0.31%
+       of the instances before routing and left 126 of those pins (run
+       record 2026-12-26 routed repair). Its routing was not finished.
    * - S4
      - An AHB address phase in the first cycle after ``fab_rst_n`` release,
        with ``ahb_hready`` high, is not recorded, and the transfer is lost.

@@ -303,8 +303,7 @@ Item                   Base (``hme``)                  ECO revision (``hme_eco``
 ====================== =============================== ===============================
 Hold uncertainty       40 ps                           60 ps
 Transition limit       1.2 ns                          0.8 ns
-Sign-off               ``SIGNOFF OPEN`` (``flow_s4``,  not run
-                       commit ``3d0eeb6``)
+Sign-off               ``SIGNOFF OPEN`` (``flow_s5a``) not run
 ====================== =============================== ===============================
 
 The constraints of the ECO revision carry the 60 ps and 0.8 ns that the
@@ -313,11 +312,12 @@ stepping. The documents of this project name no other stepping and give no
 temperature range for either revision, so take the ranges from the chip's
 specification.
 
-The ECO has not been run on the database of record. On that database, 19
-endpoints miss hold at 40 ps and 51 at 60 ps (``make hold-margin``), against
-the 9,934 changes that 4% of its instances allows. On an earlier database
-(run record 2026-12-25 fanout split), the ECO changed 1.01% of the instances
-before its routing, and that routing was stopped unfinished.
+On the database of record, no endpoint misses hold at 40 ps or at 60 ps
+(``make hold-margin``), and 675 pins exceed 0.8 ns of transition at the
+slow corner. The ECO run on it changed 0.31% of the instances (172 added
+and 180 resized) and left 126 pins over 0.8 ns on its estimates. Its
+routing was not finished, so the ECO revision has no views and no sign-off
+run yet (run record 2026-12-26 routed repair).
 
 Open items
 ----------

@@ -249,3 +249,35 @@ record says otherwise. A dash means that the stage did not produce the figure.
      - 0
      - -
      - 907 hold buffers
+   * - `2026-12-26-routed-repair <2026-12-26-routed-repair.rst>`_, trial: the routed repair on ``flow_s4``'s cleaned database (``flow_r1``)
+     - GDS, no sign-off run
+     - -2.28 (slow, extracted, flow's report); +0.020 on the repair's own estimates
+     - -46.64
+     - -0.04 (flow's report)
+     - -
+     - 321 left by the repair's route after 17 rounds, 0 after two clean passes and the diodes
+     - 306 cells changed, 2,053 nets rerouted; 888 long nets grew by 78,381 um
+   * - `2026-12-26-routed-repair <2026-12-26-routed-repair.rst>`_, calibrated estimate and hold to 150 ps before routing, then the routed repair (``flow_s5``)
+     - GDS, no sign-off run
+     - -0.70 (flow's report); -0.456 before the routed repair
+     - -7.49
+     - -0.10 (flow's report); +0.089 before the routed repair
+     - 0
+     - 0 after six rounds, 0 after the routed repair's clean passes
+     - 84 cells changed by the routed repair; two clock nets grew from 232 and 159 um to 1,724 and 1,368 um
+   * - `2026-12-26-routed-repair <2026-12-26-routed-repair.rst>`_, ``flow_s5`` finished before the routed repair (``flow_s5a``), run of record
+     - GDS and full sign-off run, open on antennas, slack, clock-pin slew and slews; every project check passes
+     - -0.456 (slow, extracted); -0.68 on the calibrated global routes
+     - -1.44
+     - +0.089 (fast), +0.151 (typical), +0.250 (slow)
+     - 0
+     - 0 after six rounds of detailed routing, 0 after the diodes; routing, DRC and LVS pass
+     - 1,881,852 um2 of cells; 3.09% hold buffers; 23 antenna nets
+   * - `2026-12-26-routed-repair <2026-12-26-routed-repair.rst>`_, trial: the routed repair with local neighbours only, diode-only fanout held and clock nets on every layer (``flow_s6``)
+     - GDS, no sign-off run
+     - -0.79 (flow's report); +0.021 on the repair's own estimates
+     - -1.25
+     - -0.19 (flow's report)
+     - 0
+     - 0 after the repair's route, two clean passes and the diodes
+     - 34 cells changed, 144 nets rerouted; two clock nets grew from 232 and 159 um to 1,730 and 1,364 um
