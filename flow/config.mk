@@ -125,6 +125,8 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Rounds of detailed routing after the routed repair, and again after its antenna diodes. The first round
 # passes over the whole die, and took 5.5 minutes at three threads for 293 rerouted nets in a trial.
 export REPAIR_ROUTE_END_ITERATION = 5
+# The diodes on the routed wires are sized for 10% under the rule's ratio (flow/route_clean.tcl).
+export ROUTE_ANTENNA_MARGIN = 10
 # The routed repair aims a little past the limits, since the nets that it changes are estimated until they
 # are routed again and every other net keeps its extracted wires.
 export ROUTE_REPAIR_SLEW_MARGIN = 10

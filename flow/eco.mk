@@ -38,10 +38,13 @@ eco: check-eco-sdc
 	  ROUTE_CLEAN_STEP=clean ROUTE_CLEAN_PASS=$$pass $(ECO_ROUTE_CLEAN) RUN_LOG_NAME_STEM=6_eco_clean_$$pass || exit 1; \
 	  if [ "$$(cat $(ECO_RESULTS)/6_eco_routed.left)" -eq 0 ]; then break; fi; \
 	done
-	ROUTE_CLEAN_STEP=antenna $(ECO_ROUTE_CLEAN) RUN_LOG_NAME_STEM=6_eco_antenna
-	for pass in 1 2 3; do \
-	  if [ "$$(cat $(ECO_RESULTS)/6_eco_final.left)" -eq 0 ]; then break; fi; \
-	  ROUTE_CLEAN_STEP=final ROUTE_CLEAN_PASS=$$pass $(ECO_ROUTE_CLEAN) RUN_LOG_NAME_STEM=6_eco_final_$$pass || exit 1; \
+	for round in 1 2; do \
+	  if [ $$round -gt 1 ] && [ "$$(cat $(ECO_RESULTS)/6_eco_final.left)" -ne 0 ]; then break; fi; \
+	  ROUTE_CLEAN_STEP=antenna ROUTE_CLEAN_PASS=$$round $(ECO_ROUTE_CLEAN) RUN_LOG_NAME_STEM=6_eco_antenna_$$round || exit 1; \
+	  for pass in 1 2 3; do \
+	    if [ "$$(cat $(ECO_RESULTS)/6_eco_final.left)" -eq 0 ]; then break; fi; \
+	    ROUTE_CLEAN_STEP=final ROUTE_CLEAN_PASS=$$pass $(ECO_ROUTE_CLEAN) RUN_LOG_NAME_STEM=6_eco_final_$${round}_$$pass || exit 1; \
+	  done; \
 	done
 	ROUTE_CLEAN_STEP=fill $(ECO_ROUTE_CLEAN) RUN_LOG_NAME_STEM=6_eco_fill
 	test -s $(ECO_RESULTS)/6_eco_clean.odb

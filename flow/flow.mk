@@ -49,7 +49,8 @@ route:
 
 # Route the nets of the last router violations again, add the antenna diodes and route their nets
 # Each pass runs in a session of its own, since a second detailed route in one session reports the first
-# one's violations again. The passes stop when none is left, after three at most. The steps take the routed
+# one's violations again. The passes stop when none is left, after three at most. A second round of diodes
+# follows only if the first one's routes ended clean. The steps take the routed
 # database $(1) and write the databases $(2)_routed, $(2)_final and $(2)_clean.
 ROUTE_CLEAN = $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/route_clean.tcl
 define route_clean_steps
@@ -59,11 +60,15 @@ define route_clean_steps
 	    $(ROUTE_CLEAN) RUN_LOG_NAME_STEM=$(2)_clean_$$pass || exit 1; \
 	  if [ "$$(cat $(FLOW_RESULTS)/$(2)_routed.left)" -eq 0 ]; then break; fi; \
 	done
-	ROUTE_CLEAN_FROM=$(1) ROUTE_CLEAN_TO=$(2) ROUTE_CLEAN_STEP=antenna $(ROUTE_CLEAN) RUN_LOG_NAME_STEM=$(2)_antenna
-	for pass in 1 2 3; do \
-	  if [ "$$(cat $(FLOW_RESULTS)/$(2)_final.left)" -eq 0 ]; then break; fi; \
-	  ROUTE_CLEAN_FROM=$(1) ROUTE_CLEAN_TO=$(2) ROUTE_CLEAN_STEP=final ROUTE_CLEAN_PASS=$$pass \
-	    $(ROUTE_CLEAN) RUN_LOG_NAME_STEM=$(2)_final_$$pass || exit 1; \
+	for round in 1 2; do \
+	  if [ $$round -gt 1 ] && [ "$$(cat $(FLOW_RESULTS)/$(2)_final.left)" -ne 0 ]; then break; fi; \
+	  ROUTE_CLEAN_FROM=$(1) ROUTE_CLEAN_TO=$(2) ROUTE_CLEAN_STEP=antenna ROUTE_CLEAN_PASS=$$round \
+	    $(ROUTE_CLEAN) RUN_LOG_NAME_STEM=$(2)_antenna_$$round || exit 1; \
+	  for pass in 1 2 3; do \
+	    if [ "$$(cat $(FLOW_RESULTS)/$(2)_final.left)" -eq 0 ]; then break; fi; \
+	    ROUTE_CLEAN_FROM=$(1) ROUTE_CLEAN_TO=$(2) ROUTE_CLEAN_STEP=final ROUTE_CLEAN_PASS=$$pass \
+	      $(ROUTE_CLEAN) RUN_LOG_NAME_STEM=$(2)_final_$${round}_$$pass || exit 1; \
+	  done; \
 	done
 	ROUTE_CLEAN_FROM=$(1) ROUTE_CLEAN_TO=$(2) ROUTE_CLEAN_STEP=fill $(ROUTE_CLEAN) RUN_LOG_NAME_STEM=$(2)_fill
 	test -s $(FLOW_RESULTS)/$(2)_clean.odb

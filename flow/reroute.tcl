@@ -152,7 +152,7 @@ proc remove_wires_over {block insts halo {span 50}} {
 
 # Insert antenna diodes and route their nets again
 # The diodes are placed with every other cell locked, so that no routed wire loses its pin.
-proc repair_routed_antennas {block name end_iteration} {
+proc repair_routed_antennas {block name end_iteration {ratio_margin 0}} {
   set existing {}
   set locked {}
   foreach inst [$block getInsts] {
@@ -162,7 +162,7 @@ proc repair_routed_antennas {block name end_iteration} {
       lappend locked $inst
     }
   }
-  set violations [repair_antennas]
+  set violations [repair_antennas -ratio_margin $ratio_margin]
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

@@ -51,12 +51,25 @@ switch $::env(ROUTE_CLEAN_STEP) {
     # Repair antennas on the routed wires
     # The repair on the global routes leaves about 200 nets that break the rule once detailed routing has
     # drawn their wires. The fill is taken out first, since the diodes need free sites.
-    load_design ${to}_routed.odb ${to}_routed.sdc
-    remove_fillers
-    set diode_nets [repair_routed_antennas [ord::get_db_block] ${to}_antenna $rounds]
-    puts "Route clean: $diode_nets nets rerouted with antenna diodes"
+    # The diodes are sized for 10% under the rule's ratio. After a round at the ratio itself, 11 of the
+    # 23 nets left had a diode and still reached 1.04 to 1.16 times the ratio on their final wires.
+    # A second round takes the nets that the first round's rerouting made break the rule (the other 12).
+    if {$pass == 1} {
+      load_design ${to}_routed.odb ${to}_routed.sdc
+      remove_fillers
+    } else {
+      load_design ${to}_final.odb ${to}_final.sdc
+      if {[check_antennas] == 0} {
+        puts "Route clean: round $pass finds no antenna violation"
+        exit
+      }
+    }
+    set diode_nets [repair_routed_antennas [ord::get_db_block] ${to}_antenna $rounds $::env(ROUTE_ANTENNA_MARGIN)]
+    puts "Route clean: round $pass reroutes $diode_nets nets with antenna diodes"
     if {$diode_nets == 0} {
-      file copy -force $::env(RESULTS_DIR)/${to}_routed.left $::env(RESULTS_DIR)/${to}_final.left
+      if {$pass == 1} {
+        file copy -force $::env(RESULTS_DIR)/${to}_routed.left $::env(RESULTS_DIR)/${to}_final.left
+      }
     } else {
       write_left ${to}_final [report_violations $::env(REPORTS_DIR)/${to}_antenna_drc.rpt]
     }
