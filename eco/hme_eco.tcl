@@ -126,12 +126,10 @@ read_corner_spefs $base/6_final
 
 # Repair slews
 # The margin allows for the wires of the changed nets, which are estimated until they are routed again.
-# Nets over the fanout limit only through antenna diodes are held meanwhile.
-set diode_nets [hold_diode_fanout_nets $block]
+# Nets over the fanout limit only through antenna diodes are repaired too. Held on flow_s5a, to keep their
+# new buffers' wires from detouring, they kept 126 pins over 0.8 ns; the changed nets now take their
+# global routes with every other net (flow/reroute.tcl), which keeps them near their length.
 repair_design -slew_margin $::env(HME_ECO_SLEW_MARGIN) -verbose
-foreach net $diode_nets {
-  $net setDoNotTouch 0
-}
 report_figures "after the slew repair"
 
 # Win back the setup that the slew repair cost
@@ -641,9 +639,8 @@ set changed_insts [lmap name [concat $added $resized $moved] {$block findInst $n
 set crossing [remove_wires_over $block $changed_insts 0.5]
 puts "ECO: [dict size $touched] changed nets and $crossing nets across changed cells rerouted"
 
-# Route the open nets once
-# The nets of its violations are routed again by the route clean stage, each pass in a session of its own.
-route_open_nets $block 6_eco_routed $::env(HME_ECO_ROUTE_END_ITERATION)
-puts "ECO: [report_violations $::env(REPORTS_DIR)/6_eco_routed_drc.rpt] router violations after the first route"
-write_db $::env(RESULTS_DIR)/6_eco_routed.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_eco_routed.sdc
+# Write the repaired database with the changed nets open
+# Their global routes are made on every net of this database in a session of its own, and the route
+# clean steps route them.
+write_db $::env(RESULTS_DIR)/6_repair_open.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_repair_open.sdc

@@ -16,16 +16,17 @@ ECO_SDCS = constraints/hme_eco_func.sdc constraints/hme_eco_shift.sdc
 # The hold program's solver needs scipy, so the script is handed the interpreter that make itself runs.
 ECO_PYTHON := $(shell $(PYTHON) -c "import sys; print(sys.executable)")
 ECO_MAKE = HME_ECO_BASE=$(abspath $(ECO_BASE)) HME_ECO_SDC=$(CURDIR)/constraints/hme_eco_func.sdc \
-	HME_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) HME_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) HME_ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) HME_ECO_PYTHON=$(ECO_PYTHON) \
+	HME_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) HME_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) HME_ECO_PYTHON=$(ECO_PYTHON) \
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(abspath $(ECO_WORK)) FLOW_VARIANT=$(ECO_VARIANT) HME_RTL=design NUM_CORES=$(or $(NUM_CORES),8) TMPDIR=/tmp
-ECO_ROUTE_CLEAN = ROUTE_CLEAN_FROM=6_eco_routed ROUTE_CLEAN_TO=6_eco $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/route_clean.tcl
+ECO_ROUTE_CLEAN = $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/route_clean.tcl
 
 .PHONY: eco eco-signoff check-eco-sdc check-eco-sdc-selftest
 
 # Repair the routed base at the ECO figures, route the changes, then write its views and GDS
-# The repair session routes the changed nets once. Each clean pass after it runs in a session of its own,
-# since a second detailed route in one session reports the first one's violations again.
+# The repair session writes the repaired database with the changed nets open (6_repair_open). Their global
+# routes come from a session that routes every net on the repaired cells, and a third session routes them
+# in detail. The route clean steps of the base then take 6_repair_routed into 6_eco_clean.
 eco: check-eco-sdc
 	test -s $(ECO_BASE)/6_final.odb
 	test -s $(ECO_BASE)/6_final.spef
@@ -33,20 +34,11 @@ eco: check-eco-sdc
 	test -s $(ECO_BASE)/6_final_fast.spef
 	rm -f $(ECO_RESULTS)/6_* $(ECO_REPORTS)/6_*
 	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/eco/hme_eco.tcl RUN_LOG_NAME_STEM=6_eco
-	test -s $(ECO_RESULTS)/6_eco_routed.odb
-	for pass in 1 2 3; do \
-	  ROUTE_CLEAN_STEP=clean ROUTE_CLEAN_PASS=$$pass $(ECO_ROUTE_CLEAN) RUN_LOG_NAME_STEM=6_eco_clean_$$pass || exit 1; \
-	  if [ "$$(cat $(ECO_RESULTS)/6_eco_routed.left)" -eq 0 ]; then break; fi; \
-	done
-	for round in 1 2; do \
-	  if [ $$round -gt 1 ] && [ "$$(cat $(ECO_RESULTS)/6_eco_final.left)" -ne 0 ]; then break; fi; \
-	  ROUTE_CLEAN_STEP=antenna ROUTE_CLEAN_PASS=$$round $(ECO_ROUTE_CLEAN) RUN_LOG_NAME_STEM=6_eco_antenna_$$round || exit 1; \
-	  for pass in 1 2 3; do \
-	    if [ "$$(cat $(ECO_RESULTS)/6_eco_final.left)" -eq 0 ]; then break; fi; \
-	    ROUTE_CLEAN_STEP=final ROUTE_CLEAN_PASS=$$pass $(ECO_ROUTE_CLEAN) RUN_LOG_NAME_STEM=6_eco_final_$${round}_$$pass || exit 1; \
-	  done; \
-	done
-	ROUTE_CLEAN_STEP=fill $(ECO_ROUTE_CLEAN) RUN_LOG_NAME_STEM=6_eco_fill
+	test -s $(ECO_RESULTS)/6_repair_open.odb
+	ROUTE_CLEAN_STEP=guides ROUTE_GUIDES_FROM=6_repair_open $(ECO_ROUTE_CLEAN) RUN_LOG_NAME_STEM=6_repair_guides
+	ROUTE_CLEAN_STEP=route_open ROUTE_OPEN_FROM=6_repair_open ROUTE_OPEN_TO=6_repair_routed ROUTE_OPEN_NAME=6_repair_routed \
+	  $(ECO_ROUTE_CLEAN) REPAIR_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) RUN_LOG_NAME_STEM=6_repair_route
+	$(call route_clean_steps,6_repair_routed,6_eco,$(ECO_ROUTE_CLEAN),$(ECO_RESULTS),6_repair_open)
 	test -s $(ECO_RESULTS)/6_eco_clean.odb
 	cp $(ECO_RESULTS)/6_eco_clean.odb $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_eco_clean.sdc $(ECO_RESULTS)/6_1_fill.sdc

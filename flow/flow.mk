@@ -50,32 +50,40 @@ route:
 # Route the nets of the last router violations again, add the antenna diodes and route their nets
 # Each pass runs in a session of its own, since a second detailed route in one session reports the first
 # one's violations again. The passes stop when none is left, after three at most. A second round of diodes
-# follows only if the first one's routes ended clean. The steps take the routed
-# database $(1) and write the databases $(2)_routed, $(2)_final and $(2)_clean.
+# follows only if the first one's routes ended clean. Rerouted nets take their global routes from a
+# guide file of every net on the same cells, written in a session of its own (flow/reroute.tcl).
+# The steps take the routed database $(1) and write the databases $(2)_routed, $(2)_final and $(2)_clean,
+# with $(3) the flow's make command and $(4) its results folder. A fifth argument names a database on the
+# same cells whose guide file is already written.
 ROUTE_CLEAN = $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/route_clean.tcl
 define route_clean_steps
-	rm -f $(FLOW_RESULTS)/$(2)_* $(FLOW_WORK)/reports/ihp-sg13g2/hme/$(HME_RTL)/$(2)_*
+	rm -f $(4)/$(2)_* $(subst /results/,/reports/,$(4))/$(2)_*
+	$(if $(5),test -s $(4)/$(5).guide,ROUTE_CLEAN_STEP=guides ROUTE_GUIDES_FROM=$(1) $(3) RUN_LOG_NAME_STEM=$(2)_guides)
 	for pass in 1 2 3; do \
-	  ROUTE_CLEAN_FROM=$(1) ROUTE_CLEAN_TO=$(2) ROUTE_CLEAN_STEP=clean ROUTE_CLEAN_PASS=$$pass \
-	    $(ROUTE_CLEAN) RUN_LOG_NAME_STEM=$(2)_clean_$$pass || exit 1; \
-	  if [ "$$(cat $(FLOW_RESULTS)/$(2)_routed.left)" -eq 0 ]; then break; fi; \
+	  ROUTE_CLEAN_FROM=$(1) ROUTE_CLEAN_TO=$(2) ROUTE_CLEAN_GUIDES=$(or $(5),$(1)) ROUTE_CLEAN_STEP=clean ROUTE_CLEAN_PASS=$$pass \
+	    $(3) RUN_LOG_NAME_STEM=$(2)_clean_$$pass || exit 1; \
+	  if [ "$$(cat $(4)/$(2)_routed.left)" -eq 0 ]; then break; fi; \
 	done
 	for round in 1 2; do \
-	  if [ $$round -gt 1 ] && [ "$$(cat $(FLOW_RESULTS)/$(2)_final.left)" -ne 0 ]; then break; fi; \
+	  if [ $$round -gt 1 ] && [ "$$(cat $(4)/$(2)_final.left)" -ne 0 ]; then break; fi; \
 	  ROUTE_CLEAN_FROM=$(1) ROUTE_CLEAN_TO=$(2) ROUTE_CLEAN_STEP=antenna ROUTE_CLEAN_PASS=$$round \
-	    $(ROUTE_CLEAN) RUN_LOG_NAME_STEM=$(2)_antenna_$$round || exit 1; \
+	    $(3) RUN_LOG_NAME_STEM=$(2)_antenna_$$round || exit 1; \
+	  if [ "$$(cat $(4)/$(2)_antenna.left)" -eq 0 ]; then break; fi; \
+	  ROUTE_CLEAN_STEP=guides ROUTE_GUIDES_FROM=$(2)_antenna_open $(3) RUN_LOG_NAME_STEM=$(2)_antenna_guides_$$round || exit 1; \
+	  ROUTE_CLEAN_STEP=route_open ROUTE_OPEN_FROM=$(2)_antenna_open ROUTE_OPEN_TO=$(2)_final ROUTE_OPEN_NAME=$(2)_antenna \
+	    $(3) RUN_LOG_NAME_STEM=$(2)_antenna_route_$$round || exit 1; \
 	  for pass in 1 2 3; do \
-	    if [ "$$(cat $(FLOW_RESULTS)/$(2)_final.left)" -eq 0 ]; then break; fi; \
+	    if [ "$$(cat $(4)/$(2)_final.left)" -eq 0 ]; then break; fi; \
 	    ROUTE_CLEAN_FROM=$(1) ROUTE_CLEAN_TO=$(2) ROUTE_CLEAN_STEP=final ROUTE_CLEAN_PASS=$$pass \
-	      $(ROUTE_CLEAN) RUN_LOG_NAME_STEM=$(2)_final_$${round}_$$pass || exit 1; \
+	      $(3) RUN_LOG_NAME_STEM=$(2)_final_$${round}_$$pass || exit 1; \
 	  done; \
 	done
-	ROUTE_CLEAN_FROM=$(1) ROUTE_CLEAN_TO=$(2) ROUTE_CLEAN_STEP=fill $(ROUTE_CLEAN) RUN_LOG_NAME_STEM=$(2)_fill
-	test -s $(FLOW_RESULTS)/$(2)_clean.odb
+	ROUTE_CLEAN_FROM=$(1) ROUTE_CLEAN_TO=$(2) ROUTE_CLEAN_STEP=fill $(3) RUN_LOG_NAME_STEM=$(2)_fill
+	test -s $(4)/$(2)_clean.odb
 endef
 
 route-clean:
-	$(call route_clean_steps,5_route,5_5)
+	$(call route_clean_steps,5_route,5_5,$(ROUTE_CLEAN),$(FLOW_RESULTS))
 
 # Repair slews, setup and hold on the extracted routed wires, route the changed nets, and clean the result
 # Extraction runs in a session of its own, since it rewrites the database's wires in memory. In three trials
@@ -86,7 +94,7 @@ route-repair:
 	ROUTE_EXTRACT_FROM=5_5_clean ROUTE_EXTRACT_TO=5_6_routed $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_6_extract
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_6_repair
 	test -s $(FLOW_RESULTS)/5_6_repair.odb
-	$(call route_clean_steps,5_6_repair,5_7)
+	$(call route_clean_steps,5_6_repair,5_7,$(ROUTE_CLEAN),$(FLOW_RESULTS))
 
 # The project's final step writes the views, since the flow's own stops on the notch
 FINISH_FROM ?= 5_5_clean

@@ -1,29 +1,32 @@
 # Rerouting on a routed database
 
 # Route every net that has no wires
-# Global routing takes only the nets without wires. The routes read back from the guides of a routed
-# database did not reach every pin of some nets, and incremental global routing stopped on them (RSZ-0074,
-# GRT-0703), so the routes are made afresh here. Detailed routing routes every net that has a global route,
-# and a net that keeps its wires would be routed a second time over them (458,288 violations at 30% of the
-# first round in a trial), so the global routes of the nets with wires are removed first. The router also
-# checks a net that it does not route against its own buffers' pins with its non-default rule's spacing,
-# which gave 3,549 false Metal1 spacing hits on the tree's nets in a trial. The nets that keep their wires
-# therefore lose the rule, and their wires keep its spacing.
-proc route_open_nets {block name end_iteration} {
-  source $::env(FASTROUTE_TCL)
-  source $::env(PRE_GLOBAL_ROUTE_TCL)
-
-  # Let clock nets use every signal layer
-  # Metal4 and Metal5 are full in a routed database: two clock nets of 232 um and 159 um that a trial routed
-  # again there grew to 1,724 um and 1,368 um.
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  global_route -congestion_iterations 20 -allow_congestion -verbose \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_$name.rpt
+# A net that keeps its wires would be routed a second time over them by the detailed router (458,288
+# violations at 30% of the first round in a trial), so the global routes of the nets with wires are removed
+# first. The router also checks a net that it does not route against its own buffers' pins with its
+# non-default rule's spacing, which gave 3,549 false Metal1 spacing hits on the tree's nets in a trial. The
+# nets that keep their wires therefore lose the rule, and their wires keep its spacing.
+# The open nets take their global routes from a guide file that write_full_guides made on the same cells.
+# Global routing of the open nets alone sees the routed nets' tracks as free (925 nets at 2.6% usage in the
+# ECO on flow_s5a), so their guides ran through full regions and the detailed router left long nets and
+# clock nets two to seven times their length. Without a file the open nets are routed alone, as before.
+proc route_open_nets {block name end_iteration {guides ""}} {
+  if {$guides ne ""} {
+    read_guides $guides
+  } else {
+    source $::env(FASTROUTE_TCL)
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+      -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    global_route -congestion_iterations 20 -allow_congestion -verbose \
+      -congestion_report_file $::env(REPORTS_DIR)/congestion_$name.rpt
+  }
   set kept 0
+  set open 0
   set rule_nets 0
   foreach net [$block getNets] {
     if {[$net getWire] eq "NULL"} {
+      incr open [expr {[llength [$net getGuides]] > 0}]
       continue
     }
     $net clearGuides
@@ -33,9 +36,33 @@ proc route_open_nets {block name end_iteration} {
       incr rule_nets
     }
   }
-  puts "Rerouting: $kept nets keep their wires, $rule_nets of them with a non-default rule"
+  puts "Rerouting: $open open nets with global routes, $kept nets keep their wires, $rule_nets of them with a non-default rule"
   detailed_route -output_drc $::env(REPORTS_DIR)/${name}_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_$name.log \
     -droute_end_iter $end_iteration -verbose 1
+}
+
+# Write global routes of every net to a file
+# The wires are removed first, since the global router takes only nets without wires, so this runs in a
+# session that writes no database. The routes depend only on the cells and their nets, so one file serves
+# every pass on the same cells. The settings are the global routing stage's.
+proc write_full_guides {block file} {
+  set removed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+    $net clearGuides
+  }
+  puts "Rerouting: global routes of $removed routed nets and the open ones"
+  source $::env(FASTROUTE_TCL)
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  global_route -congestion_iterations 20 -allow_congestion -verbose
+  write_guides $file
 }
 
 # Width plus height of the box around a net's cell pins, in database units
@@ -150,9 +177,10 @@ proc remove_wires_over {block insts halo {span 50}} {
   return [llength $crossing]
 }
 
-# Insert antenna diodes and route their nets again
-# The diodes are placed with every other cell locked, so that no routed wire loses its pin.
-proc repair_routed_antennas {block name end_iteration {ratio_margin 0}} {
+# Insert antenna diodes and remove their nets' wires
+# The diodes are placed with every other cell locked, so that no routed wire loses its pin. The caller
+# routes the open nets. Returns the count of nets with new diodes.
+proc insert_routed_antennas {block {ratio_margin 0}} {
   set existing {}
   set locked {}
   foreach inst [$block getInsts] {
@@ -162,7 +190,7 @@ proc repair_routed_antennas {block name end_iteration {ratio_margin 0}} {
       lappend locked $inst
     }
   }
-  set violations [repair_antennas -ratio_margin $ratio_margin]
+  repair_antennas -ratio_margin $ratio_margin
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -187,13 +215,20 @@ proc repair_routed_antennas {block name end_iteration {ratio_margin 0}} {
     }
   }
   puts "Rerouting: [dict size $diode_nets] nets with new antenna diodes"
-  if {[dict size $diode_nets] == 0} {
-    return 0
+  if {[dict size $diode_nets] > 0} {
+    set crossing [remove_wires_over $block $diodes 0.5]
+    puts "Rerouting: $crossing nets whose wires cross the diodes"
   }
-  set crossing [remove_wires_over $block $diodes 0.5]
-  puts "Rerouting: $crossing nets whose wires cross the diodes"
-  route_open_nets $block $name $end_iteration
   return [dict size $diode_nets]
+}
+
+# Insert antenna diodes and route their nets again in one session, with open nets routed alone
+proc repair_routed_antennas {block name end_iteration {ratio_margin 0}} {
+  set count [insert_routed_antennas $block $ratio_margin]
+  if {$count > 0} {
+    route_open_nets $block $name $end_iteration
+  }
+  return $count
 }
 
 # Remove the wires of every net in a router violation
@@ -301,7 +336,7 @@ proc report_violations {report} {
 # pass's own report are taken in turn. A detailed route after the first in one session starts from the
 # earlier markers and reports them again, so only a session's first pass counts its own violations.
 # Returns the number of violations in the last report.
-proc clean_violations {block report name end_iteration passes} {
+proc clean_violations {block report name end_iteration passes {guides ""}} {
   for {set pass 1} {$pass <= $passes} {incr pass} {
     set count [report_violations $report]
     if {$count == 0} {
@@ -314,7 +349,7 @@ proc clean_violations {block report name end_iteration passes} {
     }
     set local [remove_local_wires_near $block $report 1.5 50]
     puts "Rerouting: pass $pass of $name takes $removed nets in $count router violations and $local local nets around them"
-    route_open_nets $block ${name}_$pass $end_iteration
+    route_open_nets $block ${name}_$pass $end_iteration $guides
     set report $::env(REPORTS_DIR)/${name}_${pass}_drc.rpt
   }
   return [report_violations $report]

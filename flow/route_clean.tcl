@@ -29,7 +29,18 @@ proc require_report {report} {
     exit
   }
 }
+
+# Name the guide file of the passes, written by the guides step on the same cells
+proc guide_file {stem} {
+  return $::env(RESULTS_DIR)/$stem.guide
+}
+
 switch $::env(ROUTE_CLEAN_STEP) {
+  guides {
+    # Write the global routes of every net on a database, in a session that writes no database
+    load_design $::env(ROUTE_GUIDES_FROM).odb $::env(ROUTE_GUIDES_FROM).sdc
+    write_full_guides [ord::get_db_block] [guide_file $::env(ROUTE_GUIDES_FROM)]
+  }
   clean {
     # Route the nets in the router's last violations again
     # Every other net keeps its wires, so the timing of the routed database stands.
@@ -41,19 +52,20 @@ switch $::env(ROUTE_CLEAN_STEP) {
       set report $::env(REPORTS_DIR)/${to}_clean_[expr {$pass - 1}]_1_drc.rpt
     }
     require_report $report
-    set left [clean_violations [ord::get_db_block] $report ${to}_clean_$pass $rounds 1]
+    set left [clean_violations [ord::get_db_block] $report ${to}_clean_$pass $rounds 1 [guide_file $::env(ROUTE_CLEAN_GUIDES)]]
     puts "Route clean: pass $pass leaves $left router violations"
     write_left ${to}_routed $left
     write_db $::env(RESULTS_DIR)/${to}_routed.odb
     write_sdc -no_timestamp $::env(RESULTS_DIR)/${to}_routed.sdc
   }
   antenna {
-    # Repair antennas on the routed wires
+    # Insert antenna diodes on the routed wires
     # The repair on the global routes leaves about 200 nets that break the rule once detailed routing has
     # drawn their wires. The fill is taken out first, since the diodes need free sites.
     # The diodes are sized for 10% under the rule's ratio. After a round at the ratio itself, 11 of the
     # 23 nets left had a diode and still reached 1.04 to 1.16 times the ratio on their final wires.
     # A second round takes the nets that the first round's rerouting made break the rule (the other 12).
+    # The diode nets are routed by the route_open step, with guides made on the cells with the diodes.
     if {$pass == 1} {
       load_design ${to}_routed.odb ${to}_routed.sdc
       remove_fillers
@@ -61,20 +73,34 @@ switch $::env(ROUTE_CLEAN_STEP) {
       load_design ${to}_final.odb ${to}_final.sdc
       if {[check_antennas] == 0} {
         puts "Route clean: round $pass finds no antenna violation"
+        write_left ${to}_antenna 0
         exit
       }
     }
-    set diode_nets [repair_routed_antennas [ord::get_db_block] ${to}_antenna $rounds $::env(ROUTE_ANTENNA_MARGIN)]
-    puts "Route clean: round $pass reroutes $diode_nets nets with antenna diodes"
+    set diode_nets [insert_routed_antennas [ord::get_db_block] $::env(ROUTE_ANTENNA_MARGIN)]
+    puts "Route clean: round $pass puts diodes on $diode_nets nets"
+    write_left ${to}_antenna $diode_nets
     if {$diode_nets == 0} {
       if {$pass == 1} {
         file copy -force $::env(RESULTS_DIR)/${to}_routed.left $::env(RESULTS_DIR)/${to}_final.left
+        write_db $::env(RESULTS_DIR)/${to}_final.odb
+        write_sdc -no_timestamp $::env(RESULTS_DIR)/${to}_final.sdc
       }
-    } else {
-      write_left ${to}_final [report_violations $::env(REPORTS_DIR)/${to}_antenna_drc.rpt]
+      exit
     }
-    write_db $::env(RESULTS_DIR)/${to}_final.odb
-    write_sdc -no_timestamp $::env(RESULTS_DIR)/${to}_final.sdc
+    write_db $::env(RESULTS_DIR)/${to}_antenna_open.odb
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/${to}_antenna_open.sdc
+  }
+  route_open {
+    # Route the nets without wires, with the guides made on the same database
+    set open $::env(ROUTE_OPEN_FROM)
+    load_design $open.odb $open.sdc
+    route_open_nets [ord::get_db_block] $::env(ROUTE_OPEN_NAME) $rounds [guide_file $open]
+    set left [report_violations $::env(REPORTS_DIR)/$::env(ROUTE_OPEN_NAME)_drc.rpt]
+    puts "Route clean: the open nets of $open routed with $left router violations"
+    write_left $::env(ROUTE_OPEN_TO) $left
+    write_db $::env(RESULTS_DIR)/$::env(ROUTE_OPEN_TO).odb
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ROUTE_OPEN_TO).sdc
   }
   final {
     # Route the nets of the violations that the diodes' routes left
@@ -85,7 +111,7 @@ switch $::env(ROUTE_CLEAN_STEP) {
       set report $::env(REPORTS_DIR)/${to}_final_[expr {$pass - 1}]_1_drc.rpt
     }
     require_report $report
-    set left [clean_violations [ord::get_db_block] $report ${to}_final_$pass $rounds 1]
+    set left [clean_violations [ord::get_db_block] $report ${to}_final_$pass $rounds 1 [guide_file ${to}_antenna_open]]
     puts "Route clean: pass $pass after the diodes leaves $left router violations"
     write_left ${to}_final $left
     write_db $::env(RESULTS_DIR)/${to}_final.odb
