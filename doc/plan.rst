@@ -766,15 +766,29 @@ Every stage estimates its wires with the kit flow's layer values, and
 ``flow/wire_rc.tcl`` scales their capacitance to the sign-off's corners,
 1.12 times at the slow corner and 0.88 times at the fast corner. The kit's
 extraction rules are nominal, so the routed extraction is scaled in the same
-way and written as one SPEF per corner. The slow corner's estimate carries
-another 15%: on the first database routed with the designed clock tree, the
-nets that the global routes put over 30 fF extracted at 1.07 to 1.21 times
-their estimate, and the 20 worst setup endpoints read 0.30 to 0.90 ns worse
-on the extracted wires than on the estimate that the repair had used. Short
-nets extract below their estimate, so the fast corner keeps the sign-off's
-figure, and hold is repaired to 150 ps instead, since the 20 worst hold
-endpoints read 0.06 to 0.17 ns worse extracted (run record 2026-12-26 clock
-distribution).
+way and written as one SPEF per corner. At the slow corner each layer takes
+the capacitance that this design extracts. A least-squares fit of the slow
+SPEF of ``flow_s5a`` against the routed length per layer of its 12,250 nets
+of 200 um or more gives these factors on the kit flow's values.
+
+======== ======================= ============================
+Layer    Slow corner estimate    Fit on the slow SPEF
+======== ======================= ============================
+Metal2   1.14                    1.93e-4 pF/um
+Metal3   1.12                    2.05e-4 pF/um
+Metal4   1.29                    2.15e-4 pF/um
+Metal5   2.28                    1.96e-4 pF/um
+======== ======================= ============================
+
+Metal5 is the layer that the kit flow's values understate most, because
+its signals run beside the grid's Metal5 straps. A single factor of 1.288
+on every layer had left long Metal4 and Metal5 nets (the pick's select
+lines and broadcast write data) up to 0.5 ns optimistic and Metal2 and
+Metal3 paths up to 0.96 ns pessimistic (run record 2026-12-26 routed
+repair). Short nets extract below their estimate, so the fast corner keeps
+the sign-off's figure on every layer, and hold is repaired to 150 ps
+instead, since the 20 worst hold endpoints read 0.06 to 0.17 ns worse
+extracted (run record 2026-12-26 clock distribution).
 
 Detailed routing runs until no violation is left, within 16 rounds, and the
 rows are filled with plain fill cells. With the clock on Metal4 and Metal5 it
@@ -790,21 +804,34 @@ diodes in one session reported the diodes' 103 violations a second time,
 where the same pass as the first route of a session left none. The passes
 stop when no violation is left, after three at most.
 
+Every net that a pass routes again takes its global route from a guide
+file. The global router takes only the nets without wires and sees the
+tracks of the routed nets as free, so the guides of the open nets alone ran
+through full regions, and long nets and clock nets routed again came out two
+to seven times their length. A session of its own (the ``guides`` step)
+therefore removes every wire, routes every net globally with the global
+routing stage's settings and writes the guides. They depend only on the
+cells and their nets, so one file serves every pass on the same cells, and
+the pass reads it and drops the guides of the nets that keep their wires.
+On 40 long nets of the run of record, routed again among the other wires,
+the file's guides gave 22,581 um against 22,897 um in the database, and the
+open nets' own global routes 31,448 um (run record 2026-12-26 full guides).
+
 The stage then removes the fill, checks the antenna rule on the routed
-wires, inserts diodes on the nets that break it and routes those nets
-again, followed by up to three more passes and the fill. The router never
-moves a net that keeps its wires, so a neighbour's Metal2 across a new
-diode's pin left the diode's net no access point without a short. Every
-local net (pins within 50 um) with a Metal1 or Metal2 shape within 0.5 um
-of a new diode is therefore routed again with the diodes' nets. Longer nets
-keep their wires, since long nets routed again among the fixed wires
-detoured by up to four times their length (run record 2026-12-26 routed
-repair), and a long net that blocks a pin is taken by a later pass from its
-violation. Nets routed again may put their clock wires on every signal
-layer, because Metal4 and Metal5 are full by then. On a copy of the run of record's routed
-database, 30 cells inserted at known places left 21 Metal2 shorts without
-that step and none with it, and the run of record's 235 antenna nets left 5
-after their route and none after one pass (run record 2026-12-26 clock
+wires and inserts diodes, sized for 10% under the rule's ratio, on the nets
+that break it. It writes them open as ``_antenna_open``, makes the guides
+on that database, routes the open nets (the ``route_open`` step) and runs
+up to three more passes. A second round of diodes follows when the first
+one's routes end clean. In the run of record one round at the ratio itself
+left 23 nets, 11 of them with diodes that were too few and 12 that the
+reroute after the diodes had broken. The router never moves a net that
+keeps its wires, so a neighbour's Metal2 across a new diode's pin left the
+diode's net no access point without a short. Every local net (pins within
+50 um) with a Metal1 or Metal2 shape within 0.5 um of a new diode is
+therefore routed again with the diodes' nets, and a long net that blocks a
+pin is taken by a later pass from its violation. On a copy of an earlier
+record's routed database, 30 cells inserted at known places left 21 Metal2
+shorts without that step and none with it (run record 2026-12-26 clock
 distribution). When more violations are left after the diodes than before
 them, the stage keeps the database from before the diodes, since shorts
 are worse than antennas. The final views come from its database.
@@ -816,7 +843,9 @@ not part of ``make layout``. In three trials it met its targets on its own
 estimates and left the routed database worse than the one it started from
 (run record 2026-12-26 routed repair), so the final views come from the
 route clean stage, and ``make finish FINISH_FROM=5_7_clean`` takes the
-routed repair's result instead. The
+routed repair's result instead. Its own first route of the changed nets
+still takes their global routes alone, with clock nets on every signal
+layer, and only the clean passes after it read a guide file. The
 routed wires are extracted first in a session of their own
 (``flow/route_extract.tcl``), since extraction rewrites the wires in memory
 and a detailed route after it in the same session found two million
@@ -978,19 +1007,18 @@ turned into a delay cell.
 Otherwise the wires of every net whose pins changed are removed, and with
 them the wires of every local net (pins within 50 um) with a Metal1 or
 Metal2 shape within 0.5 um of an added, resized or moved cell, as the route
-clean stage does for its diodes. Longer nets keep their wires, because
-rerouted among the wires of a finished database they detour (run record
-2026-12-26 routed repair), and nets over the fanout limit only through
-antenna diodes are held during the slew repair. The open nets are routed once, and the session writes
-``6_eco_routed``. The route clean stage (``flow/route_clean.tcl``) then
-runs on it with ``ROUTE_CLEAN_FROM=6_eco_routed`` and
-``ROUTE_CLEAN_TO=6_eco``. It routes the nets of the violations that are
-left again, adds the antenna diodes and fills the rows, each pass in a
-session of its own, since a second detailed route in one session reports
-the first one's violations again. ``make eco`` copies ``6_eco_clean`` to
-``6_1_fill``, writes the final views with ``flow/final.tcl`` and the GDS
-with the flow's ``do-gds``. A last session of the script reports setup,
-hold and slews at the three corners on the extraction of the final views.
+clean stage does for its diodes. The session writes ``6_repair_open``. A
+second session makes the guides of every net on it, and a third routes the
+open nets with them into ``6_repair_routed`` (see Routing and final
+views). On ``flow_s5a`` the ECO's changed nets routed with their own
+global routes grew by 41,013 um on 81 nets, and its setup went from
++0.023 ns on the estimates to -0.398 ns after routing (run record
+2026-12-26 full guides). The route clean steps of the base then take
+``6_repair_routed`` into ``6_eco_clean``, with the same guide file for
+their passes. ``make eco`` copies ``6_eco_clean`` to ``6_1_fill``, writes
+the final views with ``flow/final.tcl`` and the GDS with the flow's
+``do-gds``. A last session of the script reports setup, hold and slews at
+the three corners on the extraction of the final views.
 
 =================================== ========================================
 Result in the ECO's variant         Contents
