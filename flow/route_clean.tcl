@@ -76,6 +76,9 @@ switch $::env(ROUTE_CLEAN_STEP) {
         write_left ${to}_antenna 0
         exit
       }
+      foreach suffix {odb sdc left} {
+        file copy -force $::env(RESULTS_DIR)/${to}_final.$suffix $::env(RESULTS_DIR)/${to}_first.$suffix
+      }
     }
     set diode_nets [insert_routed_antennas [ord::get_db_block] $::env(ROUTE_ANTENNA_MARGIN)]
     puts "Route clean: round $pass puts diodes on $diode_nets nets"
@@ -119,7 +122,8 @@ switch $::env(ROUTE_CLEAN_STEP) {
   }
   fill {
     # Keep the database before the diodes if their routes left more violations
-    # Shorts are worse than antennas, so the antennas are then left for the pending list.
+    # Shorts are worse than antennas, so the antennas are then left for the pending list. A second round
+    # that ends with violations gives way to the first round's clean database.
     set read_left {name {
       set file [open $::env(RESULTS_DIR)/$name.left]
       set count [string trim [read $file]]
@@ -128,6 +132,13 @@ switch $::env(ROUTE_CLEAN_STEP) {
     }}
     set before [apply $read_left ${to}_routed]
     set after [apply $read_left ${to}_final]
+    if {$after > 0 && [file exists $::env(RESULTS_DIR)/${to}_first.left] && [apply $read_left ${to}_first] == 0} {
+      puts "Route clean: the second round of diodes left $after violations, so the first round's database is kept"
+      foreach suffix {odb sdc left} {
+        file copy -force $::env(RESULTS_DIR)/${to}_first.$suffix $::env(RESULTS_DIR)/${to}_final.$suffix
+      }
+      set after 0
+    }
     if {$after > $before} {
       puts "Route clean: $after violations after the diodes against $before before, so the database before them is kept"
       file copy -force $::env(RESULTS_DIR)/${to}_routed.odb $::env(RESULTS_DIR)/${to}_clean.odb
