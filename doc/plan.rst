@@ -1020,22 +1020,22 @@ the final views with ``flow/final.tcl`` and the GDS with the flow's
 ``do-gds``. A last session of the script reports setup, hold and slews at
 the three corners on the extraction of the final views.
 
-=================================== ========================================
-Result in the ECO's variant         Contents
-=================================== ========================================
-``logs/.../6_eco.log``              setup, hold and slews before the repair
-                                    and after each repair, and every choice
-                                    of the hold program
-``logs/.../6_eco_report.log``       setup, hold and slews after routing
-``reports/.../6_eco_changes.rpt``   instances added, resized, moved and
-                                    removed, their share against 4%, the
-                                    hold buffer share against 10%, the size
-                                    and solve time of the hold program, and
-                                    the endpoints that each part of the
-                                    hold repair fixed
-``results/.../6_eco_hold.*``        the hold program and its solution
-``results/.../6_final.*``           database, netlist, DEF, SPEF and GDS
-=================================== ========================================
+====================================== ========================================
+Result in the ECO's variant            Contents
+====================================== ========================================
+``logs/.../6_eco.log``                 setup, hold and slews before the repair
+                                       and after each repair, and every choice
+                                       of the hold program
+``logs/.../6_eco_report.log``          setup, hold and slews after routing
+``reports/.../6_repair_changes.rpt``   instances added, resized, moved and
+                                       removed, their share against 4%, the
+                                       hold buffer share against 10%, the size
+                                       and solve time of the hold program, and
+                                       the endpoints that each part of the
+                                       hold repair fixed
+``results/.../6_repair_hold.*``        the hold program and its solution
+``results/.../6_final.*``              database, netlist, DEF, SPEF and GDS
+====================================== ========================================
 
 The repair judges setup and hold on the base's extracted wires, and the
 nets that it changes are estimated until they are routed. The figures after

@@ -342,8 +342,8 @@ foreach corner $hold_corners {
 # Delay cells cost four times a resize per ns, because each one is a new instance with its own net to route,
 # and its area counts as hold buffer. A cell on a gate's output net costs a little more than one ahead of a
 # single endpoint, since it also slows the net's other loads, so a net shared by two short paths still wins.
-set problem $::env(RESULTS_DIR)/6_eco_hold.json
-set solution $::env(RESULTS_DIR)/6_eco_hold.txt
+set problem $::env(RESULTS_DIR)/6_repair_hold.json
+set solution $::env(RESULTS_DIR)/6_repair_hold.txt
 set file [open $problem w]
 puts $file "{\"costs\": {\"resize\": 1.0, \"cell\": 4.0, \"net_cell\": 4.2},"
 puts $file " \"factors\": {[join [lmap {corner factor} $factors {format {"%s": %.4f} $corner $factor}] {, }]},"
@@ -560,7 +560,7 @@ set instances [dict size $cells_before]
 set changes [expr {[llength $added] + [llength $resized] + [llength $moved] + [llength $removed]}]
 set change_pct [expr {100.0 * $changes / $instances}]
 set hold_pct [expr {100.0 * $hold_area / $cell_area}]
-set record [open $::env(REPORTS_DIR)/6_eco_changes.rpt w]
+set record [open $::env(REPORTS_DIR)/6_repair_changes.rpt w]
 set lines [list "ECO changes on $base/6_final.odb"]
 foreach {label value} [list \
   "instances of the base without fill" $instances \
