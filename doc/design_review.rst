@@ -337,16 +337,16 @@ Review of the run of record
        -1.167 ns.
      - serious
      - Clock wires are estimated on their routing layers, the slow corner's
-       estimate carries 15% more for the long nets, and hold is repaired to
-       150 ps before routing. A routed repair stage repairs on the
-       extracted wires, but made both trial databases worse once routed.
-     - Run record 2026-12-26 routed repair: on the same placement and tree,
-       -0.456 ns (10 endpoints) and hold met at every corner in sign-off on
-       ``flow_s5a``, against -0.765 ns (67) and -0.074 ns on ``flow_s4``.
-       The 20 worst hold endpoints agree with the estimate within 0.08 ns;
-       the 20 worst setup endpoints differ by up to 0.51 ns, and the
-       estimate's own worst endpoints by up to 0.96 ns the other way. Not
-       fixed.
+       estimate takes each layer's capacitance from a fit to the extracted
+       wires (Metal5 2.28 times the kit flow's value), and hold is repaired
+       to 150 ps before routing. A routed repair stage repairs on the
+       extracted wires, but made its trial databases worse once routed.
+     - Run record 2026-12-26 full guides: -0.134 ns (6 endpoints) in
+       sign-off on ``flow_s7``, against -0.456 ns on ``flow_s5a`` and
+       -0.765 ns on ``flow_s4``. The 20 worst hold endpoints agree within
+       0.08 ns; the 20 worst extracted setup endpoints lie -0.22 to
+       +0.46 ns from the estimate (8 within 0.1 ns), and the estimate's own
+       worst endpoints read 0.14 to 0.76 ns better extracted. Not fixed.
    * - C4
      - Detailed routing was stopped after ten rounds and never converged.
      - serious
@@ -359,14 +359,17 @@ Review of the run of record
      - serious
      - Local nets whose wires cross a new cell are rerouted with it, every
        pass of the route clean stage runs in a session of its own, and the
-       routed repair and the ECO use the same steps. Long neighbours keep
-       their wires, because rerouted among finished wires they detoured by
-       up to four times their length.
+       routed repair and the ECO use the same steps. Every rerouted net
+       takes its global route from a guide file made on all nets of the
+       same cells.
      - Run record 2026-12-26 clock distribution: 21 shorts to none on 30
        inserted cells; 229 and 183 diode nets routed to no violation in
-       ``flow_s2`` and ``flow_s4``. Run record 2026-12-26 routed repair:
-       the routed repair and the ECO routed to no violation, but 888 long
-       neighbours grew by 78,381 um on ``flow_r1``.
+       ``flow_s2`` and ``flow_s4``. Run record 2026-12-26 full guides: the
+       global router had routed the open nets alone and seen the routed
+       tracks as free; with guides from one global route of every net, 40
+       long nets routed again came to 22,581 um against 31,448 um, and
+       ``flow_s7`` routed 253 diode nets in two rounds to no violation and
+       no antenna.
    * - C6
      - Cell area grows 38% to the routed database, and the 65% bound on
        routed utilization has no stated reason.

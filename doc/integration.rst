@@ -10,11 +10,11 @@ that carry the stream pins, and the host reaches the block through a 32-bit
 AHB-Lite slave. The register map, stream formats and reset behaviour are in
 the interface guide (Arowana-HME interface).
 
-The block is not signed off yet (``SIGNOFF OPEN``, see `Open items`_). The
-figures in this guide come from the run of record named in
-``signoff/pending``, run record 2026-12-26 routed repair (flow folder
-``flow_s5a``, built by the scripts of commit ``ab5c3ac``), and will be updated with each
-run of record.
+The block is not signed off yet (see `Open items`_). The figures in this
+guide come from the run of record named in ``signoff/pending``, run record
+2026-12-26 full guides (flow folder ``flow_s7``, routed and finished by the
+scripts of commit ``4a5b3da``), and will be updated with each run of
+record.
 
 Outline
 -------
@@ -24,7 +24,7 @@ northeast quarter removed, which leaves 3,941,392 um2 for the L. That
 quarter, the notch, lies outside the block and holds no rows, cells, wires
 or supply straps. Coordinates are in micrometres from the block's lower-left
 corner, as read from the routed database of ``flow_s4``, whose floorplan and
-pins ``flow_s5a`` shares.
+pins ``flow_s7`` shares.
 
 ============ ===============================================================
 Shape        Coordinates (um)
@@ -160,15 +160,15 @@ The specification allows a static drop of 3% of the supply on each rail, and
 because the drops of your grid and of the block add, the 3% is split between
 the two levels. The sign-off run of record measured the block's share from
 its TopMetal1 straps, taken as ideal supplies, at the workload's power of
-30.16 mW per block (13.4 mW in the clock trees) at the typical corner. That
+30.21 mW per block (13.4 mW in the clock trees) at the typical corner. That
 leaves your grid 3% less the figures below, 2.94% on VDD and 2.93% on VSS,
 up to the straps of each block.
 
 ======= ============ =============== ======================================
 Rail    Worst drop   Share of 1.2 V  Location (um)
 ======= ============ =============== ======================================
-VDD     0.757 mV     0.063%          clock buffer at (748.30, 517.37)
-VSS     0.823 mV     0.069%          clock buffer at (642.68, 521.94)
+VDD     0.758 mV     0.063%          clock buffer at (748.30, 517.37)
+VSS     0.827 mV     0.069%          clock buffer at (642.68, 521.94)
 ======= ============ =============== ======================================
 
 Clocks
@@ -197,17 +197,17 @@ out of the port budgets. The figures are from the sign-off run of record.
 ==================== ==================== ====================
 Corner               core_clk             fab_clk
 ==================== ==================== ====================
-slow_1p08V_125C      3.195 ns             0.718 ns
-typ_1p20V_25C        1.986 ns             0.452 ns
-fast_1p32V_m40C      1.311 ns             0.304 ns
+slow_1p08V_125C      3.176 ns             0.717 ns
+typ_1p20V_25C        1.976 ns             0.451 ns
+fast_1p32V_m40C      1.305 ns             0.303 ns
 ==================== ==================== ====================
 
-At the slow corner the 311 core_clk port registers lie within 0.250 ns of
-their mean and the 90 fab_clk port registers within 0.078 ns, against a
+At the slow corner the 311 core_clk port registers lie within 0.211 ns of
+their mean and the 91 fab_clk port registers within 0.071 ns, against a
 budget of 0.5 ns. Over all 13,327 core_clk registers the insertion delay
-runs from 3.004 ns to 3.683 ns at the slow corner on the extracted wires
-(``make clock-skew`` on flow folder ``flow_s5a``, run record 2026-12-26
-routed repair).
+runs from 2.985 ns to 3.677 ns at the slow corner on the extracted wires
+(``make clock-skew`` on flow folder ``flow_s7``, run record 2026-12-26
+full guides).
 
 Resets
 ------
@@ -303,7 +303,8 @@ Item                   Base (``hme``)                  ECO revision (``hme_eco``
 ====================== =============================== ===============================
 Hold uncertainty       40 ps                           60 ps
 Transition limit       1.2 ns                          0.8 ns
-Sign-off               ``SIGNOFF OPEN`` (``flow_s5a``) not run
+Sign-off               open on setup and clock-pin     failing on setup, clock-pin
+                       slew (``flow_s7``)              slew and slews (``flow_e1``)
 ====================== =============================== ===============================
 
 The constraints of the ECO revision carry the 60 ps and 0.8 ns that the
@@ -312,33 +313,37 @@ stepping. The documents of this project name no other stepping and give no
 temperature range for either revision, so take the ranges from the chip's
 specification.
 
-On the database of record, no endpoint misses hold at 40 ps or at 60 ps
-(``make hold-margin``), and 675 pins exceed 0.8 ns of transition at the
-slow corner. The ECO run on it changed 0.31% of the instances (172 added
-and 180 resized) and left 126 pins over 0.8 ns on its estimates. Its
-routing was not finished, so the ECO revision has no views and no sign-off
-run yet (run record 2026-12-26 routed repair).
+On the base of record no endpoint misses hold at 40 ps or at 60 ps (``make
+hold-margin``, worst +0.030 and +0.010 ns), and its ECO's repair counted
+276 pins over 0.8 ns of transition at the slow corner before it started.
+The ECO revision of record was made on the previous base (``flow_s5a``).
+It changed 0.34% of the instances (204 added and 180 resized, no macro,
+flop, port or clock tree cell), its hold buffers are 3.09% of the cell
+area, and it meets hold at 60 ps at every corner (run record 2026-12-26
+full guides).
 
 Open items
 ----------
 
-The base is not signed off. The sign-off run of record ends in ``SIGNOFF
-OPEN`` with 25 checks passing, among them routing, DRC, LVS, port skew, IR
-drop and hold at every corner. These items stay open, as listed in
+The base is not signed off. Its sign-off run of record passes every check
+but setup and clock-pin slew, among them routing, DRC, LVS, antennas,
+slews, port skew, IR drop and hold at every corner. The ECO revision's run
+also misses its transition limit. These items stay open, as listed in
 ``signoff/pending``.
 
-================ ==========================================================
-Item             Figure in ``flow_s5a``
-================ ==========================================================
-Antennas         23 nets break an antenna rule on the routed wires (ratios
-                 208 to 231 against 200), left after 222 nets were given
-                 diodes and rerouted
-Setup            -0.456 ns at the slow corner on 10 endpoints (TNS
-                 -1.44 ns), the sequencer's operand registers
-Clock-pin slew   176 ps against 150 ps at the typical corner on 6 of 13,444
+================ ============================== ==============================
+Item             Base, ``flow_s7``              ECO revision, ``flow_e1``
+================ ============================== ==============================
+Setup            -0.134 ns at the slow corner   -0.141 ns at the slow corner
+                 on 6 endpoints (TNS -0.54 ns), on 4 endpoints, the host read
+                 the sequencer's operand        path from the coupling unit
+                 registers
+Clock-pin slew   169 ps against 150 ps at the   174 ps on 5 pins
+                 typical corner on 5 of 13,444
                  clock pins
-Slews            50 pins over 1.2 ns at the slow corner (worst 1.596 ns)
-================ ==========================================================
+Slews            none over 1.2 ns               168 pins over 0.8 ns at the
+                                                slow corner (worst 1.253 ns)
+================ ============================== ==============================
 
 All of these lie inside the block, and the Liberty views model only the
 paths at the ports, so your chip-level timing will not show them. Until

@@ -71,6 +71,13 @@ def main():
     print(f"Hold program: {2 * count} variables, {len(rows)} path rows and {count} bound rows, "
           f"{len(dropped)} paths left to the tool's repair")
 
+    # Write an empty solution when no path is short
+    if count == 0:
+        with open(args.solution, "w") as file:
+            file.write(f"# status 0 objective 0.000000 seconds 0.000 rows 0 dropped {len(dropped)}\n")
+        print("Hold program: no short path, so nothing to solve")
+        return 0
+
     # Solve
     start = time.perf_counter()
     result = linprog(cost, A_ub=matrix, b_ub=np.array(limits), bounds=bounds, method="highs")

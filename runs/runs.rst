@@ -265,7 +265,7 @@ record says otherwise. A dash means that the stage did not produce the figure.
      - 0
      - 0 after six rounds, 0 after the routed repair's clean passes
      - 84 cells changed by the routed repair; two clock nets grew from 232 and 159 um to 1,724 and 1,368 um
-   * - `2026-12-26-routed-repair <2026-12-26-routed-repair.rst>`_, ``flow_s5`` finished before the routed repair (``flow_s5a``), run of record
+   * - `2026-12-26-routed-repair <2026-12-26-routed-repair.rst>`_, ``flow_s5`` finished before the routed repair (``flow_s5a``), run of record until ``flow_s7``
      - GDS and full sign-off run, open on antennas, slack, clock-pin slew and slews; every project check passes
      - -0.456 (slow, extracted); -0.68 on the calibrated global routes
      - -1.44
@@ -281,3 +281,35 @@ record says otherwise. A dash means that the stage did not produce the figure.
      - 0
      - 0 after the repair's route, two clean passes and the diodes
      - 34 cells changed, 144 nets rerouted; two clock nets grew from 232 and 159 um to 1,730 and 1,364 um
+   * - `2026-12-26-full-guides <2026-12-26-full-guides.rst>`_, ECO of commit ``3728197`` on ``flow_s5a``, routing finished from its antenna step (``flow_s5a`` ECO)
+     - GDS and ECO sign-off run, failing on antennas, slack, clocks and slews
+     - -0.398 (slow, extracted, 60 ps and 0.8 ns); +0.023 on the ECO's estimates
+     - -2.47
+     - -0.055 (fast), -0.001 (typical)
+     - 0
+     - 0 after two clean passes, the diodes and two more passes
+     - 0.31% changed by the ECO; 81 rerouted nets grew by 41,013 um; 253 pins over 0.8 ns
+   * - `2026-12-26-full-guides <2026-12-26-full-guides.rst>`_, experiment: 40 long nets of ``flow_s5a`` routed again with and without a guide file
+     - detailed route of the 40 nets, not kept
+     - -
+     - -
+     - -
+     - -
+     - 0 both ways after five rounds
+     - 22,581 um with the file's guides, 31,448 um with their own global routes, 22,897 um in the base
+   * - `2026-12-26-full-guides <2026-12-26-full-guides.rst>`_, per-layer estimate, two diode rounds and guide files (``flow_s7``), run of record
+     - GDS and full sign-off run, open on setup and clock-pin slew
+     - -0.134 (slow, extracted); -0.31 on the per-layer global-route estimate
+     - -0.54
+     - +0.081 (fast), +0.151 (typical), +0.235 (slow)
+     - 0
+     - 0 after the router's own rounds, 0 after two rounds of diodes; routing, DRC and LVS pass
+     - 1,876,636 um2 of cells; 0 antenna nets; 0 slew pins over 1.2 ns
+   * - `2026-12-26-full-guides <2026-12-26-full-guides.rst>`_, ECO of commit ``4a5b3da`` on ``flow_s5a`` with guide files (``flow_e1``)
+     - GDS and ECO sign-off run, failing on slack, clocks and slews
+     - -0.141 (slow, extracted, 60 ps and 0.8 ns); +0.011 on the ECO's estimates
+     - -0.35
+     - +0.057 (fast), +0.123 (typical), +0.217 (slow) at 60 ps
+     - 0
+     - 0 after two clean passes, the diodes and three more passes
+     - 0.34% changed (204 added, 180 resized); 168 pins over 0.8 ns; 0 antenna nets
