@@ -288,6 +288,11 @@ so the block's extraction scales the wire capacitance by 1.12 at the slow
 corner and 0.88 at the fast corner. The kit has no -40 C view of the SRAM
 macros, and the flow takes their 1.32 V, -55 C view at the fast corner.
 
+``make check-handoff`` reads every view back, the LEF and Liberty views in
+OpenROAD and the netlist against the database's instance count, and fails
+on a missing or empty view. It passed its 38 checks on the views of the
+base ``flow_s7`` and of the ECO revision ``flow_e1``.
+
 Revisions
 ---------
 

@@ -212,6 +212,15 @@ flop or clock tree cell changed, and hold buffers at 3.09% of the cell area
 in both revisions. Its self-test fails on the planted moved flop, resized
 clock buffer and 4.50% share, as it must.
 
+The hand-off views of both (``make handoff-base`` on ``flow_s7`` and
+``make handoff-eco`` on ``flow_e1``) were written and read back by ``make
+check-handoff``: 38 checks passed on each. The project checks (``make
+project-checks``) all passed on ``flow_s7``: four-state simulation (17
+checks), floorplan (41) and layout (8) checks, hold buffers at 3.10% of
+cell area, no hold endpoint below zero at 40 ps or 60 ps, clock skew with
+16 of 13,327 registers more than 0.3 ns from the mean, and scan shift
+through all eight chains, each with its self-test.
+
 The ECO took 2 h 18 min at six threads, from 13:20 to 15:39, while two
 other runs and CI shared the machine. Most of the 168 slew pins are flop
 outputs and the gates beside them (``u_coupling.gen_capture[1].norton_word[19]``
