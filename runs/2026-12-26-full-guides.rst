@@ -226,7 +226,13 @@ other runs and CI shared the machine. Most of the 168 slew pins are flop
 outputs and the gates beside them (``u_coupling.gen_capture[1].norton_word[19]``
 and the scan input of the next flop at 1.20 ns), nets that the base had
 already left over its own 1.2 ns limit and that the ECO's slew repair did
-not buffer. Why the ECO's slew repair left these nets was not found. On
+not buffer. A session on the ECO's final database with its extraction and
+the ECO's settings ran ``repair_design`` again: it counted 102 slew
+violations where the sign-off counts 168 pins, repaired 96 nets, and left
+the net of ``u_coupling.gen_capture[1].norton_word[19]`` (191 fF on a
+size-1 flop, 1.20 ns) untouched, so 142 pins stayed over. Why the repair
+does not count these nets was not found; inserting a buffer on each such
+net by name is the next step. On
 ``flow_s7``, where the repair before routing left no pin over 1.2 ns, the
 ECO's repair session counted 276 pins over 0.8 ns before its repair (worst
 0.97 ns) and 55 after it, with hold met at 60 ps at every corner before any
