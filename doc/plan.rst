@@ -921,7 +921,14 @@ flow's two for this script, on the nominal extraction, because the hold
 target covers it. The script removes the fill and locks every instance in
 place. The flops and clock gates may take no other size, and the clock nets
 and the buffers that drive them are left untouched. Slews are then repaired
-to 0.8 ns, less the margin above. The slew repair's buffers can lengthen the
+to 0.8 ns, less the margin above. The tool's slew repair passes over some
+outputs that the sign-off counts: on the final database of ``flow_e1`` it
+counted 102 violations against the sign-off's 168 pins and left the nets of
+size-1 flops as they were. Every output still over the limit then gets a
+``sg13g2_buf_4`` beside it that drives all of its loads, and the slew
+repair runs once more on the new nets. On that database the buffers took
+the 168 pins to 11 with 80 cells; the step has not yet run in a whole
+``make eco``. The slew repair's buffers can lengthen the
 worst setup path (by 18 ps on ``flow_s4``), so the tool's setup repair then
 works on that path alone, since the ECO may leave setup no worse than the
 base's. Hold is repaired last, to 60 ps of uncertainty with a hold margin

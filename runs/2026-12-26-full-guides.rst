@@ -231,8 +231,12 @@ the ECO's settings ran ``repair_design`` again: it counted 102 slew
 violations where the sign-off counts 168 pins, repaired 96 nets, and left
 the net of ``u_coupling.gen_capture[1].norton_word[19]`` (191 fF on a
 size-1 flop, 1.20 ns) untouched, so 142 pins stayed over. Why the repair
-does not count these nets was not found; inserting a buffer on each such
-net by name is the next step. On
+does not count these nets was not found. In a second session on the same
+database, a buffer beside every output still over 0.72 ns
+(``eco/slew_buffers.tcl``) took the 168 pins to 11 with 80 buffers, and
+the estimated setup stayed at -0.14 ns. ``eco/hme_eco.tcl`` now runs that
+step after its slew repair, followed by a second slew repair; it has not
+yet run in a whole ``make eco``. On
 ``flow_s7``, where the repair before routing left no pin over 1.2 ns, the
 ECO's repair session counted 276 pins over 0.8 ns before its repair (worst
 0.97 ns) and 55 after it, with hold met at 60 ps at every corner before any
