@@ -21,7 +21,9 @@ The [Arowana-HME integration notes](doc/integration.rst) are for the chip team t
 Neither revision is **signed off**. The base's run of record (flow folder
 `flow_s7`, `signoff run signoff/hme.toml -D flow=flow_s7 --record`) passes
 every check but two: setup misses by 0.134 ns on 6 endpoints and 5 clock
-pins see 169 ps against 150 ps at the typical corner. Antennas, slews,
+pins see 169 ps against 150 ps at the typical corner (the run itself
+ended in `SIGNOFF FAIL` only because the pending rows for antennas and
+slews had nothing left to cover, and they are now removed). Antennas, slews,
 hold, routing, DRC, LVS, port skew and IR drop pass, and every project
 check passes on that database. `flow_s7` took the placement, clock tree
 and global routes of `flow_s5` (scripts of commit `ab5c3ac`); the repair
@@ -40,8 +42,9 @@ started in this session and is not part of these figures.
 
 CI passed on commit `5bb17c5` in a fresh clone with an empty HOME, in 30
 minutes while two routing runs shared the machine; the commits after it
-change the route clean stage's fallback, the ECO's report names, documents
-and records. The RTL is frozen (see the plan, RTL freeze). Its files are
+change the route clean stage's fallback, the ECO script (report names, an
+empty hold program, buffers on outputs that its slew repair passes over),
+documents and records, none of what CI runs. The RTL is frozen (see the plan, RTL freeze). Its files are
 unchanged since commit `04cbe8f`.
 
 | Target | Goal | Base, `flow_s7` | ECO, `flow_e1` |
