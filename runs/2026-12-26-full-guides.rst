@@ -6,8 +6,8 @@ estimates and then lost them in routing: the ECO on the run of record
 (``flow_s5a``) went from +0.023 ns of setup on its estimates to -0.398 ns
 routed. This record finds the cause with a directed experiment, fixes it in
 the rerouting of every stage, and replaces the slow corner's single
-estimate factor with one factor a layer. Three databases were built with
-the scripts of commit ``4a5b3da`` or its parent ``c5a51dd``:
+estimate factor with one factor a layer. Four databases were built with
+the scripts of commits ``c5a51dd`` to ``615789f``:
 
 - ``flow_s5a`` ECO, first routing: the ECO of commit ``3728197`` on the run
   of record, its routing finished from its antenna step's database.
@@ -15,7 +15,8 @@ the scripts of commit ``4a5b3da`` or its parent ``c5a51dd``:
 - ``flow_s7``: the placement, tree and global routes of ``flow_s5``, the
   repair on the global routes with the per-layer estimate (commit
   ``c5a51dd``), detailed routing, and the route clean stage and final step
-  of commit ``4a5b3da``.
+  of commit ``4a5b3da``. This is the new run of record.
+- ``flow_e2``: the ECO of commit ``615789f`` on ``flow_s7``.
 
 The ECO's first routing
 -----------------------
@@ -242,6 +243,34 @@ ECO's repair session counted 276 pins over 0.8 ns before its repair (worst
 0.97 ns) and 55 after it, with hold met at 60 ps at every corner before any
 hold repair (fast corner +0.061 ns).
 
+ECO on the new base: ``flow_e2``
+--------------------------------
+
+The first ECO on ``flow_s7`` (commit ``e2eef4f``) stopped after its setup
+repair (+0.015 ns on its estimates, 55 pins left over 0.8 ns) with ``ECO
+FAIL: the hold program did not solve``: no path was short at 60 ps, and the
+solver refused the empty program. ``eco/hold_lp.py`` now writes an empty
+solution in that case (commit ``615789f``), and the ECO ran again from the
+start at twelve threads in 1 h 10 min. It changed 304 instances, 0.27% of
+the base's 112,097 (162 added, 142 resized), and no path needed hold
+delay. Its routing ended with no router violation and no antenna, 10 nets
+taking diodes. A sign-off run of the timing, electrical, antenna, frozen
+and goal checks only (``--only``, so no sign-off) gave::
+
+    fail setup/func/slow_1p08V_125C: -0.2744 ns (at least 0), u_sequencer.g_context[2].u_context.ready$_SDFF_PN0_/Q
+         to u_sequencer.fma_c[14]$_DFF_P_/D; 8 of 28592 endpoints miss, by 0.8748 ns in all
+    fail slew/func/slow_1p08V_125C: 89 pins over; worst ANTENNA_737/A 1.298 ns (at most 0.8)
+    fail slew/func/typ_1p20V_25C: 170.26 ps (at most 150), u_fma.out_tag[6]$_DFF_P_/CLK; 5 of 13444 pins over
+    PASS  antenna      1 of 1 items passed
+    PASS  frozen       5 of 5 items passed
+
+Hold passed at 60 ps at every corner (+0.058, +0.125 and +0.208 ns). The
+goals check could not run, since their bench figures come from checks that
+the partial run left out. The ECO's setup repair met its estimates, and the
+routed result is 0.14 ns worse than the base on the context pick, so the
+estimate of the changed nets still misses the extraction there. This run
+predates the buffer step for outputs that the slew repair passes over.
+
 Not run or not checked
 ----------------------
 
@@ -252,9 +281,5 @@ Not run or not checked
   the per-layer estimate.
 - The routed repair (``make route-repair``) was not run again with the
   guides. Its first route still takes the open nets' global routes alone.
-- The ECO on ``flow_s7`` (``flow_e2``, commit ``e2eef4f``) stopped after
-  its setup repair (+0.015 ns on its estimates, 55 pins left over 0.8 ns)
-  with ``ECO FAIL: the hold program did not solve``: no path was short at
-  60 ps, and the solver refused the empty program. ``eco/hold_lp.py`` now
-  writes an empty solution in that case, tested on that run's program
-  file, and the ECO was not run again in this session.
+- The ECO on ``flow_s7`` has only a partial sign-off run (see below), so
+  its DRC, LVS, bench and hand-off views were not checked.

@@ -313,3 +313,11 @@ record says otherwise. A dash means that the stage did not produce the figure.
      - 0
      - 0 after two clean passes, the diodes and three more passes
      - 0.34% changed (204 added, 180 resized); 168 pins over 0.8 ns; 0 antenna nets
+   * - `2026-12-26-full-guides <2026-12-26-full-guides.rst>`_, ECO of commit ``615789f`` on ``flow_s7`` (``flow_e2``)
+     - GDS and a sign-off run of timing, slews, antennas and frozen cells only
+     - -0.274 (slow, extracted, 60 ps and 0.8 ns); +0.015 on the ECO's estimates
+     - -0.87
+     - +0.058 (fast), +0.125 (typical), +0.208 (slow) at 60 ps
+     - 0
+     - 0 after three clean passes, the diodes and one more pass
+     - 0.27% changed (162 added, 142 resized); 89 pins over 0.8 ns; 0 antenna nets

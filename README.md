@@ -37,8 +37,12 @@ The ECO revision of record (`flow_e1`, `make eco` of commit `4a5b3da`,
 --record`) was made on the previous base, `flow_s5a`, before `flow_s7`
 existed. It meets hold at 60 ps at every corner, its frozen cells and its
 changed share, and misses setup by 0.141 ns, the 0.8 ns transition limit
-on 168 pins and the clock-pin slew on 5 pins. An ECO on `flow_s7` was
-started in this session and is not part of these figures.
+on 168 pins and the clock-pin slew on 5 pins. An ECO on `flow_s7`
+(`flow_e2`, commit `615789f`) changed 0.27% of the instances and met hold
+at 60 ps, but routed to -0.274 ns of setup and 89 pins over 0.8 ns in a
+sign-off run of its timing, slew, antenna and frozen checks only; it has no
+full sign-off run and no hand-off views (run record 2026-12-26 full
+guides).
 
 CI passed on commit `5bb17c5` in a fresh clone with an empty HOME, in 30
 minutes while two routing runs shared the machine; the commits after it
