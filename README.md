@@ -73,7 +73,7 @@ unchanged since commit `04cbe8f`.
 | Slew, slow corner | 1.2 ns (base), 0.8 ns (ECO) | 0 pins over | 168 pins over (worst 1.253 ns) |
 | Hold endpoints at 40 ps and at 60 ps | fit the ECO's 4% | 0 and 0 (worst +0.030 and +0.010 ns, `make hold-margin`) | - |
 | Hold buffers | at most 10% of cell area | 3.10% (`make check-hold-share`) | 3.09% |
-| Instances changed by the ECO | at most 4% | - | 0.34% (204 added, 180 resized, none moved; 0.40% with the 71 moves that the sign-off counts) |
+| Instances changed by the ECO | at most 4% | - | 0.34% in the ECO's repair (204 added, 180 resized); 0.40% in `make eco-checks` with the diodes of its routing, and 0.40% in the sign-off, which also counts 71 moved cells |
 | Static IR drop | 3% per rail | 0.069% | 0.070% |
 | Power, workload activity | none set | 30.2 mW (clock 13.4 mW) | 30.2 mW |
 
