@@ -86,15 +86,18 @@ route-clean:
 	$(call route_clean_steps,5_route,5_5,$(ROUTE_CLEAN),$(FLOW_RESULTS))
 
 # Repair slews, setup and hold on the extracted routed wires, route the changed nets, and clean the result
-# Extraction runs in a session of its own, since it rewrites the database's wires in memory. In three trials
-# the repair met its own estimates and the routed result was worse than the database it started from, so
-# make layout does not run it; make finish FINISH_FROM=5_7_clean takes its result.
+# Extraction runs in a session of its own, since it rewrites the database's wires in memory. The repair
+# writes its database with the changed nets open (5_6_repair_open), and they are routed with the guides of
+# one global route of every net, as in the ECO. make finish FINISH_FROM=5_7_clean takes its result.
 route-repair:
 	rm -f $(FLOW_RESULTS)/5_6_* $(FLOW_WORK)/reports/ihp-sg13g2/hme/$(HME_RTL)/5_6_*
 	ROUTE_EXTRACT_FROM=5_5_clean ROUTE_EXTRACT_TO=5_6_routed $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_6_extract
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_6_repair
-	test -s $(FLOW_RESULTS)/5_6_repair.odb
-	$(call route_clean_steps,5_6_repair,5_7,$(ROUTE_CLEAN),$(FLOW_RESULTS))
+	test -s $(FLOW_RESULTS)/5_6_repair_open.odb
+	ROUTE_CLEAN_STEP=guides ROUTE_GUIDES_FROM=5_6_repair_open $(ROUTE_CLEAN) RUN_LOG_NAME_STEM=5_6_repair_guides
+	ROUTE_CLEAN_STEP=route_open ROUTE_OPEN_FROM=5_6_repair_open ROUTE_OPEN_TO=5_6_repair ROUTE_OPEN_NAME=5_6_repair \
+	  $(ROUTE_CLEAN) REPAIR_ROUTE_END_ITERATION=$(ROUTE_REPAIR_END_ITERATION) RUN_LOG_NAME_STEM=5_6_repair_route
+	$(call route_clean_steps,5_6_repair,5_7,$(ROUTE_CLEAN),$(FLOW_RESULTS),5_6_repair_open)
 
 # The project's final step writes the views, since the flow's own stops on the notch
 FINISH_FROM ?= 5_5_clean

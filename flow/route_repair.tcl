@@ -85,23 +85,42 @@ report_figures "after the repair, with changed nets estimated"
 
 # Split each slow clock net between its buffer and a copy near its far loads
 # This comes after the repairs, which stop on EST-0104 once nets have changed under them from Tcl. The
-# split nets are timed again only on their new wires.
+# split nets are timed again only on their new wires. A buffer whose loads all lie far from it is moved
+# to their centre instead: the leaf net of u_fma.out_tag[3] to [7] in flow_s7 ran 650 um from its buffer
+# to a group of five registers, and their clock pins read 170 ps at the typical corner.
 source $::env(HME_ROOT)/flow/clock_fanout.tcl
 set clock_nets {}
 foreach entry $slow_clock_nets {
   lassign $entry name worst
   set net [$block findNet $name]
   set far [far_clock_loads $net]
-  set loads 0
+  set loads {}
   foreach iterm [$net getITerms] {
-    incr loads [$iterm isInputSignal]
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
   }
-  if {[llength $far] == 0 || [llength $far] == $loads} {
+  if {[llength $far] == 0} {
     continue
   }
-  puts [format "Routed repair: clock net %s split, %d of %d loads moved, register pins at %.3f ns" \
-    $name [llength $far] $loads $worst]
-  lappend clock_nets {*}[split_clock_net $block $net $far]
+  if {[llength $far] < [llength $loads]} {
+    puts [format "Routed repair: clock net %s split, %d of %d loads moved, register pins at %.3f ns" \
+      $name [llength $far] [llength $loads] $worst]
+    lappend clock_nets {*}[split_clock_net $block $net $far]
+    continue
+  }
+  set buffer [[$net getFirstOutput] getInst]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+  $buffer setPlacementStatus PLACED
+  puts [format "Routed repair: buffer of clock net %s moved to its %d loads, register pins at %.3f ns" \
+    $name [llength $loads] $worst]
 }
 
 # Legalize the new and resized cells
@@ -160,9 +179,8 @@ set crossing [remove_wires_over $block $changed_cells 0.5]
 puts "Routed repair: [llength $changed_cells] cells added, resized or moved, $removed_cells removed;\
   [dict size $touched_nets] nets rerouted for them and $crossing nets that cross them"
 
-# Route the open nets
-# This is the session's only detailed route, so its report counts its own violations.
-route_open_nets $block 5_6_repair $::env(ROUTE_REPAIR_END_ITERATION)
-
-write_db $::env(RESULTS_DIR)/5_6_repair.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_6_repair.sdc
+# Write the database with the changed nets open
+# Their global routes come from a session that routes every net on these cells, and a third session
+# routes them in detail, as in the route clean stage.
+write_db $::env(RESULTS_DIR)/5_6_repair_open.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_6_repair_open.sdc
