@@ -11,22 +11,26 @@ ECO_SLEW_MARGIN ?= 10
 # The ECO repairs hold on extracted wires, so it keeps 50 ps above zero and not the 150 ps that the
 # repair before routing keeps against the global-route estimate.
 ECO_HOLD_MARGIN ?= 0.05
+# The second round works on extracted wires and estimates only its own changes.
+ECO_ROUND_SETUP_MARGIN ?= 0.05
 ECO_ROUTE_END_ITERATION ?= 8
 ECO_SDCS = constraints/hme_eco_func.sdc constraints/hme_eco_shift.sdc
 # The hold program's solver needs scipy, so the script is handed the interpreter that make itself runs.
 ECO_PYTHON := $(shell $(PYTHON) -c "import sys; print(sys.executable)")
 ECO_MAKE = HME_ECO_BASE=$(abspath $(ECO_BASE)) HME_ECO_SDC=$(CURDIR)/constraints/hme_eco_func.sdc \
-	HME_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) HME_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) HME_ECO_PYTHON=$(ECO_PYTHON) \
+	HME_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) HME_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) HME_ECO_ROUND_SETUP_MARGIN=$(ECO_ROUND_SETUP_MARGIN) HME_ECO_PYTHON=$(ECO_PYTHON) \
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(abspath $(ECO_WORK)) FLOW_VARIANT=$(ECO_VARIANT) HME_RTL=design NUM_CORES=$(or $(NUM_CORES),8) TMPDIR=/tmp
 ECO_ROUTE_CLEAN = $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/route_clean.tcl
 
-.PHONY: eco eco-signoff check-eco-sdc check-eco-sdc-selftest
+.PHONY: eco eco-round eco-signoff check-eco-sdc check-eco-sdc-selftest
 
 # Repair the routed base at the ECO figures, route the changes, then write its views and GDS
 # The repair session writes the repaired database with the changed nets open (6_repair_open). Their global
 # routes come from a session that routes every net on the repaired cells, and a third session routes them
-# in detail. The route clean steps of the base then take 6_repair_routed into 6_eco_clean.
+# in detail. The route clean steps of the base then take 6_repair_routed into 6_eco_clean. A second round
+# repairs the routed result on its own extracted wires and is routed in the same way (6_round_open to
+# 6_eco2_clean), since the first round's changed nets are only estimated while it repairs.
 eco: check-eco-sdc
 	test -s $(ECO_BASE)/6_final.odb
 	test -s $(ECO_BASE)/6_final.spef
@@ -39,14 +43,32 @@ eco: check-eco-sdc
 	ROUTE_CLEAN_STEP=route_open ROUTE_OPEN_FROM=6_repair_open ROUTE_OPEN_TO=6_repair_routed ROUTE_OPEN_NAME=6_repair_routed \
 	  $(ECO_ROUTE_CLEAN) REPAIR_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) RUN_LOG_NAME_STEM=6_repair_route
 	$(call route_clean_steps,6_repair_routed,6_eco,$(ECO_ROUTE_CLEAN),$(ECO_RESULTS),6_repair_open)
-	test -s $(ECO_RESULTS)/6_eco_clean.odb
-	cp $(ECO_RESULTS)/6_eco_clean.odb $(ECO_RESULTS)/6_1_fill.odb
-	cp $(ECO_RESULTS)/6_eco_clean.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(ECO_RESULTS)/6_eco_clean.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=6_report
-	test -s $(ECO_RESULTS)/6_final.def
-	HME_ECO_STEP=report $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/eco/hme_eco.tcl RUN_LOG_NAME_STEM=6_eco_report
+	$(call eco_views,6_eco_clean,6_report,6_eco_report)
+	$(MAKE) --no-print-directory eco-round
+
+# A repair round on the ECO's current final views
+eco-round:
+	test -s $(ECO_RESULTS)/6_final.odb
+	rm -f $(ECO_RESULTS)/6_round_* $(ECO_REPORTS)/6_round_*
+	HME_ECO_STEP=round $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/eco/hme_eco.tcl RUN_LOG_NAME_STEM=6_round
+	test -s $(ECO_RESULTS)/6_round_open.odb
+	ROUTE_CLEAN_STEP=guides ROUTE_GUIDES_FROM=6_round_open $(ECO_ROUTE_CLEAN) RUN_LOG_NAME_STEM=6_round_guides
+	ROUTE_CLEAN_STEP=route_open ROUTE_OPEN_FROM=6_round_open ROUTE_OPEN_TO=6_round_routed ROUTE_OPEN_NAME=6_round_routed \
+	  $(ECO_ROUTE_CLEAN) REPAIR_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) RUN_LOG_NAME_STEM=6_round_route
+	$(call route_clean_steps,6_round_routed,6_eco2,$(ECO_ROUTE_CLEAN),$(ECO_RESULTS),6_round_open)
+	$(call eco_views,6_eco2_clean,6_round_report,6_eco2_report)
 	$(ECO_MAKE) do-gds
+
+# Write the final database, netlist and extracted wires of a routed ECO database, and report its timing
+define eco_views
+	test -s $(ECO_RESULTS)/$(1).odb
+	cp $(ECO_RESULTS)/$(1).odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/$(1).sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/$(1).sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=$(2)
+	test -s $(ECO_RESULTS)/6_final.def
+	HME_ECO_STEP=report $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/eco/hme_eco.tcl RUN_LOG_NAME_STEM=$(3)
+endef
 
 # The sign-off command on the ECO, against the base that it started from
 # Both are named by their work folders under build/, as in signoff/hme_eco.toml.

@@ -1,0 +1,12 @@
+# Second ECO round on the routed ECO
+
+# Repair what the first round's routing left
+# The first round estimates its new and resized nets from placement. On flow_s7 its routed result read
+# -0.274 ns of setup against +0.015 ns on those estimates, where a new fanout buffer (sg13g2_buf_1) drove
+# 106 fF of routed wire on the worst path. Here every net carries its extracted wires, and only this
+# round's own changes are estimated. The same cells are held as in the first round.
+repair_design -slew_margin $::env(HME_ECO_SLEW_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(HME_ECO_ROUND_SETUP_MARGIN) -repair_tns 100 \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+repair_timing -hold -setup_margin 0.0 -hold_margin $::env(HME_ECO_HOLD_MARGIN) -verbose
+report_figures "after the second round"
