@@ -76,14 +76,20 @@ puts "Routed repair: [llength $diode_nets] nets over the fanout limit only throu
 # The slew margin covers only the estimates of the nets that the repair changes, so it is smaller than
 # the one before routing.
 repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -verbose
-# Pin swaps, clones and removed buffers are left out, as in the ECO: on flow_s7 a pin swap stopped the
-# session with a crash (signal 11 in GlobalRouter::addDirtyNet from dbITerm::disconnect).
-repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -repair_tns 100 \
-  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
-repair_timing -hold -setup_margin 0.0 -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) -verbose
+
+# Release the held nets before the timing repair
+# With nets held, repair_timing stopped flow_s7's session at its first move (signal 11 in
+# GlobalRouter::addDirtyNet), and without the hold it ran. It does not repair fanout.
 foreach net $diode_nets {
   $net setDoNotTouch 0
 }
+
+# Repair setup and hold
+# Pin swaps, clones and removed buffers are left out, as in the ECO, so that only sizes and new buffers
+# change the routed database.
+repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -repair_tns 100 \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+repair_timing -hold -setup_margin 0.0 -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) -verbose
 report_figures "after the repair, with changed nets estimated"
 
 # Split each slow clock net between its buffer and a copy near its far loads
