@@ -838,15 +838,7 @@ are worse than antennas. The final views come from its database.
 
 The routed repair (``flow/route_repair.tcl``, ``make route-repair``)
 repairs slews, setup and hold on the extracted wires of the cleaned
-database, and the route clean stage's passes clean its route in turn. It is
-not part of ``make layout``. In three trials it met its targets on its own
-estimates and left the routed database worse than the one it started from
-(run record 2026-12-26 routed repair), so the final views come from the
-route clean stage, and ``make finish FINISH_FROM=5_7_clean`` takes the
-routed repair's result instead. Its own first route of the changed nets
-still takes their global routes alone, with clock nets on every signal
-layer, and only the clean passes after it read a guide file. The
-routed wires are extracted first in a session of their own
+database. The routed wires are extracted first in a session of their own
 (``flow/route_extract.tcl``), since extraction rewrites the wires in memory
 and a detailed route after it in the same session found two million
 violations. The repair reads the extracted wires over placement estimates,
@@ -854,24 +846,38 @@ which serve only the nets that it changes. Global-route estimates would
 rest on routes read back from the guides, which miss a pin of some nets.
 The repair aims at 20 ps of setup and 30 ps of hold above the limits and
 at 10% below the slew limit, since only the nets that it changes are
-estimated. Every other cell is locked while the new and resized cells are
+estimated. The setup repair only resizes cells and adds buffers, as the
+ECO does. The nets that pass the fanout limit only through antenna diodes
+are held during the slew repair and released before the timing repair:
+with them still held, the timing repair stopped the session at its first
+move (signal 11 in the global router's callback).
+
+Every other cell is locked while the new and resized cells are
 legalized. The nets of every added, resized or moved cell lose their
 wires, and so does every net with a Metal1 or Metal2 shape within 0.5 um
-of such a cell, as for the diodes. A detailed route in a new session
-routes every net that has a global route, whether or not it is routed
-already, so the stage removes the global routes of every net that keeps its
-wires (``flow/reroute.tcl``).
+of such a cell, as for the diodes. The session writes ``5_6_repair_open``,
+and the open nets are routed with a guide file made on it, in the same
+three sessions as the ECO's changes (see ECO revision), into
+``5_6_repair``. The route clean steps then take ``5_6_repair`` into
+``5_7_clean``, and ``make finish FINISH_FROM=5_7_clean`` writes the final
+views from it. Before the guide files, three trials met their targets on
+their own estimates and left the routed database worse than the one that
+they started from (run record 2026-12-26 routed repair), because the
+changed nets took their global routes alone and detoured.
 
-The same stage splits the clock nets whose register pins see more than
+The same stage mends the clock nets whose register pins see more than
 0.19 ns of transition at the slow corner, which is about the sign-off's
 150 ps at the typical corner. The tree builder joined a few registers to
 leaf nets that span up to 1,200 um. Each such net keeps its buffer for the
 loads near it, and a copy of the buffer on the same input drives the
 farther of two clusters of its loads from their centre, so every register
-keeps its number of stages. The split comes after the timing repair, which
-stops on inconsistent parasitics once nets have been changed from Tcl, so
-its effect on the clock arrivals is seen first on the extracted wires of
-the final database.
+keeps its number of stages. When every load lies far from the buffer, the
+buffer itself moves to their centre: in ``flow_s7`` the leaf net of
+``u_fma.out_tag[3]`` to ``[7]`` ran 650 um from its buffer to its five
+registers, which read 170 ps at the typical corner. These changes come
+after the timing repair, which stops on inconsistent parasitics once nets
+have been changed from Tcl, so their effect on the clock arrivals is seen
+first on the extracted wires of the final database.
 
 The final views are written by ``flow/final.tcl`` and not by the flow's own report step, which stops on the notch's obstructions.
 
@@ -913,6 +919,8 @@ Variable                      Meaning
                               by default 0.05
 ``ECO_ROUTE_END_ITERATION``   rounds of the first detailed route of the
                               changes, by default 8
+``ECO_ROUND_SETUP_MARGIN``    setup slack in ns that the second round aims
+                              for, by default 0.05
 ============================= ==============================================
 
 ``eco/hme_eco.tcl`` reads the base with ``constraints/hme_eco_func.sdc`` at
@@ -1023,9 +1031,28 @@ global routes grew by 41,013 um on 81 nets, and its setup went from
 2026-12-26 full guides). The route clean steps of the base then take
 ``6_repair_routed`` into ``6_eco_clean``, with the same guide file for
 their passes. ``make eco`` copies ``6_eco_clean`` to ``6_1_fill``, writes
-the final views with ``flow/final.tcl`` and the GDS with the flow's
-``do-gds``. A last session of the script reports setup, hold and slews at
-the three corners on the extraction of the final views.
+the final views with ``flow/final.tcl``, and a session of the script
+reports setup, hold and slews at the three corners on their extraction.
+
+Second round
+^^^^^^^^^^^^
+
+The first round repairs on estimates of the nets that it changes, and
+those estimates can be short. On ``flow_s7`` its routed result read
+-0.274 ns of setup against +0.015 ns on the estimates, where a new
+``sg13g2_buf_1`` drove 106 fF of routed wire on the worst path, and 89
+pins over 0.8 ns. A second round (``eco/second_round.tcl``) therefore
+reads the first round's final views and their extraction, holds the same
+cells, and repairs slews (with the same buffers on outputs that the slew
+repair passes over), setup with 50 ps of margin (``ECO_ROUND_SETUP_MARGIN``)
+and hold. Every net then carries its extracted wires, and only the round's
+own changes are estimated. Its changes are legalized, counted and routed in
+the same way as the first round's, from ``6_round_open`` through
+``6_round_routed`` to ``6_eco2_clean``, and the final views, their report
+and the GDS are written again. ``make eco-round`` runs a round alone on
+the ECO's current final views. On the routed ECO of ``flow_s7`` the round
+added 45 buffers and resized 20 cells (0.06% of the instances) and took its
+estimate to +0.063 ns of setup and no pin over 0.8 ns.
 
 ====================================== ========================================
 Result in the ECO's variant            Contents
@@ -1033,13 +1060,18 @@ Result in the ECO's variant            Contents
 ``logs/.../6_eco.log``                 setup, hold and slews before the repair
                                        and after each repair, and every choice
                                        of the hold program
-``logs/.../6_eco_report.log``          setup, hold and slews after routing
+``logs/.../6_eco_report.log``          setup, hold and slews after the first
+                                       round's routing
+``logs/.../6_round.log``               the second round's repairs
+``logs/.../6_eco2_report.log``         setup, hold and slews after the second
+                                       round's routing
 ``reports/.../6_repair_changes.rpt``   instances added, resized, moved and
                                        removed, their share against 4%, the
                                        hold buffer share against 10%, the size
                                        and solve time of the hold program, and
                                        the endpoints that each part of the
                                        hold repair fixed
+``reports/.../6_round_changes.rpt``    the second round's changes
 ``results/.../6_repair_hold.*``        the hold program and its solution
 ``results/.../6_final.*``              database, netlist, DEF, SPEF and GDS
 ====================================== ========================================
