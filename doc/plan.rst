@@ -847,10 +847,11 @@ rest on routes read back from the guides, which miss a pin of some nets.
 The repair aims at 20 ps of setup and 30 ps of hold above the limits and
 at 10% below the slew limit, since only the nets that it changes are
 estimated. The setup repair only resizes cells and adds buffers, as the
-ECO does. The nets that pass the fanout limit only through antenna diodes
-are held during the slew repair and released before the timing repair:
-with them still held, the timing repair stopped the session at its first
-move (signal 11 in the global router's callback).
+ECO does. The slew repair comes after the timing repair and holds the nets
+that pass the fanout limit only through antenna diodes, which the sign-off
+does not count as loads. With those nets held, even once released again,
+the timing repair stopped the session at its first move (signal 11 in the
+global router's callback).
 
 Every other cell is locked while the new and resized cells are
 legalized. The nets of every added, resized or moved cell lose their
