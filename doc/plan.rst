@@ -847,11 +847,14 @@ rest on routes read back from the guides, which miss a pin of some nets.
 The repair aims at 20 ps of setup and 30 ps of hold above the limits and
 at 10% below the slew limit, since only the nets that it changes are
 estimated. The setup repair only resizes cells and adds buffers, as the
-ECO does. The slew repair comes after the timing repair and holds the nets
-that pass the fanout limit only through antenna diodes, which the sign-off
-does not count as loads. With those nets held, even once released again,
-the timing repair stopped the session at its first move (signal 11 in the
-global router's callback).
+ECO does. The nets that pass the fanout limit only through antenna diodes
+are repaired too, although the sign-off does not count diodes as loads.
+With them held, and also with the timing repair first, the timing repair
+stopped the session on ``flow_s7`` at its first move (signal 11 in the
+global router's callback), and it ran through after a slew repair that had
+changed the netlist. On ``flow_s7`` the slew repair put 41 buffers on the
+31 such nets, and the setup repair then resized 26 cells and reached
++0.031 ns on its estimates.
 
 Every other cell is locked while the new and resized cells are
 legalized. The nets of every added, resized or moved cell lose their

@@ -354,29 +354,3 @@ proc clean_violations {block report name end_iteration passes {guides ""}} {
   }
   return [report_violations $report]
 }
-
-# Hold the nets that pass the fanout limit only through antenna diodes
-# The repair counts the diodes as loads, and in the first routed repair it split 32 such nets with small
-# buffers whose new wires detoured around the routed ones (up to 2.48 ns of slew). The sign-off counts no
-# diode. Returns the held nets, for the caller to release after its repairs.
-proc hold_diode_fanout_nets {block} {
-  set held {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND CLOCK}} {
-      continue
-    }
-    set loads 0
-    set diodes 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr loads
-        incr diodes [string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]
-      }
-    }
-    if {$diodes > 0 && $loads > 8 && $loads - $diodes <= 8} {
-      $net setDoNotTouch 1
-      lappend held $net
-    }
-  }
-  return $held
-}

@@ -68,22 +68,17 @@ foreach net [$block getNets] {
   }
 }
 
-# Repair setup and hold on the extracted wires
-# Pin swaps, clones and removed buffers are left out, as in the ECO, so that only sizes and new buffers
-# change the routed database. The margins cover only the estimates of the nets that the repair changes.
+# Repair slews, setup and hold on the extracted wires
+# The margins cover only the estimates of the nets that the repair changes. Pin swaps, clones and removed
+# buffers are left out, as in the ECO, so that only sizes and new buffers change the routed database.
+# The nets that pass the fanout limit only through antenna diodes are repaired too, although the sign-off
+# does not count diodes as loads: with them held, and also with the timing repair first, repair_timing
+# stopped the session on flow_s7 at its first move (signal 11 in GlobalRouter::addDirtyNet). It ran
+# through after a slew repair that had changed the netlist.
+repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -repair_tns 100 \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -setup_margin 0.0 -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) -verbose
-
-# Repair the slews, with the nets that pass the fanout limit only through antenna diodes held
-# The slew repair comes last, because with nets held repair_timing stopped the session at its first move
-# on flow_s7 (signal 11 in GlobalRouter::addDirtyNet), even once they were released again.
-set diode_nets [hold_diode_fanout_nets $block]
-puts "Routed repair: [llength $diode_nets] nets over the fanout limit only through antenna diodes held"
-repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -verbose
-foreach net $diode_nets {
-  $net setDoNotTouch 0
-}
 report_figures "after the repair, with changed nets estimated"
 
 # Split each slow clock net between its buffer and a copy near its far loads
