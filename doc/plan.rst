@@ -875,10 +875,12 @@ The same stage mends the clock nets whose register pins see more than
 leaf nets that span up to 1,200 um. Each such net keeps its buffer for the
 loads near it, and a copy of the buffer on the same input drives the
 farther of two clusters of its loads from their centre, so every register
-keeps its number of stages. When every load lies far from the buffer, the
-buffer itself moves to their centre: in ``flow_s7`` the leaf net of
-``u_fma.out_tag[3]`` to ``[7]`` ran 650 um from its buffer to its five
-registers, which read 170 ps at the typical corner. These changes come
+keeps its number of stages. When the loads form one group, all within
+100 um of their centre, and the buffer lies more than 200 um from it, the
+buffer itself moves to that centre. In ``flow_s7`` the leaf net of
+``u_fma.out_tag[3]`` to ``[7]`` ran 650 um from its buffer to five
+registers within 30 um of each other, which read 170 ps at the typical
+corner, and a split in two clusters left three of them on the far buffer. These changes come
 after the timing repair, which stops on inconsistent parasitics once nets
 have been changed from Tcl, so their effect on the clock arrivals is seen
 first on the extracted wires of the final database.

@@ -83,42 +83,55 @@ report_figures "after the repair, with changed nets estimated"
 
 # Split each slow clock net between its buffer and a copy near its far loads
 # This comes after the repairs, which stop on EST-0104 once nets have changed under them from Tcl. The
-# split nets are timed again only on their new wires. A buffer whose loads all lie far from it is moved
-# to their centre instead: the leaf net of u_fma.out_tag[3] to [7] in flow_s7 ran 650 um from its buffer
-# to a group of five registers, and their clock pins read 170 ps at the typical corner.
+# split nets are timed again only on their new wires. A buffer more than 200 um from a group of loads
+# within 100 um of their centre is moved to that centre instead: the leaf net of u_fma.out_tag[3] to [7]
+# in flow_s7 ran 650 um from its buffer to five registers within 30 um of each other, and their clock pins
+# read 170 ps at the typical corner. Split in two, three of them kept the far buffer.
 source $::env(HME_ROOT)/flow/clock_fanout.tcl
 set clock_nets {}
+set dbu [$block getDbUnitsPerMicron]
 foreach entry $slow_clock_nets {
   lassign $entry name worst
   set net [$block findNet $name]
-  set far [far_clock_loads $net]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  if {[llength $far] == 0} {
-    continue
-  }
-  if {[llength $far] < [llength $loads]} {
-    puts [format "Routed repair: clock net %s split, %d of %d loads moved, register pins at %.3f ns" \
-      $name [llength $far] [llength $loads] $worst]
-    lappend clock_nets {*}[split_clock_net $block $net $far]
-    continue
-  }
   set buffer [[$net getFirstOutput] getInst]
+
+  # Find the centre of the loads and their widest distance from it
+  set loads {}
   set sum_x 0
   set sum_y 0
-  foreach iterm $loads {
-    lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $x $y]
+      incr sum_x $x
+      incr sum_y $y
+    }
   }
-  $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
-  $buffer setPlacementStatus PLACED
-  puts [format "Routed repair: buffer of clock net %s moved to its %d loads, register pins at %.3f ns" \
-    $name [llength $loads] $worst]
+  set centre_x [expr {$sum_x / [llength $loads]}]
+  set centre_y [expr {$sum_y / [llength $loads]}]
+  set spread 0
+  foreach load $loads {
+    lassign $load x y
+    set spread [expr {max($spread, abs($x - $centre_x) + abs($y - $centre_y))}]
+  }
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set distance [expr {abs($buffer_x - $centre_x) + abs($buffer_y - $centre_y)}]
+
+  # Move the buffer to a close group of loads far from it, or split the net
+  if {$spread < 100 * $dbu && $distance > 200 * $dbu} {
+    $buffer setLocation $centre_x $centre_y
+    $buffer setPlacementStatus PLACED
+    puts [format "Routed repair: buffer of clock net %s moved %.0f um to its %d loads, register pins at %.3f ns" \
+      $name [expr {double($distance) / $dbu}] [llength $loads] $worst]
+    continue
+  }
+  set far [far_clock_loads $net]
+  if {[llength $far] == 0 || [llength $far] == [llength $loads]} {
+    continue
+  }
+  puts [format "Routed repair: clock net %s split, %d of %d loads moved, register pins at %.3f ns" \
+    $name [llength $far] [llength $loads] $worst]
+  lappend clock_nets {*}[split_clock_net $block $net $far]
 }
 
 # Legalize the new and resized cells
