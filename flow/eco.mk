@@ -38,11 +38,7 @@ eco: check-eco-sdc
 	test -s $(ECO_BASE)/6_final_fast.spef
 	rm -f $(ECO_RESULTS)/6_* $(ECO_REPORTS)/6_*
 	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/eco/hme_eco.tcl RUN_LOG_NAME_STEM=6_eco
-	test -s $(ECO_RESULTS)/6_repair_open.odb
-	ROUTE_CLEAN_STEP=guides ROUTE_GUIDES_FROM=6_repair_open $(ECO_ROUTE_CLEAN) RUN_LOG_NAME_STEM=6_repair_guides
-	ROUTE_CLEAN_STEP=route_open ROUTE_OPEN_FROM=6_repair_open ROUTE_OPEN_TO=6_repair_routed ROUTE_OPEN_NAME=6_repair_routed \
-	  $(ECO_ROUTE_CLEAN) REPAIR_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) RUN_LOG_NAME_STEM=6_repair_route
-	$(call route_clean_steps,6_repair_routed,6_eco,$(ECO_ROUTE_CLEAN),$(ECO_RESULTS),6_repair_open)
+	$(call eco_route,6_repair,6_eco)
 	$(call eco_views,6_eco_clean,6_report,6_eco_report)
 	$(MAKE) --no-print-directory eco-round
 
@@ -51,13 +47,18 @@ eco-round:
 	test -s $(ECO_RESULTS)/6_final.odb
 	rm -f $(ECO_RESULTS)/6_round_* $(ECO_REPORTS)/6_round_*
 	HME_ECO_STEP=round $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/eco/hme_eco.tcl RUN_LOG_NAME_STEM=6_round
-	test -s $(ECO_RESULTS)/6_round_open.odb
-	ROUTE_CLEAN_STEP=guides ROUTE_GUIDES_FROM=6_round_open $(ECO_ROUTE_CLEAN) RUN_LOG_NAME_STEM=6_round_guides
-	ROUTE_CLEAN_STEP=route_open ROUTE_OPEN_FROM=6_round_open ROUTE_OPEN_TO=6_round_routed ROUTE_OPEN_NAME=6_round_routed \
-	  $(ECO_ROUTE_CLEAN) REPAIR_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) RUN_LOG_NAME_STEM=6_round_route
-	$(call route_clean_steps,6_round_routed,6_eco2,$(ECO_ROUTE_CLEAN),$(ECO_RESULTS),6_round_open)
+	$(call eco_route,6_round,6_eco2)
 	$(call eco_views,6_eco2_clean,6_round_report,6_eco2_report)
 	$(ECO_MAKE) do-gds
+
+# Route the open nets of a round's database $(1)_open into $(1)_routed, and clean it into $(2)_clean
+define eco_route
+	test -s $(ECO_RESULTS)/$(1)_open.odb
+	ROUTE_CLEAN_STEP=guides ROUTE_GUIDES_FROM=$(1)_open $(ECO_ROUTE_CLEAN) RUN_LOG_NAME_STEM=$(1)_guides
+	ROUTE_CLEAN_STEP=route_open ROUTE_OPEN_FROM=$(1)_open ROUTE_OPEN_TO=$(1)_routed ROUTE_OPEN_NAME=$(1)_routed \
+	  $(ECO_ROUTE_CLEAN) REPAIR_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) RUN_LOG_NAME_STEM=$(1)_route
+	$(call route_clean_steps,$(1)_routed,$(2),$(ECO_ROUTE_CLEAN),$(ECO_RESULTS),$(1)_open)
+endef
 
 # Write the final database, netlist and extracted wires of a routed ECO database, and report its timing
 define eco_views
