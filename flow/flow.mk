@@ -8,7 +8,7 @@ PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(HME_RTL) HME_RTL=$(HME_RTL) NUM_CORES=$(or $(NUM_CORES),8) TMPDIR=/tmp
 
-.PHONY: synth floorplan place cts grt grt-repair route route-clean route-repair finish layout check-floorplan check-floorplan-selftest \
+.PHONY: synth floorplan place cts grt grt-repair route route-clean route-repair route-repair-route finish layout check-floorplan check-floorplan-selftest \
   scan-shift scan-shift-selftest scan-stitch-selftest scan-shift-placed
 
 # Each stage starts again from the database of the stage before
@@ -93,7 +93,16 @@ route-repair:
 	rm -f $(FLOW_RESULTS)/5_6_* $(FLOW_WORK)/reports/ihp-sg13g2/hme/$(HME_RTL)/5_6_*
 	ROUTE_EXTRACT_FROM=5_5_clean ROUTE_EXTRACT_TO=5_6_routed $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_6_extract
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_6_repair
+	$(MAKE) --no-print-directory route-repair-route
+
+# Route the routed repair's open nets and clean the result
+# The first detailed route takes the rounds that flow/config.mk sets for it, which the flow's make reads
+# and this one does not.
+ROUTE_REPAIR_END_ITERATION := $(shell sed -n 's/^export ROUTE_REPAIR_END_ITERATION = //p' $(FLOW_CONFIG))
+route-repair-route:
+	test -n "$(ROUTE_REPAIR_END_ITERATION)"
 	test -s $(FLOW_RESULTS)/5_6_repair_open.odb
+	rm -f $(FLOW_RESULTS)/5_6_repair.* $(FLOW_RESULTS)/5_6_repair_routed.*
 	ROUTE_CLEAN_STEP=guides ROUTE_GUIDES_FROM=5_6_repair_open $(ROUTE_CLEAN) RUN_LOG_NAME_STEM=5_6_repair_guides
 	ROUTE_CLEAN_STEP=route_open ROUTE_OPEN_FROM=5_6_repair_open ROUTE_OPEN_TO=5_6_repair ROUTE_OPEN_NAME=5_6_repair \
 	  $(ROUTE_CLEAN) REPAIR_ROUTE_END_ITERATION=$(ROUTE_REPAIR_END_ITERATION) RUN_LOG_NAME_STEM=5_6_repair_route
