@@ -941,8 +941,11 @@ counted 102 violations against the sign-off's 168 pins and left the nets of
 size-1 flops as they were. Every output still over the limit then gets a
 ``sg13g2_buf_4`` beside it that drives all of its loads, and the slew
 repair runs once more on the new nets. On that database the buffers took
-the 168 pins to 11 with 80 cells; the step has not yet run in a whole
-``make eco``. The slew repair's buffers can lengthen the
+the 168 pins to 11 with 80 cells. In ``make eco`` on ``flow_s7``
+(``flow_e4``) it added 60 buffers, and after routing 27 pins were left
+over 0.8 ns, against 89 without the step (``flow_e2``); the worst, 1.68 ns,
+was on a fanout buffer of the slew repair whose routed wire its estimate
+had missed, which the second round takes. The slew repair's buffers can lengthen the
 worst setup path (by 18 ps on ``flow_s4``), so the tool's setup repair then
 works on that path alone, since the ECO may leave setup no worse than the
 base's. Hold is repaired last, to 60 ps of uncertainty with a hold margin
