@@ -926,7 +926,7 @@ Variable                      Meaning
 ``ECO_ROUTE_END_ITERATION``   rounds of the first detailed route of the
                               changes, by default 8
 ``ECO_ROUND_SETUP_MARGIN``    setup slack in ns that the second round aims
-                              for, by default 0.05
+                              for, by default 0.15
 ============================= ==============================================
 
 ``eco/hme_eco.tcl`` reads the base with ``constraints/hme_eco_func.sdc`` at
@@ -1053,15 +1053,18 @@ those estimates can be short. On ``flow_s7`` its routed result read
 pins over 0.8 ns. A second round (``eco/second_round.tcl``) therefore
 reads the first round's final views and their extraction, holds the same
 cells, and repairs slews (with the same buffers on outputs that the slew
-repair passes over), setup with 50 ps of margin (``ECO_ROUND_SETUP_MARGIN``)
-and hold. Every net then carries its extracted wires, and only the round's
+repair passes over), setup with 150 ps of margin
+(``ECO_ROUND_SETUP_MARGIN``) and hold. Every net then carries its extracted wires, and only the round's
 own changes are estimated. Its changes are legalized, counted and routed in
 the same way as the first round's, from ``6_round_open`` through
 ``6_round_routed`` to ``6_eco2_clean``, and the final views, their report
 and the GDS are written again. ``make eco-round`` runs a round alone on
-the ECO's current final views. On the routed ECO of ``flow_s7`` the round
-added 45 buffers and resized 20 cells (0.06% of the instances) and took its
-estimate to +0.063 ns of setup and no pin over 0.8 ns.
+the ECO's current final views. On the routed ECO of ``flow_s7``
+(``flow_e2r``, with 50 ps of margin) the round added 45 buffers and resized
+20 cells (0.06% of the instances) and took setup from -0.275 ns to
++0.063 ns on its estimates and 89 pins over 0.8 ns to none. Routed, it
+read -0.047 ns on 4 endpoints and no pin over 0.8 ns, so its own new nets
+had lost 0.11 ns, and the margin is now 150 ps.
 
 ====================================== ========================================
 Result in the ECO's variant            Contents

@@ -11,8 +11,9 @@ ECO_SLEW_MARGIN ?= 10
 # The ECO repairs hold on extracted wires, so it keeps 50 ps above zero and not the 150 ps that the
 # repair before routing keeps against the global-route estimate.
 ECO_HOLD_MARGIN ?= 0.05
-# The second round works on extracted wires and estimates only its own changes.
-ECO_ROUND_SETUP_MARGIN ?= 0.05
+# The second round works on extracted wires and estimates only its own changes. Those lost 0.11 ns on
+# flow_e2r (+0.063 ns on its estimates, -0.047 ns routed), so it aims 0.15 ns above zero.
+ECO_ROUND_SETUP_MARGIN ?= 0.15
 ECO_ROUTE_END_ITERATION ?= 8
 ECO_SDCS = constraints/hme_eco_func.sdc constraints/hme_eco_shift.sdc
 # The hold program's solver needs scipy, so the script is handed the interpreter that make itself runs.
