@@ -130,7 +130,9 @@ export ROUTE_ANTENNA_MARGIN = 10
 # The routed repair aims a little past the limits, since the nets that it changes are estimated until they
 # are routed again and every other net keeps its extracted wires.
 export ROUTE_REPAIR_SLEW_MARGIN = 10
-export ROUTE_REPAIR_SETUP_MARGIN = 0.02
+# Setup aims 0.15 ns above zero, since flow_s8 reached +0.031 ns on the repair's estimates and -0.20 ns
+# routed, and the ECO's second round lost 0.11 ns in the same way.
+export ROUTE_REPAIR_SETUP_MARGIN = 0.15
 export ROUTE_REPAIR_HOLD_MARGIN = 0.03
 # Register clock pins slower than this at the slow corner break the sign-off's 150 ps at the typical one
 # (0.355 ns slow read 257 ps typical in the run of record).

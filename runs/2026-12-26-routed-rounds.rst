@@ -82,3 +82,17 @@ the slew buffers), setup and hold::
       transitions               0 pins over their limit, worst slack 0.025 ns
 
 It added 45 buffers and resized 20 cells, 0.06% of the instances.
+
+Routed, with three clean passes and one diode, the round read::
+
+    ECO after routing, on fresh extraction
+      setup at the slow corner  -0.047 ns, 4 endpoints below zero
+      hold at the fast corner   0.060 ns, 0 endpoints below zero
+      hold at the typ  corner   0.125 ns, 0 endpoints below zero
+      hold at the slow corner   0.206 ns, 0 endpoints below zero
+      transitions               0 pins over their limit, worst slack 0.028 ns
+
+The round's own new nets lost 0.11 ns between its estimates and the routed
+wires, about a third of what the first round's lost (0.29 ns), so the
+round's setup margin (``ECO_ROUND_SETUP_MARGIN``) went from 0.05 to
+0.15 ns. No sign-off run was made on ``flow_e2r``.
