@@ -9,15 +9,17 @@ routing then changes. This record takes the routed repair back into use
 with the guide files of run record 2026-12-26 full guides, and gives the
 ECO a second round on its own extracted wires. These databases were built:
 
-- ``flow_s8``: the routed repair and final step of commit ``7061d28`` on
-  ``5_5_clean`` of ``flow_s7``.
+- ``flow_s8``: the routed repair of commit ``7061d28`` on ``5_5_clean`` of
+  ``flow_s7``, routed and finished with the scripts of commit ``ae29301``.
 - ``flow_e2r``: the second round of commit ``1e31860`` on the routed ECO
   ``flow_e2``.
-- ``flow_e4``: the first round of commit ``fadfa88`` on ``flow_s7``, the
-  first whole ``make eco`` with the slew buffers.
-- ``flow_e5``: ``make eco`` of commit ``7061d28`` (both rounds) on
-  ``flow_s8``.
-- ``clean1``: ``make layout`` of commit ``fadfa88`` in a fresh clone.
+- ``flow_e4``: ``make eco`` of commit ``fadfa88`` on ``flow_s7``, the first
+  whole ECO with the slew buffers, and then ``make eco-round`` of commit
+  ``0a0ce4b`` (second round, 50 ps of setup margin).
+- ``flow_e4b``: a copy of ``flow_e4`` after its second round, and ``make
+  eco-round`` of commit ``071fb97`` (a third round, 150 ps of margin).
+- ``clean1``: ``make layout`` of commit ``fadfa88`` in a fresh clone, to see
+  the whole flow with the per-layer estimate from synthesis on.
 
 Routed repair
 -------------
@@ -96,3 +98,95 @@ The round's own new nets lost 0.11 ns between its estimates and the routed
 wires, about a third of what the first round's lost (0.29 ns), so the
 round's setup margin (``ECO_ROUND_SETUP_MARGIN``) went from 0.05 to
 0.15 ns. No sign-off run was made on ``flow_e2r``.
+
+Base: ``flow_s8``
+-----------------
+
+The routed repair's changed nets routed with 121 violations in their
+first route, none after one clean pass, and two rounds of diodes (2 nets,
+then 1) routed clean. The sign-off run (``signoff run signoff/hme.toml -D
+flow=flow_s8 --record``) mended the clock-pin slew and lost setup and
+slews::
+
+    fail setup/func/slow_1p08V_125C: -0.20227 ns (at least 0), u_sequencer.g_context[2].u_context.ready$_SDFF_PN0_/Q
+         to u_sequencer.fma_c[14]$_DFF_P_/D; 9 of 28592 endpoints miss, by 0.5984 ns in all
+    fail slew/func/slow_1p08V_125C: 27 pins over; worst ANTENNA_737/A 1.406 ns (at most 1.2)
+    fail fanout/func/slow_1p08V_125C: 3 pins over; worst clkbuf_0_u_coupling.norton_g_clock/X 9 (at most 8)
+    SIGNOFF FAIL hme (not signed off): 26 passed; failed: clocks, electrical; open: slack
+
+(``clocks`` failed only because its pending row had nothing left to
+cover.)
+
+================================ ======================= =======================
+Sign-off figure                  ``flow_s7``             ``flow_s8``
+================================ ======================= =======================
+Setup, slow corner               -0.134 ns, 6 endpoints  -0.202 ns, 9 endpoints
+Setup TNS                        -0.54 ns                -0.60 ns
+Hold, fast / typical / slow      +0.081 / +0.151 /       +0.080 / +0.145 /
+                                 +0.235 ns               +0.230 ns
+Slew pins over 1.2 ns            0                       27 (worst 1.406 ns)
+Fanout over 8                    0                       3 clock buffers at 9
+Clock-pin slew, typical          169 ps on 5 pins        123 ps, none over
+Port register skew               0.211 ns                0.214 ns
+Antenna nets, router violations  0, 0                    0, 0
+Cell area                        1,876,636 um2           1,877,231 um2
+================================ ======================= =======================
+
+Three causes, read from the reports:
+
+- The 41 buffers that the slew repair put on the nets over the fanout
+  limit only through diodes were estimated short. Routed, the worst drives
+  the capture gates' ``SCE`` pins and their diodes at 1.41 ns. The same net
+  (``fanout65902``) read 1.65 ns after the ECO's first round on ``flow_s7``.
+- Each split clock net hangs a copy of its buffer on the buffer's input,
+  and three of those input nets already had 8 loads.
+- The setup repair's +0.031 ns on its estimates became -0.202 ns on the
+  context pick into ``u_sequencer.fma_c[14]``, the path that the ECO's
+  first round also lost most on.
+
+``flow_s7`` therefore stays the base of record, and the routed repair stays
+out of ``make layout``. Its setup margin is now 0.15 ns (commit
+``b9b4fdf``). A second routed repair on ``flow_s8`` was started and stopped
+before its repair ended, to leave the machine to the ECO; it has no result.
+The split's fanout and the held diode-fanout nets are open.
+
+ECO on ``flow_s7``: ``flow_e4`` and ``flow_e4b``
+------------------------------------------------
+
+The first round of ``flow_e4`` is the first whole ``make eco`` with the
+slew buffers. Its slew repair inserted 162 buffers in 223 nets and the slew
+buffer step 60 more, and its setup repair resized 6 cells, for +0.015 ns on
+its estimates: 0.32% of the base's 112,097 instances changed (222 added,
+142 resized), no hold repair was needed, and hold buffers stayed at 3.10%
+of cell area. Routed, its own report read -0.250 ns on 7 endpoints and 27
+pins over 0.8 ns (worst 1.68 ns on a fanout buffer of the slew repair), so
+the slew buffers took the routed slew misses from 89 (``flow_e2``) to 27.
+
+The second round (50 ps of margin) added 26 cells and resized 12, read
++0.072 ns on its estimates, and routed with 42 violations in its first
+route and none after one pass::
+
+    ECO after routing, on fresh extraction
+      setup at the slow corner  0.069 ns, 0 endpoints below zero
+      hold at the fast corner   0.060 ns, 0 endpoints below zero
+      hold at the typ  corner   0.130 ns, 0 endpoints below zero
+      hold at the slow corner   0.217 ns, 0 endpoints below zero
+      transitions               6 pins over their limit, worst slack -0.044 ns
+
+The sign-off run on ``flow_e4`` (``signoff run signoff/hme_eco.toml -D
+flow=flow_e4 -D base=flow_s7 --record``) was killed by the kernel's
+out-of-memory killer after 21 of its checks, while four other runs shared
+the machine, so it has no verdict and no record. The checks that finished
+passed except these::
+
+    FAIL  slack: nothing fails under the pending row hme_eco:slack: remove the row
+    fail slew/func/slow_1p08V_125C: 6 pins over; worst u_sequencer.g_context[7].u_context.u_gate_x.u_cell/SCE 0.844 ns (at most 0.8)
+    fail slew/func/typ_1p20V_25C: 179.36 ps (at most 150), u_fma.out_tag[6]$_DFF_P_/CLK; 5 of 13444 pins over
+
+Setup and hold at 60 ps therefore pass on the sign-off's own extraction,
+and the frozen cells pass. The six slow pins are the scan enables of
+clock gates, on a net that the round's estimate had kept under 0.72 ns.
+The clock-pin slew belongs to the base's tree, which the ECO may not move.
+``flow_e4b`` takes a third round (150 ps of margin) on a copy of
+``flow_e4``: 2 more slew buffers, +0.091 ns and no pin over 0.8 ns on its
+estimates.

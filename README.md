@@ -21,35 +21,29 @@ The [Arowana-HME integration notes](doc/integration.rst) are for the chip team t
 Neither revision is **signed off**. The base's run of record (flow folder
 `flow_s7`, `signoff run signoff/hme.toml -D flow=flow_s7 --record`) passes
 every check but two: setup misses by 0.134 ns on 6 endpoints and 5 clock
-pins see 169 ps against 150 ps at the typical corner (the run itself
-ended in `SIGNOFF FAIL` only because the pending rows for antennas and
-slews had nothing left to cover, and they are now removed). Antennas, slews,
+pins see 169 ps against 150 ps at the typical corner. Antennas, slews,
 hold, routing, DRC, LVS, port skew and IR drop pass, and every project
 check passes on that database. `flow_s7` took the placement, clock tree
 and global routes of `flow_s5` (scripts of commit `ab5c3ac`); the repair
 on the global routes, detailed routing, the route clean stage and the final
 step ran with the scripts of commits `c5a51dd` and `4a5b3da` (run record
-2026-12-26 full guides). A clean `make layout` now also places and builds
-the tree with the per-layer wire estimate, and that build has not been run.
+2026-12-26 full guides). A routed repair on it (`flow_s8`, run record
+2026-12-26 routed rounds) mended the clock-pin slew but lost setup
+(-0.202 ns) and left 27 slew pins and 3 clock buffers over their limits,
+so it is not the run of record and stays out of `make layout`.
 
-The ECO revision of record (`flow_e1`, `make eco` of commit `4a5b3da`,
-`signoff run signoff/hme_eco.toml -D flow=flow_e1 -D base=flow_s5a
---record`) was made on the previous base, `flow_s5a`, before `flow_s7`
-existed. It meets hold at 60 ps at every corner, its frozen cells and its
-changed share, and misses setup by 0.141 ns, the 0.8 ns transition limit
-on 168 pins and the clock-pin slew on 5 pins. An ECO on `flow_s7`
-(`flow_e2`, commit `615789f`) changed 0.27% of the instances and met hold
-at 60 ps, but routed to -0.274 ns of setup and 89 pins over 0.8 ns in a
-sign-off run of its timing, slew, antenna and frozen checks only; it has no
-full sign-off run and no hand-off views (run record 2026-12-26 full
-guides).
+A clean `make layout` of commit `fadfa88` in a fresh clone (`clean1`)
+reached GDS in 4 h 30 min at six threads on a shared machine, with no
+router violation. Its own final report reads -0.26 ns of setup (TNS
+-2.20 ns) and +0.06 ns of hold; it had no full sign-off run.
+
+ECO_STATUS_PLACEHOLDER
 
 CI passed on commit `5bb17c5` in a fresh clone with an empty HOME, in 30
 minutes while two routing runs shared the machine; the commits after it
-change the route clean stage's fallback, the ECO script (report names, an
-empty hold program, buffers on outputs that its slew repair passes over),
-documents and records, none of what CI runs. The RTL is frozen (see the plan, RTL freeze). Its files are
-unchanged since commit `04cbe8f`.
+change the routing, routed repair and ECO scripts, documents and records,
+none of what CI runs. The RTL is frozen (see the plan, RTL freeze). Its
+files are unchanged since commit `04cbe8f`.
 
 | Target | Goal | Base, `flow_s7` | ECO, `flow_e1` |
 |---|---|---|---|
