@@ -340,13 +340,19 @@ Review of the run of record
        estimate takes each layer's capacitance from a fit to the extracted
        wires (Metal5 2.28 times the kit flow's value), and hold is repaired
        to 150 ps before routing. A routed repair stage repairs on the
-       extracted wires, but made its trial databases worse once routed.
+       extracted wires, but made its trial databases worse once routed,
+       also with guide files. The ECO repairs in a second round on its own
+       extracted wires.
      - Run record 2026-12-26 full guides: -0.134 ns (6 endpoints) in
        sign-off on ``flow_s7``, against -0.456 ns on ``flow_s5a`` and
        -0.765 ns on ``flow_s4``. The 20 worst hold endpoints agree within
        0.08 ns; the 20 worst extracted setup endpoints lie -0.22 to
        +0.46 ns from the estimate (8 within 0.1 ns), and the estimate's own
        worst endpoints read 0.14 to 0.76 ns better extracted. Not fixed.
+       Run record 2026-12-26 routed rounds: the routed repair on
+       ``flow_s7`` read +0.031 ns on its estimates and -0.202 ns routed
+       (``flow_s8``); the ECO's second round on ``flow_s7`` took setup at
+       60 ps from -0.250 ns to +0.069 ns routed (``flow_e4``).
    * - C4
      - Detailed routing was stopped after ten rounds and never converged.
      - serious

@@ -190,3 +190,28 @@ The clock-pin slew belongs to the base's tree, which the ECO may not move.
 ``flow_e4b`` takes a third round (150 ps of margin) on a copy of
 ``flow_e4``: 2 more slew buffers, +0.091 ns and no pin over 0.8 ns on its
 estimates.
+
+Clean ``make layout``: ``clean1``
+---------------------------------
+
+``make layout`` of commit ``fadfa88`` ran in a fresh clone from synthesis
+to GDS in 4 h 30 min at six threads, with three other runs on the machine:
+synthesis 3 min, global placement 5 min, the tree 13 min, global routing
+10 min, detailed routing 2 h 1 min. The repair on the global routes went
+from -1.77 to -0.61 ns (``flow_s7``: -1.15 to -0.31 ns), detailed routing
+and the route clean stage left no violation, and the diodes took two rounds
+(211 and 8 nets). A sign-off run of timing, slews, antennas and clocks only
+(``signoff run signoff/hme.toml --only
+antenna,parasitics,slack,clocks,electrical``) read::
+
+    fail nets: 1 nets break an antenna rule: u_sequencer.g_context[0].u_context.param0_word[15] on Metal2 ... (ratio 204.90, at most 200.00)
+    fail slew/func/slow_1p08V_125C: 4 pins over; worst _225087_/B1 1.253 ns (at most 1.2)
+    fail setup/func/slow_1p08V_125C: -0.25876 ns (at least 0), u_sequencer.g_context[7].u_context.operation[24]$_DFFE_PP_/Q
+         to u_sequencer.fma_a[19]$_DFF_P_/D; 22 of 28589 endpoints miss, by 2.199 ns in all
+    fail slew/func/typ_1p20V_25C: 238.87 ps (at most 150), u_fma.stage2_tag[2]$_DFF_P_/CLK; 21 of 13444 pins over
+
+So the flow rebuilds the design from its committed files, and the clean
+build is worse than the run of record on every open item: its placement
+and tree differ from those of ``flow_s5``, which ``flow_s7`` reused, and
+the context pick is again the worst path. Checks left out of that run
+(bench, DRC, LVS and the rest) were not run on ``clean1``.

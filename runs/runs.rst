@@ -321,3 +321,35 @@ record says otherwise. A dash means that the stage did not produce the figure.
      - 0
      - 0 after three clean passes, the diodes and one more pass
      - 0.27% changed (162 added, 142 resized); 89 pins over 0.8 ns; 0 antenna nets
+   * - `2026-12-26-routed-rounds <2026-12-26-routed-rounds.rst>`_, routed repair with guide files on ``flow_s7`` (``flow_s8``)
+     - GDS and full sign-off run, failing on slews and fanout
+     - -0.202 (slow, extracted); +0.031 on the repair's estimates
+     - -0.60
+     - +0.080 (fast), +0.145 (typical), +0.230 (slow)
+     - 0
+     - 0 after one clean pass and two rounds of diodes
+     - 1,877,231 um2 of cells; 27 slew pins over 1.2 ns; 3 clock buffers at fanout 9; clock-pin slew 123 ps
+   * - `2026-12-26-routed-rounds <2026-12-26-routed-rounds.rst>`_, second ECO round on ``flow_e2`` (``flow_e2r``)
+     - GDS, no sign-off run
+     - -0.047 (slow, the ECO's report on fresh extraction); +0.063 on the round's estimates
+     - -
+     - +0.060 (fast), +0.125 (typical), +0.206 (slow) at 60 ps
+     - 0
+     - 0 after three clean passes and one diode
+     - 45 added and 20 resized in the round; 0 pins over 0.8 ns
+   * - `2026-12-26-routed-rounds <2026-12-26-routed-rounds.rst>`_, ECO of commit ``fadfa88`` and a second round on ``flow_s7`` (``flow_e4``)
+     - GDS; sign-off run killed by the out-of-memory killer after 21 checks
+     - +0.069 (slow, the ECO's report on fresh extraction), setup passed in the sign-off; -0.250 after the first round
+     - -
+     - +0.060 (fast), +0.130 (typical), +0.217 (slow) at 60 ps
+     - 0
+     - 0 after one clean pass
+     - about 0.36% changed over both rounds (248 added, 154 resized); 6 pins over 0.8 ns (worst 0.844 ns); clock-pin slew 179 ps
+   * - `2026-12-26-routed-rounds <2026-12-26-routed-rounds.rst>`_, clean ``make layout`` of commit ``fadfa88`` (``clean1``)
+     - GDS in 4 h 30 min at six threads; a sign-off run of timing, slews, antennas and clocks only
+     - -0.259 (slow, extracted, 22 endpoints); -0.61 after the repair on the global routes
+     - -2.20
+     - +0.056 (fast), +0.105 (typical), +0.184 (slow)
+     - 0
+     - 0 after two rounds of diodes (211 and 8 nets)
+     - 1 antenna net (ratio 204.9); 4 slew pins over 1.2 ns; clock-pin slew 239 ps on 21 pins

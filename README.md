@@ -96,14 +96,20 @@ Open:
 - The global-route estimate still differs from the extraction by up to
   0.46 ns on the worst setup endpoints, so the repair before routing
   cannot close the last of it alone.
-- 5 clock pins over 150 ps at the typical corner, on leaf nets of the tree
-  builder that join registers far apart.
-- The ECO revision misses setup by 0.141 ns and leaves 168 pins over
-  0.8 ns, mostly flop outputs that its slew repair did not buffer, and it
-  was made on the previous base.
-- The routed repair (`make route-repair`) is not part of `make layout`;
-  its own first route does not yet use the guide files.
-- `make signoff` has not been run from a clean checkout, so no release run
+- 5 clock pins over 150 ps at the typical corner in the base, on a leaf
+  net whose buffer lies 650 um from its registers. The routed repair moves
+  such buffers (123 ps on `flow_s8`), but that run lost setup and slews.
+- The routed repair (`make route-repair`) is not part of `make layout`. On
+  `flow_s8` its new buffers on the nets that pass the fanout limit only
+  through diodes routed to 1.41 ns of slew, its clock splits left three
+  parent buffers at a fanout of 9, and its setup repair lost 0.23 ns
+  between its estimates and the routed wires. Inside the tool, its timing
+  repair stops with signal 11 unless a slew repair has changed the netlist
+  first; the cause was not found.
+- ECO_OPEN_PLACEHOLDER
+- A clean `make layout` is worse than the run of record (setup -0.259 ns on
+  22 endpoints, 1 antenna net, 4 slew pins, 21 clock pins over 150 ps), and
+  `make signoff` has not been run from a clean checkout, so no release run
   exists.
 - Three mutants survive; the bench record gives the argument for each.
 - The design is about 2.5 times the planned cell count; the locked limits
