@@ -187,6 +187,16 @@ Setup and hold at 60 ps therefore pass on the sign-off's own extraction,
 and the frozen cells pass. The six slow pins are the scan enables of
 clock gates, on a net that the round's estimate had kept under 0.72 ns.
 The clock-pin slew belongs to the base's tree, which the ECO may not move.
+``make eco-checks`` against ``flow_s7`` passed on ``flow_e4``::
+
+    changed share                                  0.37%                              4%
+    hold buffers in the ECO                        3567, 3.10% of cell area           10%
+    ECO CHANGES PASS: 9 checks
+    SCAN SHIFT PASS
+
+It counts 266 added cells (the diodes of the routing among them) and 149
+resized, none moved, and no macro, flop, port or clock tree cell changed.
+
 ``flow_e4b`` takes a third round (150 ps of margin) on a copy of
 ``flow_e4``: 2 more slew buffers, +0.091 ns and no pin over 0.8 ns on its
 estimates.

@@ -344,7 +344,7 @@ record says otherwise. A dash means that the stage did not produce the figure.
      - +0.060 (fast), +0.130 (typical), +0.217 (slow) at 60 ps
      - 0
      - 0 after one clean pass
-     - about 0.36% changed over both rounds (248 added, 154 resized); 6 pins over 0.8 ns (worst 0.844 ns); clock-pin slew 179 ps
+     - 0.37% changed in ``make eco-checks`` (266 added with the diodes, 149 resized); 6 pins over 0.8 ns (worst 0.844 ns); clock-pin slew 179 ps
    * - `2026-12-26-routed-rounds <2026-12-26-routed-rounds.rst>`_, clean ``make layout`` of commit ``fadfa88`` (``clean1``)
      - GDS in 4 h 30 min at six threads; a sign-off run of timing, slews, antennas and clocks only
      - -0.259 (slow, extracted, 22 endpoints); -0.61 after the repair on the global routes
