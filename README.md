@@ -54,11 +54,11 @@ The ECO revision with a full sign-off run and hand-off views is still
 guides), which fails on setup (-0.141 ns), 168 pins over 0.8 ns and the
 clock-pin slew.
 
-CI passed on commit `5bb17c5` in a fresh clone with an empty HOME, in 30
-minutes while two routing runs shared the machine; the commits after it
-change the routing, routed repair and ECO scripts, documents and records,
-none of what CI runs. The RTL is frozen (see the plan, RTL freeze). Its
-files are unchanged since commit `04cbe8f`.
+CI passed on commit `2805786` in a fresh clone with an empty HOME, in 23
+minutes while an ECO round and two check runs shared the machine; the
+commits after it change documents, records and `signoff/pending`, none of
+what CI runs. The RTL is frozen (see the plan, RTL freeze). Its files are
+unchanged since commit `04cbe8f`.
 
 | Target | Goal | Base, `flow_s7` | ECO, `flow_e4` |
 |---|---|---|---|
