@@ -103,8 +103,9 @@ overflow, the repair on the global routes, detailed routing to no
 violation, antennas and slews on the base, hold at every corner in both
 revisions, the flow stages through GDS (with the project's own final
 step), rerouting on a routed database without detours (guide files), the
-hand-off views with their read-back check, the integration notes, and the
-ECO stage with its hold program, change check and sign-off run.
+hand-off views with their read-back check, the integration notes, the
+ECO stage with its hold program, change check and sign-off run, and the
+ECO's second round on its own extracted wires, which closes its setup.
 
 Open:
 - Setup misses by 0.134 ns on 6 endpoints of the base, the context pick
