@@ -867,7 +867,13 @@ three sessions as the ECO's changes (see ECO revision), into
 views from it. Before the guide files, three trials met their targets on
 their own estimates and left the routed database worse than the one that
 they started from (run record 2026-12-26 routed repair), because the
-changed nets took their global routes alone and detoured.
+changed nets took their global routes alone and detoured. With the guide
+files it still did so on ``flow_s7`` (``flow_s8``, run record 2026-12-26
+routed rounds): +0.031 ns of setup on its estimates became -0.202 ns
+routed, its buffers on the diode-fanout nets routed to 1.41 ns of slew,
+and its clock splits left three parent buffers at a fanout of 9. It
+therefore stays out of ``make layout``, and its setup margin is now
+0.15 ns.
 
 The same stage mends the clock nets whose register pins see more than
 0.19 ns of transition at the slow corner, which is about the sign-off's
