@@ -187,6 +187,10 @@ Setup and hold at 60 ps therefore pass on the sign-off's own extraction,
 and the frozen cells pass. The six slow pins are the scan enables of
 clock gates, on a net that the round's estimate had kept under 0.72 ns.
 The clock-pin slew belongs to the base's tree, which the ECO may not move.
+.. image:: images/eco_rounds.png
+   :width: 420
+   :alt: GDS of the ECO flow_e4 on the L-shaped die of flow_s7
+
 ``make eco-checks`` against ``flow_s7`` passed on ``flow_e4``::
 
     changed share                                  0.37%                              4%
