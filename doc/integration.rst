@@ -308,10 +308,9 @@ Item                   Base (``hme``)                  ECO revision (``hme_eco``
 ====================== =============================== ===============================
 Hold uncertainty       40 ps                           60 ps
 Transition limit       1.2 ns                          0.8 ns
-Sign-off               open on setup and clock-pin     setup and hold passing,
-                       slew (``flow_s7``)              slews and clock-pin slew
-                                                       failing (``flow_e4``, run
-                                                       incomplete)
+Sign-off               open on setup and clock-pin     open on clock-pin slew in a
+                       slew (``flow_s7``)              run of timing, slews and
+                                                       frozen cells (``flow_e4b``)
 ====================== =============================== ===============================
 
 The constraints of the ECO revision carry the 60 ps and 0.8 ns that the
@@ -323,14 +322,13 @@ specification.
 On the base of record no endpoint misses hold at 40 ps or at 60 ps (``make
 hold-margin``, worst +0.030 and +0.010 ns), and its ECO's repair counted
 276 pins over 0.8 ns of transition at the slow corner before it started.
-The ECO is now made in two rounds on the base of record (``flow_e4``,
-run record 2026-12-26 routed rounds). It changed 0.37% of the instances
-(266 added with the routing's diodes and 149 resized, no macro, flop, port
-or clock tree cell), its hold buffers are 3.10% of the cell area, and it
-meets setup and hold at 60 ps at every corner. Its sign-off run stopped
-before its verdict and it has no hand-off views yet, so the views of the
-ECO revision are still those of ``flow_e1``, made on the previous base
-(``flow_s5a``).
+The ECO is now made in rounds on the base of record (``flow_e4b``, run
+record 2026-12-26 routed rounds). It changed 0.38% of the instances (274
+added with the routing's diodes and 157 resized, no macro, flop, port or
+clock tree cell), its hold buffers are 3.10% of the cell area, and it
+meets setup, hold at 60 ps at every corner and the 0.8 ns transition limit.
+It has no hand-off views yet, so the views of the ECO revision are still
+those of ``flow_e1``, made on the previous base (``flow_s5a``).
 
 Open items
 ----------
@@ -338,11 +336,11 @@ Open items
 The base is not signed off. Its sign-off run of record passes every check
 but setup and clock-pin slew, among them routing, DRC, LVS, antennas,
 slews, port skew, IR drop and hold at every corner. The ECO revision's
-latest run also misses its transition limit on 6 pins. These items stay open, as listed in
+latest run misses only the base's clock-pin slew. These items stay open, as listed in
 ``signoff/pending``.
 
 ================ ============================== ==============================
-Item             Base, ``flow_s7``              ECO revision, ``flow_e4``
+Item             Base, ``flow_s7``              ECO revision, ``flow_e4b``
 ================ ============================== ==============================
 Setup            -0.134 ns at the slow corner   passes at the slow corner
                  on 6 endpoints (TNS -0.54 ns),
@@ -351,8 +349,7 @@ Setup            -0.134 ns at the slow corner   passes at the slow corner
 Clock-pin slew   169 ps against 150 ps at the   179 ps on 5 pins, on the
                  typical corner on 5 of 13,444  base's tree
                  clock pins
-Slews            none over 1.2 ns               6 pins over 0.8 ns at the
-                                                slow corner (worst 0.844 ns)
+Slews            none over 1.2 ns               none over 0.8 ns
 ================ ============================== ==============================
 
 All of these lie inside the block, and the Liberty views model only the

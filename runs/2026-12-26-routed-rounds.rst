@@ -229,3 +229,47 @@ build is worse than the run of record on every open item: its placement
 and tree differ from those of ``flow_s5``, which ``flow_s7`` reused, and
 the context pick is again the worst path. Checks left out of that run
 (bench, DRC, LVS and the rest) were not run on ``clean1``.
+
+Routed with one clean pass and one diode, the third round read +0.074 ns
+of setup and no pin over 0.8 ns on the ECO's own report. A sign-off run of
+timing, slews, antennas, parasitics, clocks and frozen cells only
+(``signoff run signoff/hme_eco.toml -D flow=flow_e4b -D base=flow_s7
+--only antenna,parasitics,slack,clocks,electrical,frozen``) read::
+
+    PASS  antenna      1 of 1 items passed
+    PASS  frozen       5 of 5 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        39 of 39 items passed
+    OPEN  clocks       14 of 16 items passed
+            fail slew/func/typ_1p20V_25C: 179.35 ps (at most 150), u_fma.out_tag[6]$_DFF_P_/CLK; 5 of 13444 pins over
+
+================================ ======================= =======================
+ECO figure (60 ps, 0.8 ns)       ``flow_e4``, two rounds ``flow_e4b``, three
+================================ ======================= =======================
+Setup, slow corner               +0.069 ns (ECO report)  +0.074 ns (sign-off)
+Hold, fast / typical / slow      +0.060 / +0.130 /       +0.061 / +0.129 /
+                                 +0.217 ns               +0.217 ns
+Pins over 0.8 ns                 6 (worst 0.844 ns)      0
+Clock-pin slew, typical          179 ps on 5 pins        179 ps on 5 pins
+``make eco-checks``              0.37% (266 added, 149   0.38% (274 added, 157
+                                 resized)                resized)
+Sign-off frozen count            -                       255 added, 157 resized,
+                                                         64 moved (0.42%)
+Hold buffers, base and ECO       3.10% and 3.10%         3.10% and 3.10%
+================================ ======================= =======================
+
+``make eco-checks`` passed on ``flow_e4b`` (9 checks, scan shift through
+all chains). The sign-off counts 64 moved cells that the project's check
+does not, as on ``flow_e1``. The only open item of the ECO revision is the
+base's clock-pin slew. The checks left out of that run (bench, DRC, LVS,
+equivalence, IR drop and the rest) were not run on ``flow_e4b``, and it
+has no hand-off views yet.
+
+Not done
+--------
+
+- A full ECO sign-off run, ``make handoff-eco`` and a three-round ``make
+  eco`` from the start: ``flow_e4b`` is the first round of ``fadfa88`` and
+  two rounds run one by one.
+- The base's setup and clock-pin slew, and the routed repair's faults
+  listed above.

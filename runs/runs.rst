@@ -353,3 +353,11 @@ record says otherwise. A dash means that the stage did not produce the figure.
      - 0
      - 0 after two rounds of diodes (211 and 8 nets)
      - 1 antenna net (ratio 204.9); 4 slew pins over 1.2 ns; clock-pin slew 239 ps on 21 pins
+   * - `2026-12-26-routed-rounds <2026-12-26-routed-rounds.rst>`_, third ECO round on ``flow_e4`` (``flow_e4b``)
+     - GDS and a sign-off run of timing, slews, antennas, clocks and frozen cells only
+     - +0.074 (slow, extracted, 60 ps and 0.8 ns)
+     - 0
+     - +0.061 (fast), +0.129 (typical), +0.217 (slow) at 60 ps
+     - 0
+     - 0 after one clean pass and one diode
+     - 0.38% changed in ``make eco-checks`` (274 added, 157 resized); 0 pins over 0.8 ns; clock-pin slew 179 ps

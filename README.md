@@ -37,7 +37,7 @@ reached GDS in 4 h 30 min at six threads on a shared machine, with no
 router violation. Its own final report reads -0.26 ns of setup (TNS
 -2.20 ns) and +0.06 ns of hold; it had no full sign-off run.
 
-The ECO revision is now made on the base of record in two rounds: `make
+The ECO revision is now made on the base of record in rounds: `make
 eco` repairs the routed base, and a second round repairs the routed ECO on
 its own extracted wires (run record 2026-12-26 routed rounds). On `flow_s7`
 (`flow_e4`: first round of commit `fadfa88`, second round of commit
@@ -48,8 +48,15 @@ of the instances changed (`make eco-checks`: 266 added with the diodes,
 149 resized, no macro, flop, port or clock tree cell). Its sign-off run was
 killed by the out-of-memory killer after 21 of its checks; setup, hold and
 the frozen cells had passed, and the slews and the base's clock-pin slew
-(179 ps) had not. It has no verdict and no hand-off views. ECO_E4B_PLACEHOLDER
-The ECO revision with a full sign-off run and hand-off views is still
+(179 ps) had not. It has no verdict and no hand-off views.
+
+A third round on a copy (`flow_e4b`, commit `071fb97`) took the last 6
+pins under 0.8 ns. A sign-off run of its timing, slews, antennas, clocks and
+frozen cells passed all of them (setup +0.074 ns, hold +0.061 ns at the
+fast corner at 60 ps, no pin over 0.8 ns, frozen cells kept) except the
+base's clock-pin slew, and `make eco-checks` passes (0.38% changed, hold
+buffers 3.10%). Its bench, DRC, LVS and the other checks were not run, and
+it has no hand-off views yet. The ECO revision with a full sign-off run and hand-off views is still
 `flow_e1`, made on the previous base `flow_s5a` (run record 2026-12-26 full
 guides), which fails on setup (-0.141 ns), 168 pins over 0.8 ns and the
 clock-pin slew.
@@ -60,39 +67,39 @@ commits after it change documents, records and `signoff/pending`, none of
 what CI runs. The RTL is frozen (see the plan, RTL freeze). Its files are
 unchanged since commit `04cbe8f`.
 
-| Target | Goal | Base, `flow_s7` | ECO, `flow_e4` |
+| Target | Goal | Base, `flow_s7` | ECO, `flow_e4b` |
 |---|---|---|---|
-| Limbs per step (workload) | 32 | 32 | bench check passed |
-| Strobe to last Norton beat | at most 1,350 cycles | 1,348 | bench check passed |
-| Bench runs | 12 pass | 12 pass | pass |
+| Limbs per step (workload) | 32 | 32 | not run |
+| Strobe to last Norton beat | at most 1,350 cycles | 1,348 | not run |
+| Bench runs | 12 pass | 12 pass | not run |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20 | - |
-| Line and branch coverage | 90% | 99.86% and 99.67% | coverage check passed |
-| Gate-level bench, equivalence, RTL match | pass | pass | equivalence passed; gate-level bench not run |
+| Line and branch coverage | 90% | 99.86% and 99.67% | not run |
+| Gate-level bench, equivalence, RTL match | pass | pass | not run |
 | Control outputs known after reset (Icarus) | no X or Z | pass, 17 checks (`make project-checks`) | - |
 | Starting utilization over the L | 52% | 52.3% (`runs/2026-12-24-channel-mouths.rst`) | same outline |
 | Die area | at most 5,255,200 um2 | 5,255,189 um2 | 5,255,189 um2 |
-| Cells | about 32,000 planned | 79,493 logic cells at 11 contexts, 112,084 placed | 266 added to the base's 112,097 (`make eco-checks`) |
+| Cells | about 32,000 planned | 79,493 logic cells at 11 contexts, 112,084 placed | 274 added to the base's 112,097 (`make eco-checks`) |
 | Routing, DRC, LVS | clean | pass, 0 router violations | 0 router violations; DRC and LVS not run |
 | Antennas | clean | 0 nets | 0 nets |
-| Setup, slow corner, extracted | met | -0.134 ns (6 endpoints, TNS -0.54 ns) | passed (+0.069 ns on the ECO's report) |
-| Hold, extracted | met at fast, typical and slow with 40 ps (base) or 60 ps (ECO) | +0.081, +0.151 and +0.235 ns | passed; +0.060, +0.130 and +0.217 ns on the ECO's report |
+| Setup, slow corner, extracted | met | -0.134 ns (6 endpoints, TNS -0.54 ns) | +0.074 ns |
+| Hold, extracted | met at fast, typical and slow with 40 ps (base) or 60 ps (ECO) | +0.081, +0.151 and +0.235 ns | +0.061, +0.129 and +0.217 ns |
 | Register clock skew, slow corner | 0.3 ns from the mean (plan), at most 1% outside | 16 of 13,327 outside, insertion 2.985 to 3.677 ns (`make clock-skew`) | tree unchanged |
-| Port register skew, slow corner | 0.5 ns | 0.211 ns | passed |
-| Clock-pin slew, typical corner | 150 ps | 169 ps on 5 pins | 179 ps on 5 pins |
-| Slew, slow corner | 1.2 ns (base), 0.8 ns (ECO) | 0 pins over | 6 pins over (worst 0.844 ns) |
+| Port register skew, slow corner | 0.5 ns | 0.211 ns | 0.211 ns |
+| Clock-pin slew, typical corner | 150 ps | 169 ps on 5 pins | 179 ps on 5 pins (base's tree) |
+| Slew, slow corner | 1.2 ns (base), 0.8 ns (ECO) | 0 pins over | 0 pins over |
 | Hold endpoints at 40 ps and at 60 ps | fit the ECO's 4% | 0 and 0 (worst +0.030 and +0.010 ns, `make hold-margin`) | - |
 | Hold buffers | at most 10% of cell area | 3.10% (`make check-hold-share`) | 3.10% (`make eco-checks`) |
-| Instances changed by the ECO | at most 4% | - | 0.37% in `make eco-checks` (266 added with the diodes, 149 resized, none moved); first round 222 added and 142 resized, second round 26 and 12 |
+| Instances changed by the ECO | at most 4% | - | 0.38% in `make eco-checks` (274 added with the diodes, 157 resized, none moved); 0.42% in the sign-off, which also counts 64 moved cells |
 | Static IR drop | 3% per rail | 0.069% | not run |
 | Power, workload activity | none set | 30.2 mW (clock 13.4 mW) | not run |
 
 Figures are from the sign-off runs named above unless the row names a
 project check; the project checks ran on `flow_s7` with the scripts of
-commit `4a5b3da`, and `make eco-checks` on `flow_e4` with those of commit
-`071fb97`. The ECO's column comes from its killed sign-off run, its own
-report on fresh extraction and `make eco-checks`. Its first round took
-2 h 24 min at six threads and its second 1 h 14 min at four, with other
-runs on the machine.
+commit `4a5b3da`, and `make eco-checks` on `flow_e4b` with those of commit
+`3dfc9b5`. The ECO's column comes from the sign-off run of its timing,
+slews, antennas, clocks and frozen cells (`--only`) and `make eco-checks`.
+Its first round took 2 h 24 min at six threads, its second 1 h 14 min and
+its third 1 h 43 min at four, with other runs on the machine.
 
 Closed: the specification and interface guide, the bit-accurate reference
 model, full-size RTL of every unit, the bench with its workload figures,
@@ -125,10 +132,10 @@ Open:
   between its estimates and the routed wires. Inside the tool, its timing
   repair stops with signal 11 unless a slew repair has changed the netlist
   first; the cause was not found.
-- The ECO revision has no complete sign-off run on the base of record. On
-  `flow_e4` 6 pins stay over 0.8 ns after two rounds, and the clock-pin
-  slew of the base's tree cannot be mended by an ECO that keeps the tree
-  in place.
+- The ECO revision has no complete sign-off run and no hand-off views on
+  the base of record. Its three rounds on `flow_s7` (`flow_e4b`) were run
+  one by one and not yet as one `make eco`, and the clock-pin slew of the
+  base's tree cannot be mended by an ECO that keeps the tree in place.
 - A clean `make layout` is worse than the run of record (setup -0.259 ns on
   22 endpoints, 1 antenna net, 4 slew pins, 21 clock pins over 150 ps), and
   `make signoff` has not been run from a clean checkout, so no release run
