@@ -10,7 +10,7 @@ repair_design -slew_margin $::env(HME_ECO_SLEW_MARGIN) -verbose
 # Buffer the outputs that the slew repair passed over, then repair their new nets
 # The limit is the ECO's 0.8 ns transition, as in its constraints, with the same margin. On the final
 # database of flow_e1 this took 168 pins over the limit to 11 with 80 buffers.
-source $::env(HME_ROOT)/eco/slew_buffers.tcl
+source $::env(HME_ROOT)/flow/slew_buffers.tcl
 set slew_limit [expr {0.8 * (1.0 - $::env(HME_ECO_SLEW_MARGIN) / 100.0)}]
 set slew_buffers [buffer_slow_outputs $block $slew_limit sg13g2_buf_4]
 puts "ECO: [llength $slew_buffers] buffers on outputs over [format %.2f $slew_limit] ns that the slew repair passed over"

@@ -9,7 +9,7 @@ repair_design -slew_margin $::env(HME_ECO_SLEW_MARGIN) -verbose
 
 # Buffer the outputs that the slew repair passed over, as in the first round
 # On flow_e2 the slew repair left 57 pins over 0.8 ns after this round's repair_design.
-source $::env(HME_ROOT)/eco/slew_buffers.tcl
+source $::env(HME_ROOT)/flow/slew_buffers.tcl
 set slew_limit [expr {0.8 * (1.0 - $::env(HME_ECO_SLEW_MARGIN) / 100.0)}]
 set slew_buffers [buffer_slow_outputs $block $slew_limit sg13g2_buf_4 eco_round_slew]
 puts "ECO: [llength $slew_buffers] buffers on outputs over [format %.2f $slew_limit] ns that the slew repair passed over"

@@ -5,6 +5,7 @@
 # A copy of the buffer on the same input takes the half of the loads on its side, so every sink keeps
 # the same number of stages. Passes repeat until no buffer is over the limit, since a net can carry more
 # than twice the limit after the port flops' buffers, and each copy adds a load to the net above it.
+# Antenna diodes on a routed clock net are not counted, as the sign-off does not count them.
 # Returns the names of the nets whose pins changed.
 proc split_clock_fanout {limit} {
   set touched {}
@@ -34,7 +35,7 @@ proc split_clock_fanout_pass {limit} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
-      } elseif {[$iterm isInputSignal]} {
+      } elseif {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
         lappend loads $iterm
       }
     }

@@ -87,12 +87,20 @@ route-clean:
 
 # Repair slews, setup and hold on the extracted routed wires, route the changed nets, and clean the result
 # Extraction runs in a session of its own, since it rewrites the database's wires in memory. The repair
-# writes its database with the changed nets open (5_6_repair_open), and they are routed with the guides of
-# one global route of every net, as in the ECO. make finish FINISH_FROM=5_7_clean takes its result.
+# writes its database with the changed nets open ($(ROUTE_REPAIR_STEM)_repair_open), and they are routed with
+# the guides of one global route of every net, as in the ECO. A round takes the clean database
+# $(ROUTE_REPAIR_FROM) and writes $(ROUTE_REPAIR_TO)_clean, so a second round reads the first round's own
+# extracted wires, for example make route-repair ROUTE_REPAIR_FROM=5_7_clean ROUTE_REPAIR_STEM=5_8
+# ROUTE_REPAIR_TO=5_9. make finish FINISH_FROM=<to>_clean takes the result.
+ROUTE_REPAIR_FROM ?= 5_5_clean
+ROUTE_REPAIR_STEM ?= 5_6
+ROUTE_REPAIR_TO ?= 5_7
+ROUTE_REPAIR_MAKE = ROUTE_REPAIR_FROM=$(ROUTE_REPAIR_FROM) ROUTE_REPAIR_STEM=$(ROUTE_REPAIR_STEM) $(FLOW_MAKE)
 route-repair:
-	rm -f $(FLOW_RESULTS)/5_6_* $(FLOW_WORK)/reports/ihp-sg13g2/hme/$(HME_RTL)/5_6_*
-	ROUTE_EXTRACT_FROM=5_5_clean ROUTE_EXTRACT_TO=5_6_routed $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_6_extract
-	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_6_repair
+	test -s $(FLOW_RESULTS)/$(ROUTE_REPAIR_FROM).odb
+	rm -f $(FLOW_RESULTS)/$(ROUTE_REPAIR_STEM)_* $(FLOW_WORK)/reports/ihp-sg13g2/hme/$(HME_RTL)/$(ROUTE_REPAIR_STEM)_*
+	ROUTE_EXTRACT_FROM=$(ROUTE_REPAIR_FROM) ROUTE_EXTRACT_TO=$(ROUTE_REPAIR_STEM)_routed $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=$(ROUTE_REPAIR_STEM)_extract
+	$(ROUTE_REPAIR_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=$(ROUTE_REPAIR_STEM)_repair
 	$(MAKE) --no-print-directory route-repair-route
 
 # Route the routed repair's open nets and clean the result
@@ -101,12 +109,13 @@ route-repair:
 ROUTE_REPAIR_END_ITERATION := $(shell sed -n 's/^export ROUTE_REPAIR_END_ITERATION = //p' $(FLOW_CONFIG))
 route-repair-route:
 	test -n "$(ROUTE_REPAIR_END_ITERATION)"
-	test -s $(FLOW_RESULTS)/5_6_repair_open.odb
-	rm -f $(FLOW_RESULTS)/5_6_repair.* $(FLOW_RESULTS)/5_6_repair_routed.*
-	ROUTE_CLEAN_STEP=guides ROUTE_GUIDES_FROM=5_6_repair_open $(ROUTE_CLEAN) RUN_LOG_NAME_STEM=5_6_repair_guides
-	ROUTE_CLEAN_STEP=route_open ROUTE_OPEN_FROM=5_6_repair_open ROUTE_OPEN_TO=5_6_repair ROUTE_OPEN_NAME=5_6_repair \
-	  $(ROUTE_CLEAN) REPAIR_ROUTE_END_ITERATION=$(ROUTE_REPAIR_END_ITERATION) RUN_LOG_NAME_STEM=5_6_repair_route
-	$(call route_clean_steps,5_6_repair,5_7,$(ROUTE_CLEAN),$(FLOW_RESULTS),5_6_repair_open)
+	test -s $(FLOW_RESULTS)/$(ROUTE_REPAIR_STEM)_repair_open.odb
+	rm -f $(FLOW_RESULTS)/$(ROUTE_REPAIR_STEM)_repair.* $(FLOW_RESULTS)/$(ROUTE_REPAIR_STEM)_repair_routed.*
+	ROUTE_CLEAN_STEP=guides ROUTE_GUIDES_FROM=$(ROUTE_REPAIR_STEM)_repair_open $(ROUTE_CLEAN) RUN_LOG_NAME_STEM=$(ROUTE_REPAIR_STEM)_repair_guides
+	ROUTE_CLEAN_STEP=route_open ROUTE_OPEN_FROM=$(ROUTE_REPAIR_STEM)_repair_open ROUTE_OPEN_TO=$(ROUTE_REPAIR_STEM)_repair \
+	  ROUTE_OPEN_NAME=$(ROUTE_REPAIR_STEM)_repair $(ROUTE_CLEAN) REPAIR_ROUTE_END_ITERATION=$(ROUTE_REPAIR_END_ITERATION) \
+	  RUN_LOG_NAME_STEM=$(ROUTE_REPAIR_STEM)_repair_route
+	$(call route_clean_steps,$(ROUTE_REPAIR_STEM)_repair,$(ROUTE_REPAIR_TO),$(ROUTE_CLEAN),$(FLOW_RESULTS),$(ROUTE_REPAIR_STEM)_repair_open)
 
 # The project's final step writes the views, since the flow's own stops on the notch
 FINISH_FROM ?= 5_5_clean

@@ -3,7 +3,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 # The routed constraints were written from the project's own with the tree built.
 # They are not read again, since OpenSTA fails once an input delay with a reference pin is replaced.
-load_design 5_5_clean.odb 5_5_clean.sdc
+set from $::env(ROUTE_REPAIR_FROM)
+set stem $::env(ROUTE_REPAIR_STEM)
+load_design $from.odb $from.sdc
 set block [ord::get_db_block]
 source $::env(HME_ROOT)/flow/reroute.tcl
 
@@ -29,7 +31,7 @@ set before [cell_states $block]
 # (RSZ-0074, GRT-0703).
 estimate_parasitics -placement
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_6_routed_$corner.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_routed_$corner.spef
 }
 
 proc report_figures {label} {
@@ -76,6 +78,19 @@ foreach net [$block getNets] {
 # stopped the session on flow_s7 at its first move (signal 11 in GlobalRouter::addDirtyNet). It ran
 # through after a slew repair that had changed the netlist.
 repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -verbose
+
+# Buffer the outputs that the slew repair passed over
+# On flow_s8 the slew repair of the next round would see the 27 diode pins at up to 1.41 ns that its first
+# round's buffers drove. The ECO met the same with these buffers.
+source $::env(HME_ROOT)/flow/slew_buffers.tcl
+set slew_limit [expr {1.2 * (1.0 - $::env(ROUTE_REPAIR_SLEW_MARGIN) / 100.0)}]
+set slew_buffers [buffer_slow_outputs $block $slew_limit sg13g2_buf_4 slew_$stem]
+puts "Routed repair: [llength $slew_buffers] buffers on outputs over [format %.2f $slew_limit] ns that the slew repair passed over"
+if {[llength $slew_buffers] > 0} {
+  repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -verbose
+}
+
+# Repair setup and hold
 repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -repair_tns 100 \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -setup_margin 0.0 -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) -verbose
@@ -133,6 +148,10 @@ foreach entry $slow_clock_nets {
     $name [llength $far] [llength $loads] $worst]
   lappend clock_nets {*}[split_clock_net $block $net $far]
 }
+
+# Split again the buffers that the copies took over the fanout limit
+# Each copy hangs on its buffer's input, and on flow_s8 three of those nets then had 9 loads.
+lappend clock_nets {*}[split_clock_fanout 8]
 
 # Legalize the new and resized cells
 # Cells that the repair left alone are locked meanwhile, so that the legalizer moves none of their routed wires.
@@ -193,5 +212,5 @@ puts "Routed repair: [llength $changed_cells] cells added, resized or moved, $re
 # Write the database with the changed nets open
 # Their global routes come from a session that routes every net on these cells, and a third session
 # routes them in detail, as in the route clean stage.
-write_db $::env(RESULTS_DIR)/5_6_repair_open.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_6_repair_open.sdc
+write_db $::env(RESULTS_DIR)/${stem}_repair_open.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/${stem}_repair_open.sdc

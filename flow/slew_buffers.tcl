@@ -4,7 +4,7 @@
 # On flow_e1 repair_design counted 102 slew violations where the sign-off counts 168 pins, and left the
 # nets of size-1 flops among others as they were (191 fF at 1.20 ns against 0.8 ns). Flops may not be
 # resized, so each such net gets a buffer next to its driver that drives all of its loads. The buffers are
-# named from the prefix, which differs between the ECO's rounds. Returns the new buffers.
+# named from the prefix, which differs between rounds. Returns the new buffers.
 proc buffer_slow_outputs {block limit buffer_cell {prefix eco_slew}} {
   set buffers {}
   foreach inst [$block getInsts] {
