@@ -14,6 +14,10 @@ ECO_HOLD_MARGIN ?= 0.05
 # The second round works on extracted wires and estimates only its own changes. Those lost 0.11 ns on
 # flow_e2r (+0.063 ns on its estimates, -0.047 ns routed), so it aims 0.15 ns above zero.
 ECO_ROUND_SETUP_MARGIN ?= 0.15
+# Rounds after the first. On flow_s7 the first round routed to -0.250 ns of setup and 27 pins over 0.8 ns,
+# a second round at 50 ps of margin to +0.069 ns with 6 pins at 0.844 ns, and a third at 150 ps to
+# +0.074 ns with none over.
+ECO_ROUNDS ?= 2
 ECO_ROUTE_END_ITERATION ?= 8
 ECO_SDCS = constraints/hme_eco_func.sdc constraints/hme_eco_shift.sdc
 # The hold program's solver needs scipy, so the script is handed the interpreter that make itself runs.
@@ -29,7 +33,7 @@ ECO_ROUTE_CLEAN = $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/route_clean.tcl
 # Repair the routed base at the ECO figures, route the changes, then write its views and GDS
 # The repair session writes the repaired database with the changed nets open (6_repair_open). Their global
 # routes come from a session that routes every net on the repaired cells, and a third session routes them
-# in detail. The route clean steps of the base then take 6_repair_routed into 6_eco_clean. A second round
+# in detail. The route clean steps of the base then take 6_repair_routed into 6_eco_clean. Each later round
 # repairs the routed result on its own extracted wires and is routed in the same way (6_round_open to
 # 6_eco2_clean), since the first round's changed nets are only estimated while it repairs.
 eco: check-eco-sdc
@@ -41,7 +45,10 @@ eco: check-eco-sdc
 	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/eco/hme_eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(call eco_route,6_repair,6_eco)
 	$(call eco_views,6_eco_clean,6_report,6_eco_report)
-	$(MAKE) --no-print-directory eco-round
+	for round in $$(seq 2 $$(($(ECO_ROUNDS) + 1))); do \
+	  $(MAKE) --no-print-directory eco-round || exit 1; \
+	  cp $(ECO_REPORTS)/6_round_changes.rpt $(ECO_REPORTS)/6_round_$${round}_changes.rpt; \
+	done
 
 # A repair round on the ECO's current final views
 eco-round:
