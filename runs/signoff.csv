@@ -1,19 +1,19 @@
 name,figure,value
 hme,bench_limbs_per_step,32
 hme,bench_norton_cycles,1348
-hme,cell_area_um2,1.87664e+06
+hme,cell_area_um2,1.8777e+06
 hme,core_area_um2,5.18172e+06
 hme,die_area_um2,5.25519e+06
 hme,excepted_endpoints,1804
 hme,exceptions,16
-hme,hold_slack_ns,0.081306
+hme,hold_slack_ns,0.081034
 hme,max_delays_ns,47.142
 hme,period_ns,7.142
-hme,power_mw,30.2122
-hme,setup_slack_ns,-0.133571
+hme,power_mw,30.2332
+hme,setup_slack_ns,0.067167
 hme,synth_cells,162468
 hme,timed_endpoints,57585
-hme,wire_length_um,8.85113e+06
+hme,wire_length_um,8.86169e+06
 hme_eco,bench_limbs_per_step,32
 hme_eco,bench_norton_cycles,1348
 hme_eco,cell_area_um2,1.88046e+06
