@@ -837,43 +837,52 @@ them, the stage keeps the database from before the diodes, since shorts
 are worse than antennas. The final views come from its database.
 
 The routed repair (``flow/route_repair.tcl``, ``make route-repair``)
-repairs slews, setup and hold on the extracted wires of the cleaned
-database. The routed wires are extracted first in a session of their own
+repairs slews, setup and hold on the extracted wires of a cleaned
+database, and ``make layout`` runs it in rounds (``make route-rounds``,
+three by default), each on the routed and extracted result of the one
+before. The routed wires are extracted first in a session of their own
 (``flow/route_extract.tcl``), since extraction rewrites the wires in memory
 and a detailed route after it in the same session found two million
 violations. The repair reads the extracted wires over placement estimates,
 which serve only the nets that it changes. Global-route estimates would
 rest on routes read back from the guides, which miss a pin of some nets.
-The repair aims at 20 ps of setup and 30 ps of hold above the limits and
+A round whose database already meets setup, hold, the slew limit and the
+clock limits below passes it on unchanged.
+
+The repair aims at 150 ps of setup and 30 ps of hold above the limits and
 at 10% below the slew limit, since only the nets that it changes are
 estimated. The setup repair only resizes cells and adds buffers, as the
-ECO does. The nets that pass the fanout limit only through antenna diodes
-are repaired too, although the sign-off does not count diodes as loads.
-With them held, and also with the timing repair first, the timing repair
-stopped the session on ``flow_s7`` at its first move (signal 11 in the
-global router's callback), and it ran through after a slew repair that had
-changed the netlist. On ``flow_s7`` the slew repair put 41 buffers on the
-31 such nets, and the setup repair then resized 26 cells and reached
-+0.031 ns on its estimates.
+ECO does. Outputs that the slew repair passes over get a buffer beside
+their driver, as in the ECO. The nets that pass the fanout limit only
+through antenna diodes are repaired too, although the sign-off does not
+count diodes as loads. With them held, and also with the timing repair
+first, the timing repair stopped the session on ``flow_s7`` at its first
+move (signal 11 in the global router's callback), and it ran through after
+a slew repair that had changed the netlist. A round in which the slew
+repair changes nothing can therefore stop in the same way, and ``make``
+then fails.
+
+A single round does not close the design, because the nets that it
+changes are estimated. On ``flow_s7`` the first round (``flow_s8``, run
+record 2026-12-26 routed rounds) met its estimates and routed to
+-0.202 ns of setup, with 27 pins over 1.2 ns on its buffers of the
+diode-fanout nets and three clock buffers at a fanout of 9. The second
+round on that result (``flow_s10``, run record 2026-12-27 second routed
+round) added 14 buffers and 3 copies of clock buffers and resized 44
+cells, and its routed database
+passes every sign-off check with +0.067 ns of setup.
 
 Every other cell is locked while the new and resized cells are
 legalized. The nets of every added, resized or moved cell lose their
 wires, and so does every net with a Metal1 or Metal2 shape within 0.5 um
-of such a cell, as for the diodes. The session writes ``5_6_repair_open``,
-and the open nets are routed with a guide file made on it, in the same
-three sessions as the ECO's changes (see ECO revision), into
-``5_6_repair``. The route clean steps then take ``5_6_repair`` into
-``5_7_clean``, and ``make finish FINISH_FROM=5_7_clean`` writes the final
-views from it. Before the guide files, three trials met their targets on
-their own estimates and left the routed database worse than the one that
-they started from (run record 2026-12-26 routed repair), because the
-changed nets took their global routes alone and detoured. With the guide
-files it still did so on ``flow_s7`` (``flow_s8``, run record 2026-12-26
-routed rounds): +0.031 ns of setup on its estimates became -0.202 ns
-routed, its buffers on the diode-fanout nets routed to 1.41 ns of slew,
-and its clock splits left three parent buffers at a fanout of 9. It
-therefore stays out of ``make layout``, and its setup margin is now
-0.15 ns.
+of such a cell, as for the diodes. A round writes
+``<stem>_repair_open``, and the open nets are routed with a guide file
+made on it, in the same three sessions as the ECO's changes (see ECO
+revision), into ``<stem>_repair``. The route clean steps then take it into
+``<to>_clean``. The rounds read ``5_5_clean``, ``5_7_clean`` and
+``5_9_clean`` and write ``5_7_clean``, ``5_9_clean`` and ``5_11_clean``,
+which is copied to ``5_rounds_clean``, and ``make finish`` writes the
+final views from that.
 
 The same stage mends the clock nets whose register pins see more than
 0.19 ns of transition at the slow corner, which is about the sign-off's
@@ -889,7 +898,9 @@ registers within 30 um of each other, which read 170 ps at the typical
 corner, and a split in two clusters left three of them on the far buffer. These changes come
 after the timing repair, which stops on inconsistent parasitics once nets
 have been changed from Tcl, so their effect on the clock arrivals is seen
-first on the extracted wires of the final database.
+first on the extracted wires of the next round. Each copy hangs on its
+buffer's input net, so every tree buffer that then drives more than 8
+loads is split again, as in the clock tree stage.
 
 The final views are written by ``flow/final.tcl`` and not by the flow's own report step, which stops on the notch's obstructions.
 

@@ -30,21 +30,8 @@ proc split_clock_fanout_pass {limit} {
   set touched {}
   set split 0
   foreach net [$block getNets] {
-    set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } elseif {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
-        lappend loads $iterm
-      }
-    }
-    if {$driver eq "" || [llength $loads] <= $limit} {
-      continue
-    }
-    set buffer [$driver getInst]
-    set master [$buffer getMaster]
-    if {![string match clkbuf_* [$buffer getName]] || ![string match sg13g2_buf_* [$master getName]]} {
+    set loads [clock_loads_over $net $limit]
+    if {[llength $loads] == 0} {
       continue
     }
 
@@ -66,6 +53,27 @@ proc split_clock_fanout_pass {limit} {
     incr split
   }
   return [list $split $touched]
+}
+
+# Return the loads of a tree buffer's net that has more than the limit, or nothing
+proc clock_loads_over {net limit} {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] <= $limit} {
+    return {}
+  }
+  set buffer [$driver getInst]
+  if {![string match clkbuf_* [$buffer getName]] || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+    return {}
+  }
+  return $loads
 }
 
 # Move some loads of a clock net to a copy of its buffer

@@ -8,7 +8,7 @@ PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(HME_RTL) HME_RTL=$(HME_RTL) NUM_CORES=$(or $(NUM_CORES),8) TMPDIR=/tmp
 
-.PHONY: synth floorplan place cts grt grt-repair route route-clean route-repair route-repair-route finish layout check-floorplan check-floorplan-selftest \
+.PHONY: synth floorplan place cts grt grt-repair route route-clean route-repair route-repair-route route-rounds finish layout check-floorplan check-floorplan-selftest \
   scan-shift scan-shift-selftest scan-stitch-selftest scan-shift-placed
 
 # Each stage starts again from the database of the stage before
@@ -95,13 +95,27 @@ route-clean:
 ROUTE_REPAIR_FROM ?= 5_5_clean
 ROUTE_REPAIR_STEM ?= 5_6
 ROUTE_REPAIR_TO ?= 5_7
-ROUTE_REPAIR_MAKE = ROUTE_REPAIR_FROM=$(ROUTE_REPAIR_FROM) ROUTE_REPAIR_STEM=$(ROUTE_REPAIR_STEM) $(FLOW_MAKE)
+ROUTE_REPAIR_MAKE = ROUTE_REPAIR_FROM=$(ROUTE_REPAIR_FROM) ROUTE_REPAIR_STEM=$(ROUTE_REPAIR_STEM) ROUTE_REPAIR_TO=$(ROUTE_REPAIR_TO) $(FLOW_MAKE)
 route-repair:
 	test -s $(FLOW_RESULTS)/$(ROUTE_REPAIR_FROM).odb
-	rm -f $(FLOW_RESULTS)/$(ROUTE_REPAIR_STEM)_* $(FLOW_WORK)/reports/ihp-sg13g2/hme/$(HME_RTL)/$(ROUTE_REPAIR_STEM)_*
+	rm -f $(FLOW_RESULTS)/$(ROUTE_REPAIR_STEM)_* $(FLOW_RESULTS)/$(ROUTE_REPAIR_TO)_* \
+	  $(FLOW_WORK)/reports/ihp-sg13g2/hme/$(HME_RTL)/$(ROUTE_REPAIR_STEM)_*
 	ROUTE_EXTRACT_FROM=$(ROUTE_REPAIR_FROM) ROUTE_EXTRACT_TO=$(ROUTE_REPAIR_STEM)_routed $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=$(ROUTE_REPAIR_STEM)_extract
 	$(ROUTE_REPAIR_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=$(ROUTE_REPAIR_STEM)_repair
-	$(MAKE) --no-print-directory route-repair-route
+	test -s $(FLOW_RESULTS)/$(ROUTE_REPAIR_TO)_clean.odb || $(MAKE) --no-print-directory route-repair-route
+
+# Rounds of the routed repair, each on the extracted wires of the one before
+# On flow_s7 the first round met its estimates and routed to -0.202 ns of setup with 27 slew pins and three
+# clock buffers over the fanout limit, and the second round (flow_s10) routed to a database on which every
+# sign-off check passes. A round on a database that meets its targets passes it on unchanged.
+ROUTE_ROUNDS ?= 3
+route-rounds:
+	for round in $$(seq 1 $(ROUTE_ROUNDS)); do \
+	  $(MAKE) --no-print-directory route-repair ROUTE_REPAIR_FROM=$$(if [ $$round -eq 1 ]; then echo 5_5; else echo 5_$$((2 * round + 3)); fi)_clean \
+	    ROUTE_REPAIR_STEM=5_$$((2 * round + 4)) ROUTE_REPAIR_TO=5_$$((2 * round + 5)) || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/5_$$((2 * $(ROUTE_ROUNDS) + 5))_clean.odb $(FLOW_RESULTS)/5_rounds_clean.odb
+	cp $(FLOW_RESULTS)/5_$$((2 * $(ROUTE_ROUNDS) + 5))_clean.sdc $(FLOW_RESULTS)/5_rounds_clean.sdc
 
 # Route the routed repair's open nets and clean the result
 # The first detailed route takes the rounds that flow/config.mk sets for it, which the flow's make reads
@@ -118,7 +132,7 @@ route-repair-route:
 	$(call route_clean_steps,$(ROUTE_REPAIR_STEM)_repair,$(ROUTE_REPAIR_TO),$(ROUTE_CLEAN),$(FLOW_RESULTS),$(ROUTE_REPAIR_STEM)_repair_open)
 
 # The project's final step writes the views, since the flow's own stops on the notch
-FINISH_FROM ?= 5_5_clean
+FINISH_FROM ?= 5_rounds_clean
 finish:
 	rm -f $(FLOW_RESULTS)/6_*
 	cp $(FLOW_RESULTS)/$(FINISH_FROM).odb $(FLOW_RESULTS)/6_1_fill.odb
@@ -129,7 +143,7 @@ finish:
 	$(FLOW_MAKE) do-gds
 
 # Every stage from synthesis to GDS
-layout: synth floorplan place cts grt grt-repair route route-clean finish
+layout: synth floorplan place cts grt grt-repair route route-clean route-rounds finish
 
 # Floorplan and scan targets on the placed design
 check-floorplan:

@@ -70,6 +70,26 @@ foreach net [$block getNets] {
   }
 }
 
+# Stop when the database meets its targets on the extracted wires
+# The round then passes its database on unchanged, so make layout can run a fixed number of rounds.
+source $::env(HME_ROOT)/flow/clock_fanout.tcl
+set wide_clock_nets 0
+foreach net [$block getNets] {
+  if {[llength [clock_loads_over $net 8]] > 0} {
+    incr wide_clock_nets
+  }
+}
+if {[sta::worst_slack -max -corner slow] >= 0.0 && [sta::worst_slack -min -corner fast] >= 0.0
+    && [sta::worst_slack -min -corner slow] >= 0.0 && [sta::max_slew_violation_count] == 0
+    && [llength $slow_clock_nets] == 0 && $wide_clock_nets == 0} {
+  puts "Routed repair: $from meets setup, hold, slews and the clock limits, so it passes on unchanged"
+  foreach suffix {odb sdc} {
+    file copy -force $::env(RESULTS_DIR)/$from.$suffix $::env(RESULTS_DIR)/$::env(ROUTE_REPAIR_TO)_clean.$suffix
+  }
+  exit
+}
+puts "Routed repair: [llength $slow_clock_nets] clock nets with slow register pins, $wide_clock_nets tree buffers over the fanout limit"
+
 # Repair slews, setup and hold on the extracted wires
 # The margins cover only the estimates of the nets that the repair changes. Pin swaps, clones and removed
 # buffers are left out, as in the ECO, so that only sizes and new buffers change the routed database.
@@ -102,7 +122,6 @@ report_figures "after the repair, with changed nets estimated"
 # within 100 um of their centre is moved to that centre instead: the leaf net of u_fma.out_tag[3] to [7]
 # in flow_s7 ran 650 um from its buffer to five registers within 30 um of each other, and their clock pins
 # read 170 ps at the typical corner. Split in two, three of them kept the far buffer.
-source $::env(HME_ROOT)/flow/clock_fanout.tcl
 set clock_nets {}
 set dbu [$block getDbUnitsPerMicron]
 foreach entry $slow_clock_nets {

@@ -168,7 +168,8 @@ tests. CI calls it through `.ci/run`.
 
 Other targets: `make model`, `make synth`, `make floorplan`, `make place`,
 `make cts`, `make grt`, `make grt-repair`, `make route`, `make route-clean`,
-`make route-repair`, `make finish` (final views and GDS), `make layout`
+`make route-repair` (one routed repair round), `make route-rounds` (three rounds, each
+on the one before), `make finish` (final views and GDS), `make layout`
 (all of these), `make eco` and `make eco-signoff` (the ECO revision on a
 routed base), `make eco-checks` (the ECO's changed share and frozen cells
 against its base), `make handoff` (GDS, LEF, Liberty per corner, netlist,
