@@ -53,6 +53,22 @@ if {$step eq "report"} {
 report_figures "before the repair"
 set setup_before [sta::worst_slack -max -corner slow]
 
+# Leave a routed ECO that meets its targets as it is
+# A later round then writes no open database, and make keeps the final views of the round before.
+if {$step eq "round"} {
+  set met [expr {$setup_before >= 0.0 && [sta::max_slew_violation_count] == 0}]
+  foreach corner $hold_corners {
+    set met [expr {$met && [sta::worst_slack -min -corner $corner] >= 0.0}]
+  }
+  if {$met} {
+    set record [open $::env(REPORTS_DIR)/6_round_changes.rpt w]
+    puts $record "ECO round on $base/6_final.odb: setup, hold and transitions met, nothing changed"
+    close $record
+    puts "ECO: setup, hold and transitions met, so the round changes nothing"
+    exit
+  }
+}
+
 # Remove the fill
 remove_fillers
 

@@ -28,7 +28,7 @@ ECO_MAKE = HME_ECO_BASE=$(abspath $(ECO_BASE)) HME_ECO_SDC=$(CURDIR)/constraints
 	WORK_HOME=$(abspath $(ECO_WORK)) FLOW_VARIANT=$(ECO_VARIANT) HME_RTL=design NUM_CORES=$(or $(NUM_CORES),8) TMPDIR=/tmp
 ECO_ROUTE_CLEAN = $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/route_clean.tcl
 
-.PHONY: eco eco-round eco-signoff check-eco-sdc check-eco-sdc-selftest
+.PHONY: eco eco-round eco-round-route eco-signoff check-eco-sdc check-eco-sdc-selftest
 
 # Repair the routed base at the ECO figures, route the changes, then write its views and GDS
 # The repair session writes the repaired database with the changed nets open (6_repair_open). Their global
@@ -55,6 +55,10 @@ eco-round:
 	test -s $(ECO_RESULTS)/6_final.odb
 	rm -f $(ECO_RESULTS)/6_round_* $(ECO_REPORTS)/6_round_*
 	HME_ECO_STEP=round $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/eco/hme_eco.tcl RUN_LOG_NAME_STEM=6_round
+	if [ -s $(ECO_RESULTS)/6_round_open.odb ]; then $(MAKE) --no-print-directory eco-round-route; fi
+
+# Route a round's changes and write the final views again
+eco-round-route:
 	$(call eco_route,6_round,6_eco2)
 	$(call eco_views,6_eco2_clean,6_round_report,6_eco2_report)
 	$(ECO_MAKE) do-gds
