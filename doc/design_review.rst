@@ -339,10 +339,10 @@ Review of the run of record
      - Clock wires are estimated on their routing layers, the slow corner's
        estimate takes each layer's capacitance from a fit to the extracted
        wires (Metal5 2.28 times the kit flow's value), and hold is repaired
-       to 150 ps before routing. A routed repair stage repairs on the
-       extracted wires, but made its trial databases worse once routed,
-       also with guide files. The ECO repairs in a second round on its own
-       extracted wires.
+       to 150 ps before routing. ``make layout`` then runs the routed
+       repair in rounds, each on the extracted wires of the round before,
+       so only the last round's own changes are estimated. The ECO repairs
+       in rounds in the same way.
      - Run record 2026-12-26 full guides: -0.134 ns (6 endpoints) in
        sign-off on ``flow_s7``, against -0.456 ns on ``flow_s5a`` and
        -0.765 ns on ``flow_s4``. The 20 worst hold endpoints agree within
@@ -352,7 +352,10 @@ Review of the run of record
        Run record 2026-12-26 routed rounds: the routed repair on
        ``flow_s7`` read +0.031 ns on its estimates and -0.202 ns routed
        (``flow_s8``); the ECO's second round on ``flow_s7`` took setup at
-       60 ps from -0.250 ns to +0.069 ns routed (``flow_e4``).
+       60 ps from -0.250 ns to +0.069 ns routed (``flow_e4``). Run record
+       2026-12-27 second routed round: a second round on ``flow_s8`` read
+       +0.150 ns on its estimates and +0.067 ns in sign-off, where every
+       check passes (``flow_s10``).
    * - C4
      - Detailed routing was stopped after ten rounds and never converged.
      - serious

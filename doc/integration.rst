@@ -10,11 +10,11 @@ that carry the stream pins, and the host reaches the block through a 32-bit
 AHB-Lite slave. The register map, stream formats and reset behaviour are in
 the interface guide (Arowana-HME interface).
 
-The block is not signed off yet (see `Open items`_). The figures in this
-guide come from the run of record named in ``signoff/pending``, run record
-2026-12-26 full guides (flow folder ``flow_s7``, routed and finished by the
-scripts of commit ``4a5b3da``), and will be updated with each run of
-record.
+The base passes the sign-off command on its run of record, run record
+2026-12-27 second routed round (flow folder ``flow_s10``, ``SIGNOFF PASS``
+on commit ``b3ebf02``), but the block is not signed off as a whole yet (see
+`Open items`_). The figures in this guide come from that run and will be
+updated with each run of record.
 
 Outline
 -------
@@ -24,7 +24,7 @@ northeast quarter removed, which leaves 3,941,392 um2 for the L. That
 quarter, the notch, lies outside the block and holds no rows, cells, wires
 or supply straps. Coordinates are in micrometres from the block's lower-left
 corner, as read from the routed database of ``flow_s4``, whose floorplan and
-pins ``flow_s7`` shares.
+pins ``flow_s10`` shares.
 
 ============ ===============================================================
 Shape        Coordinates (um)
@@ -202,12 +202,12 @@ typ_1p20V_25C        1.976 ns             0.451 ns
 fast_1p32V_m40C      1.305 ns             0.303 ns
 ==================== ==================== ====================
 
-At the slow corner the 311 core_clk port registers lie within 0.211 ns of
+At the slow corner the 311 core_clk port registers lie within 0.213 ns of
 their mean and the 91 fab_clk port registers within 0.071 ns, against a
 budget of 0.5 ns. Over all 13,327 core_clk registers the insertion delay
-runs from 2.985 ns to 3.677 ns at the slow corner on the extracted wires
-(``make clock-skew`` on flow folder ``flow_s7``, run record 2026-12-26
-full guides).
+runs from 2.980 ns to 3.759 ns at the slow corner on the extracted wires
+(``make clock-skew`` on flow folder ``flow_s10``, run record 2026-12-27
+second routed round).
 
 Resets
 ------
@@ -291,7 +291,7 @@ macros, and the flow takes their 1.32 V, -55 C view at the fast corner.
 ``make check-handoff`` reads every view back, the LEF and Liberty views in
 OpenROAD and the netlist against the database's instance count, and fails
 on a missing or empty view. It passed its 38 checks on the views of the
-base ``flow_s7`` and of the ECO revision ``flow_e1``.
+base ``flow_s10`` and of the ECO revision ``flow_e4b``.
 
 Revisions
 ---------
@@ -308,9 +308,9 @@ Item                   Base (``hme``)                  ECO revision (``hme_eco``
 ====================== =============================== ===============================
 Hold uncertainty       40 ps                           60 ps
 Transition limit       1.2 ns                          0.8 ns
-Sign-off               open on setup and clock-pin     open on clock-pin slew in a
-                       slew (``flow_s7``)              run of timing, slews and
-                                                       frozen cells (``flow_e4b``)
+Sign-off               passes (``flow_s10``)           open on its base's clock-pin
+                                                       slew (``flow_e4b``, on the
+                                                       earlier base ``flow_s7``)
 ====================== =============================== ===============================
 
 The constraints of the ECO revision carry the 60 ps and 0.8 ns that the
@@ -320,38 +320,35 @@ temperature range for either revision, so take the ranges from the chip's
 specification.
 
 On the base of record no endpoint misses hold at 40 ps or at 60 ps (``make
-hold-margin``, worst +0.030 and +0.010 ns), and its ECO's repair counted
-276 pins over 0.8 ns of transition at the slow corner before it started.
-The ECO is now made in rounds on the base of record (``flow_e4b``, run
-record 2026-12-26 routed rounds). It changed 0.38% of the instances (274
-added with the routing's diodes and 157 resized, no macro, flop, port or
-clock tree cell), its hold buffers are 3.10% of the cell area, and it
-meets setup, hold at 60 ps at every corner and the 0.8 ns transition limit.
-It has no hand-off views yet, so the views of the ECO revision are still
-those of ``flow_e1``, made on the previous base (``flow_s5a``).
+hold-margin``, worst +0.029 and +0.009 ns). The ECO revision with a full
+sign-off run and hand-off views (``flow_e4b``, run record 2026-12-26 routed
+rounds) was made in three rounds on the earlier base ``flow_s7``. It
+changed 0.38% of the instances (274 added with the routing's diodes and 157
+resized, no macro, flop, port or clock tree cell), its hold buffers are
+3.10% of the cell area, and it meets setup, hold at 60 ps at every corner
+and the 0.8 ns transition limit. Its tree is that of ``flow_s7``, with 5
+clock pins at 179 ps. The ECO on the base of record has not finished yet,
+and the revision's views will be replaced by its views.
 
 Open items
 ----------
 
-The base is not signed off. Its sign-off run of record passes every check
-but setup and clock-pin slew, among them routing, DRC, LVS, antennas,
-slews, port skew, IR drop and hold at every corner. The ECO revision's
-latest run misses only the base's clock-pin slew. These items stay open, as listed in
-``signoff/pending``.
+The base passes every check of the sign-off command on ``flow_s10``, among
+them setup, hold at every corner, routing, DRC, LVS, antennas, slews, clock
+limits, port skew and IR drop. It is not signed off as a whole, because
+that needs one ``make signoff`` from a clean checkout, which has not been
+run. The ECO revision's latest run misses only its base's clock-pin slew,
+as listed in ``signoff/pending``.
 
 ================ ============================== ==============================
-Item             Base, ``flow_s7``              ECO revision, ``flow_e4b``
+Item             Base, ``flow_s10``             ECO revision, ``flow_e4b``
 ================ ============================== ==============================
-Setup            -0.134 ns at the slow corner   passes at the slow corner
-                 on 6 endpoints (TNS -0.54 ns),
-                 the sequencer's operand
-                 registers
-Clock-pin slew   169 ps against 150 ps at the   179 ps on 5 pins, on the
-                 typical corner on 5 of 13,444  base's tree
-                 clock pins
+Setup            +0.067 ns at the slow corner   +0.074 ns at the slow corner
+Clock-pin slew   123 ps against 150 ps at the   179 ps on 5 pins, on the
+                 typical corner                 tree of ``flow_s7``
 Slews            none over 1.2 ns               none over 0.8 ns
 ================ ============================== ==============================
 
-All of these lie inside the block, and the Liberty views model only the
-paths at the ports, so your chip-level timing will not show them. Until
-they are closed, the base is not timed clean at 140 MHz at the slow corner.
+The ECO revision's clock-pin slew lies inside the block, and the Liberty
+views model only the paths at the ports, so your chip-level timing will not
+show it.

@@ -361,3 +361,19 @@ record says otherwise. A dash means that the stage did not produce the figure.
      - 0
      - 0 after one clean pass and one diode
      - 0.38% changed in ``make eco-checks`` (274 added, 157 resized); 0 pins over 0.8 ns; clock-pin slew 179 ps
+   * - `2026-12-27-second-routed-round <2026-12-27-second-routed-round.rst>`_, second routed repair round on ``flow_s8`` (``flow_s10``)
+     - GDS and full sign-off run, ``SIGNOFF PASS``
+     - +0.067 (slow, extracted); +0.150 on the round's estimates
+     - 0
+     - +0.081 (fast), +0.141 (typical), +0.235 (slow)
+     - 0
+     - 0 after three clean passes and one diode
+     - 1,877,701 um2 of cells; 0 slew pins over 1.2 ns; clock-pin slew 123 ps
+   * - `2026-12-27-second-routed-round <2026-12-27-second-routed-round.rst>`_, full ECO sign-off run of ``flow_e4b`` on ``flow_s7``
+     - sign-off run, ``SIGNOFF OPEN`` on the base's clock-pin slew; hand-off views
+     - +0.074 (slow, extracted, 60 ps and 0.8 ns)
+     - 0
+     - +0.061 (fast), +0.129 (typical), +0.217 (slow) at 60 ps
+     - 0
+     - 0; DRC and LVS pass
+     - 0.42% changed in the sign-off (255 added, 157 resized, 64 moved); clock-pin slew 179 ps

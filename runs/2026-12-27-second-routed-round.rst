@@ -1,0 +1,98 @@
+2026-12-27 second routed repair round
+=====================================
+
+The routed repair's first round on the run of record ``flow_s7``
+(``flow_s8``, run record 2026-12-26 routed rounds) mended the clock-pin
+slew and lost setup (-0.202 ns), 27 slew pins and three clock buffers at a
+fanout of 9, because the nets that it changed were only estimated while it
+repaired. The ECO met the same loss with a second round on its own
+extracted wires. This record gives the routed repair such rounds and runs
+the second one on ``flow_s8``. These databases were built:
+
+- ``flow_s10``: ``make route-repair ROUTE_REPAIR_FROM=5_7_clean
+  ROUTE_REPAIR_STEM=5_8 ROUTE_REPAIR_TO=5_9`` of commit ``100ab26`` on a
+  copy of ``flow_s8``'s ``5_7_clean``, then ``make finish
+  FINISH_FROM=5_9_clean``, at six threads.
+- ``flow_c1r``: the same rounds, the first from ``5_5_clean``, on a copy of
+  the clean ``make layout`` of commit ``fadfa88`` (``clean1``), to see
+  whether they close a database that did not come from ``flow_s5``.
+- ``eco_e4b``: the full ECO sign-off run and the hand-off views of
+  ``flow_e4b`` (three ECO rounds on ``flow_s7``), which had only a partial
+  run before.
+
+Changes to the round
+--------------------
+
+The round now takes its clean database and its output names from make
+variables (``ROUTE_REPAIR_FROM``, ``ROUTE_REPAIR_STEM``,
+``ROUTE_REPAIR_TO``), so a second round reads the first round's routed
+and extracted result. Two causes from ``flow_s8`` were fixed in it:
+
+- Outputs that the slew repair passes over get a buffer beside their driver
+  (``flow/slew_buffers.tcl``, moved from ``eco/``), as in the ECO.
+- After its clock copies, the round splits every tree buffer that drives
+  more than 8 loads, as the clock tree stage does, so a copy hung on a
+  parent buffer's net with 8 loads no longer leaves it at 9. Antenna diodes
+  on a routed clock net are not counted as loads, since the sign-off does
+  not count them.
+
+Second round on ``flow_s8``
+---------------------------
+
+The round read ``flow_s8``'s extracted wires::
+
+    Routed repair: before
+      setup at the slow corner  -0.203 ns, 9 endpoints below zero
+      hold at the fast corner   0.089 ns
+      hold at the slow corner   0.230 ns, 0 endpoints below zero
+      slews                     27 pins over their limit
+    [INFO RSZ-0039] Resized 5 instances.
+    [INFO RSZ-0038] Inserted 3 buffers in 6 nets.
+    Routed repair: 0 buffers on outputs over 1.08 ns that the slew repair passed over
+    [INFO RSZ-0040] Inserted 11 buffers.
+    [INFO RSZ-0051] Resized 39 instances: 39 up, 0 up match, 0 down, 0 VT
+    [INFO RSZ-0033] No hold violations found.
+    Routed repair: after the repair, with changed nets estimated
+      setup at the slow corner  0.150 ns, 0 endpoints below zero
+      slews                     0 pins over their limit
+    Clock fanout: pass 1 split 3 buffers that drove more than 8 loads
+    Routed repair: 58 cells added, resized or moved, 0 removed; 131 nets rerouted for them and 57 nets that cross them
+
+The changed nets routed with 57 violations. The clean passes left 13, 21
+and then none (the second pass met a pair of Metal2 shorts between two
+original nets at one pin, which the third pass cleared), and one diode
+round of one net routed clean. The round took 1 h 37 min at six threads,
+with two other runs on the machine.
+
+The sign-off run (``signoff run signoff/hme.toml -D flow=flow_s10
+--record``) passed every check. It failed only because the pending rows
+``hme:slack`` and ``hme:clocks`` had nothing left to cover::
+
+    PASS  electrical   19 of 19 items passed, 459 s
+    FAIL  slack        39 of 40 items passed, 464 s
+            fail pending/*: nothing fails under the pending row hme:slack: remove the row
+    FAIL  clocks       16 of 17 items passed, 719 s
+            fail pending/*: nothing fails under the pending row hme:clocks: remove the row
+    SIGNOFF FAIL hme (not signed off): 27 passed; failed: slack, clocks
+
+Both rows were removed, and the run was made again on the same database.
+
+================================ ======================= ======================= =======================
+Sign-off figure                  ``flow_s7``             ``flow_s8`` (round 1)   ``flow_s10`` (round 2)
+================================ ======================= ======================= =======================
+Setup, slow corner               -0.134 ns, 6 endpoints  -0.202 ns, 9 endpoints  +0.067 ns
+Hold, fast / typical / slow      +0.081 / +0.151 /       +0.080 / +0.145 /       +0.081 / +0.141 /
+                                 +0.235 ns               +0.230 ns               +0.235 ns
+Slew pins over 1.2 ns            0                       27 (worst 1.406 ns)     0 (worst 1.077 ns)
+Fanout over 8                    0                       3 clock buffers at 9    0
+Clock-pin slew, typical          169 ps on 5 pins        123 ps                  123 ps
+Port register skew, slow         0.211 ns                0.214 ns                0.213 ns
+Antenna nets, router violations  0, 0                    0, 0                    0, 0
+Static IR drop                   0.069%                  -                       0.069%
+Cell area                        1,876,636 um2           1,877,231 um2           1,877,701 um2
+================================ ======================= ======================= =======================
+
+The worst setup path is still the context pick,
+``u_sequencer.g_context[3].u_context.operation[21]`` into
+``u_sequencer.fma_b[2]``, now at +0.067 ns. Hold buffers stay at 3.10% of
+cell area (``make check-hold-share`` on ``flow_s10``).
