@@ -96,3 +96,47 @@ The worst setup path is still the context pick,
 ``u_sequencer.g_context[3].u_context.operation[21]`` into
 ``u_sequencer.fma_b[2]``, now at +0.067 ns. Hold buffers stay at 3.10% of
 cell area (``make check-hold-share`` on ``flow_s10``).
+
+.. image:: images/routed_second_round.png
+   :width: 480
+   :alt: GDS of flow_s10 on its L-shaped die
+
+The picture is the GDS of ``flow_s10``, drawn by ``scripts/render_gds.py``.
+
+Rounds in make layout
+---------------------
+
+``make layout`` now runs three rounds (``make route-rounds``) between the
+route clean stage and the final step. A round whose database meets setup,
+hold and the slew limit on its extracted wires, with no slow clock net and
+no tree buffer over the fanout limit, copies it on unchanged. A third round
+on ``flow_s10`` did so::
+
+    Routed repair: before
+      setup at the slow corner  0.067 ns, 0 endpoints below zero
+      hold at the fast corner   0.090 ns
+      hold at the slow corner   0.235 ns, 0 endpoints below zero
+      slews                     0 pins over their limit
+    Routed repair: 5_9_clean meets setup, hold, slews and the clock limits, so it passes on unchanged
+
+An ECO round on a routed ECO that meets setup, hold at 60 ps and the 0.8 ns
+limit likewise changes nothing and leaves the views of the round before. On
+a copy of ``flow_e4b``'s final views it read all three met and wrote no
+open database, so make skipped its routing.
+
+ECO sign-off on ``flow_s7``
+---------------------------
+
+The full ECO sign-off run of ``flow_e4b`` (``signoff run
+signoff/hme_eco.toml -D flow=flow_e4b -D base=flow_s7 --record``) passed
+29 checks, the bench, coverage, mutants, equivalence, DRC, LVS and IR drop
+among them, and was open only on the clock-pin slew of its base's tree::
+
+    PASS  frozen       5 of 5 items passed, 482 s
+    OPEN  clocks       14 of 16 items passed, 573 s
+            fail slew/func/typ_1p20V_25C: 179.35 ps (at most 150), u_fma.out_tag[6]$_DFF_P_/CLK; 5 of 13444 pins over
+    SIGNOFF OPEN hme_eco (not signed off): 29 passed; open: clocks
+
+It counted 255 cells added, 157 resized and 64 moved, 0.42% of the base's
+instances. ``make handoff-eco`` wrote its views, and ``make check-handoff``
+passed its 38 checks on them.
