@@ -54,12 +54,13 @@ eco-checks:
 # Both revisions from a clean checkout to GDS, the sign-off command on each, the project's checks and the
 # hand-off views
 # This takes hours and stays out of CI. A failing step is reported and the later ones still run, except
-# that nothing runs without the base's layout.
+# that nothing runs without the base's layout. Layout stages and the ECO whose stamps match their inputs
+# are kept (see kept-layout), so a run that a session ended goes on where it stopped.
 signoff:
-	rm -rf build/flow build/signoff/hme build/signoff/hme_eco build/handoff
-	$(MAKE) model layout
+	rm -rf build/signoff/hme build/signoff/hme_eco build/handoff
+	$(MAKE) model kept-layout
 	status=0; \
-	$(MAKE) eco || status=1; \
+	($(call kept_stage,eco,eco,$(FLOW_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds)) || status=1; \
 	signoff run signoff/hme.toml -j $(SIGNOFF_JOBS) --out build/signoff/hme || status=1; \
 	signoff run signoff/hme_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/hme_eco || status=1; \
 	$(MAKE) project-checks || status=1; \

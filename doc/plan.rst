@@ -904,6 +904,15 @@ loads is split again, as in the clock tree stage.
 
 The final views are written by ``flow/final.tcl`` and not by the flow's own report step, which stops on the notch's obstructions.
 
+``make signoff`` takes longer than a working session on the build machine,
+so it keeps every layout stage, and the ECO, whose stamp in
+``build/flow/stamps`` matches the digests of the project's flow sources, of
+the database that the stage starts from and of the databases that it wrote
+(``scripts/stage_digest.py``, ``make kept-layout``). A run that ended
+part-way goes on at the first stage whose inputs or outputs differ, and a
+changed script runs every stage again. File dates play no part, since a new
+checkout dates every source anew.
+
 ECO revision
 ------------
 

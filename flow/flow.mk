@@ -145,6 +145,47 @@ finish:
 # Every stage from synthesis to GDS
 layout: synth floorplan place cts grt grt-repair route route-clean route-rounds finish
 
+# Stages that a later run keeps while their inputs are unchanged
+# make signoff takes longer than a working session on the build machine. Each stage's stamp holds the
+# digests of the project's flow sources, of the database that the stage starts from and of the ones that it
+# writes, so a run that stopped part-way takes up again at the first stage whose inputs or outputs differ.
+# File dates are not used, since a new checkout gives every source a new date. The floorplan and placement
+# run the flow's steps directly, as the later stages do, so that the flow's own make does not synthesize
+# again by date.
+STAMPS = $(FLOW_WORK)/stamps
+STAGE_SOURCES = Makefile flow constraints rtl scripts eco
+define kept_stage
+	if $(PYTHON) scripts/stage_digest.py check $(STAMPS)/$(1) --inputs $(STAGE_SOURCES) $(3) --outputs $(4); then :; else \
+	  rm -f $(STAMPS)/$(1); \
+	  $(MAKE) --no-print-directory $(2) || exit 1; \
+	  $(PYTHON) scripts/stage_digest.py write $(STAMPS)/$(1) --inputs $(STAGE_SOURCES) $(3) --outputs $(4) || exit 1; \
+	fi
+endef
+
+.PHONY: kept-layout kept-floorplan kept-place
+kept-floorplan:
+	$(FLOW_MAKE) clean_floorplan
+	$(FLOW_MAKE) do-floorplan
+
+kept-place:
+	$(FLOW_MAKE) clean_place
+	$(FLOW_MAKE) do-place
+
+# Every stage of make layout, each kept while its stamp matches
+kept-layout:
+	$(call kept_stage,synth,synth,,$(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc)
+	$(call kept_stage,floorplan,kept-floorplan,$(FLOW_RESULTS)/1_synth.odb,$(FLOW_RESULTS)/2_floorplan.odb)
+	$(call kept_stage,place,kept-place,$(FLOW_RESULTS)/2_floorplan.odb,$(FLOW_RESULTS)/3_place.odb)
+	$(call kept_stage,cts,cts,$(FLOW_RESULTS)/3_place.odb,$(FLOW_RESULTS)/4_cts.odb)
+	$(call kept_stage,grt,grt,$(FLOW_RESULTS)/4_cts.odb,$(FLOW_RESULTS)/5_1_global.odb)
+	$(call kept_stage,grt-repair,grt-repair,$(FLOW_RESULTS)/5_1_global.odb,$(FLOW_RESULTS)/5_1_grt.odb)
+	$(call kept_stage,route,route,$(FLOW_RESULTS)/5_1_grt.odb,$(FLOW_RESULTS)/5_route.odb)
+	$(call kept_stage,route-clean,route-clean,$(FLOW_RESULTS)/5_route.odb,$(FLOW_RESULTS)/5_5_clean.odb)
+	$(call kept_stage,round-1,route-repair ROUTE_REPAIR_FROM=5_5_clean ROUTE_REPAIR_STEM=5_6 ROUTE_REPAIR_TO=5_7,$(FLOW_RESULTS)/5_5_clean.odb,$(FLOW_RESULTS)/5_7_clean.odb)
+	$(call kept_stage,round-2,route-repair ROUTE_REPAIR_FROM=5_7_clean ROUTE_REPAIR_STEM=5_8 ROUTE_REPAIR_TO=5_9,$(FLOW_RESULTS)/5_7_clean.odb,$(FLOW_RESULTS)/5_9_clean.odb)
+	$(call kept_stage,round-3,route-repair ROUTE_REPAIR_FROM=5_9_clean ROUTE_REPAIR_STEM=5_10 ROUTE_REPAIR_TO=5_11,$(FLOW_RESULTS)/5_9_clean.odb,$(FLOW_RESULTS)/5_11_clean.odb)
+	$(call kept_stage,finish,finish FINISH_FROM=5_11_clean,$(FLOW_RESULTS)/5_11_clean.odb,$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds)
+
 # Floorplan and scan targets on the placed design
 check-floorplan:
 	HME_CHECK_DB=$(or $(CHECK_ODB),$(PLACED_ODB)) openroad -no_splash -exit scripts/check_floorplan.tcl

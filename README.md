@@ -158,4 +158,7 @@ the extracted wires against the plan's budgets), `make area-classes` (cell
 area by class), and `make signoff`, which rebuilds both revisions from a
 clean checkout to GDS, runs the sign-off command on each, the project's own
 checks (`make project-checks`, `make eco-checks`) and the hand-off views.
+It keeps each layout stage and the ECO while their stamps match the content
+of their inputs (`make kept-layout`), so a run that stopped goes on where
+it stopped.
 It takes hours and stays out of CI.
