@@ -53,9 +53,8 @@ mended and an ECO may not. Its hand-off views pass `make check-handoff`.
 The ECO on `flow_s10` (`flow_e5`, `make eco` of commit `175e570`) was
 started and had not finished when this was written.
 
-CI passed on commit `2805786` in a fresh clone with an empty HOME. The
-commits after it change the routed stages, the ECO's rounds, documents and
-records, none of which CI runs. The RTL is frozen (see the plan, RTL
+CI passed on commit `9761087` in a fresh clone with an empty HOME, in 32
+minutes while two routing runs shared the machine. The RTL is frozen (see the plan, RTL
 freeze). Its files are unchanged since commit `04cbe8f`.
 
 | Target | Goal | Base, `flow_s10` | ECO, `flow_e4b` (on `flow_s7`) |
