@@ -47,7 +47,7 @@ eco: check-eco-sdc
 	$(call eco_views,6_eco_clean,6_report,6_eco_report)
 	for round in $$(seq 2 $$(($(ECO_ROUNDS) + 1))); do \
 	  $(MAKE) --no-print-directory eco-round || exit 1; \
-	  cp $(ECO_REPORTS)/6_round_changes.rpt $(ECO_REPORTS)/6_round_$${round}_changes.rpt; \
+	  cp $(ECO_REPORTS)/6_round_changes.rpt $(ECO_REPORTS)/6_changes_round_$${round}.rpt; \
 	done
 
 # A repair round on the ECO's current final views
