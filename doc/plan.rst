@@ -951,8 +951,9 @@ Variable                      Meaning
                               by default 0.05
 ``ECO_ROUTE_END_ITERATION``   rounds of the first detailed route of the
                               changes, by default 8
-``ECO_ROUND_SETUP_MARGIN``    setup slack in ns that the second round aims
+``ECO_ROUND_SETUP_MARGIN``    setup slack in ns that the later rounds aim
                               for, by default 0.15
+``ECO_ROUNDS``                rounds after the first, by default 2
 ============================= ==============================================
 
 ``eco/hme_eco.tcl`` reads the base with ``constraints/hme_eco_func.sdc`` at
@@ -1076,16 +1077,20 @@ The first round repairs on estimates of the nets that it changes, and
 those estimates can be short. On ``flow_s7`` its routed result read
 -0.274 ns of setup against +0.015 ns on the estimates, where a new
 ``sg13g2_buf_1`` drove 106 fF of routed wire on the worst path, and 89
-pins over 0.8 ns. A second round (``eco/second_round.tcl``) therefore
-reads the first round's final views and their extraction, holds the same
-cells, and repairs slews (with the same buffers on outputs that the slew
+pins over 0.8 ns. Later rounds (``eco/second_round.tcl``, ``ECO_ROUNDS`` of
+them) therefore read the final views of the round before and their
+extraction, hold the same cells, and repair slews (with the same buffers on outputs that the slew
 repair passes over), setup with 150 ps of margin
 (``ECO_ROUND_SETUP_MARGIN``) and hold. Every net then carries its extracted wires, and only the round's
 own changes are estimated. Its changes are legalized, counted and routed in
 the same way as the first round's, from ``6_round_open`` through
 ``6_round_routed`` to ``6_eco2_clean``, and the final views, their report
 and the GDS are written again. ``make eco-round`` runs a round alone on
-the ECO's current final views. On the routed ECO of ``flow_s7``
+the ECO's current final views. A round on final views that already meet
+setup, hold at 60 ps and the 0.8 ns limit changes nothing, writes so in its
+change report and leaves the views as they are. On ``flow_s10`` the first
+round alone met every target once routed (``flow_e5``, run record
+2026-12-27 second routed round), so both later rounds changed nothing. On the routed ECO of ``flow_s7``
 (``flow_e2r``, with 50 ps of margin) the round added 45 buffers and resized
 20 cells (0.06% of the instances) and took setup from -0.275 ns to
 +0.063 ns on its estimates and 89 pins over 0.8 ns to none. Routed, it
@@ -1100,16 +1105,16 @@ Result in the ECO's variant            Contents
                                        of the hold program
 ``logs/.../6_eco_report.log``          setup, hold and slews after the first
                                        round's routing
-``logs/.../6_round.log``               the second round's repairs
-``logs/.../6_eco2_report.log``         setup, hold and slews after the second
-                                       round's routing
+``logs/.../6_round.log``               the last round's repairs
+``logs/.../6_eco2_report.log``         setup, hold and slews after the last
+                                       round that changed cells
 ``reports/.../6_repair_changes.rpt``   instances added, resized, moved and
                                        removed, their share against 4%, the
                                        hold buffer share against 10%, the size
                                        and solve time of the hold program, and
                                        the endpoints that each part of the
                                        hold repair fixed
-``reports/.../6_round_changes.rpt``    the second round's changes
+``reports/.../6_changes_round_N.rpt``  the changes of round N, from 2
 ``results/.../6_repair_hold.*``        the hold program and its solution
 ``results/.../6_final.*``              database, netlist, DEF, SPEF and GDS
 ====================================== ========================================
