@@ -56,12 +56,12 @@ eco-round:
 	rm -f $(ECO_RESULTS)/6_round_* $(ECO_REPORTS)/6_round_*
 	HME_ECO_STEP=round $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/eco/hme_eco.tcl RUN_LOG_NAME_STEM=6_round
 	if [ -s $(ECO_RESULTS)/6_round_open.odb ]; then $(MAKE) --no-print-directory eco-round-route; fi
+	$(ECO_MAKE) do-gds
 
 # Route a round's changes and write the final views again
 eco-round-route:
 	$(call eco_route,6_round,6_eco2)
 	$(call eco_views,6_eco2_clean,6_round_report,6_eco2_report)
-	$(ECO_MAKE) do-gds
 
 # Route the open nets of a round's database $(1)_open into $(1)_routed, and clean it into $(2)_clean
 define eco_route
