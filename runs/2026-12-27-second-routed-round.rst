@@ -140,3 +140,40 @@ among them, and was open only on the clock-pin slew of its base's tree::
 It counted 255 cells added, 157 resized and 64 moved, 0.42% of the base's
 instances. ``make handoff-eco`` wrote its views, and ``make check-handoff``
 passed its 38 checks on them.
+
+Rounds on the clean make layout
+-------------------------------
+
+The same rounds ran on a copy of ``clean1``, the clean ``make layout`` of
+commit ``fadfa88``, whose placement and tree did not come from
+``flow_s5`` (``flow_c1r``, first and second round of commit ``100ab26``):
+
+============================== ================ ================ ===============
+Figure                         ``clean1``       after round 1    after round 2
+============================== ================ ================ ===============
+Setup, slow corner, routed     -0.259 ns (22)   -0.335 ns (9)    -0.077 ns (2)
+Setup on the round's estimates -                +0.129 ns        +0.053 ns
+Hold, fast corner              +0.056 ns        +0.047 ns        -0.007 ns (1)
+Slew pins over 1.2 ns          4                33               0
+Clock pins over 150 ps         21               -                0
+Antenna nets                   1                0                0
+============================== ================ ================ ===============
+
+The first column and the last are from sign-off runs of timing, slews,
+antennas, parasitics and clocks only (``--only``); the middle one is the
+second round's own reading of its extracted wires. The first round moved
+one clock buffer 743 um to its loads and split 15 clock nets, and changed
+236 cells. It lost 0.46 ns of setup between its estimates and the routed
+wires, three times what it lost on ``flow_s7``, because it changed four
+times as many cells. The second round's setup repair stopped at +0.053 ns,
+short of its 150 ps margin, on the context pick into
+``u_sequencer.fma_a[26]``, and the hold repair left one scan input
+(``u_fma.stage2_nan``) 7 ps short at the fast corner::
+
+    fail setup/func/slow_1p08V_125C: -0.076521 ns (at least 0), u_sequencer.g_context[1].u_context.operation[24]$_DFFE_PP_/Q to u_sequencer.fma_a[26]$_DFF_P_/D; 2 of 28589 endpoints miss
+    fail hold/func/fast_1p32V_m40C: -0.007256 ns (at least 0), u_sequencer.state_address[10]$_DFF_P_/Q to u_fma.stage2_nan$_DFF_P_/SCD; 1 of 28531 endpoints miss
+    PASS  clocks       16 of 16 items passed, 434 s
+
+A third round read -0.077 ns and -0.007 ns and reached +0.018 ns of setup
+and +0.001 ns of hold on its estimates. Its routing was stopped when the
+build disk filled, and it was routed again from its open database.
