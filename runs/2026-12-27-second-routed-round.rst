@@ -164,8 +164,8 @@ antennas, parasitics and clocks only (``--only``); the middle one is the
 second round's own reading of its extracted wires. The first round moved
 one clock buffer 743 um to its loads and split 15 clock nets, and changed
 236 cells. It lost 0.46 ns of setup between its estimates and the routed
-wires, three times what it lost on ``flow_s7``, because it changed four
-times as many cells. The second round's setup repair stopped at +0.053 ns,
+wires, against 0.23 ns on ``flow_s7``, and it changed more than three
+times as many cells (236 against 70). The second round's setup repair stopped at +0.053 ns,
 short of its 150 ps margin, on the context pick into
 ``u_sequencer.fma_a[26]``, and the hold repair left one scan input
 (``u_fma.stage2_nan``) 7 ps short at the fast corner::
