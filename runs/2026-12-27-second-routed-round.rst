@@ -177,3 +177,43 @@ short of its 150 ps margin, on the context pick into
 A third round read -0.077 ns and -0.007 ns and reached +0.018 ns of setup
 and +0.001 ns of hold on its estimates. Its routing was stopped when the
 build disk filled, and it was routed again from its open database.
+
+ECO on the base of record
+-------------------------
+
+``make eco`` of commit ``175e570`` ran on ``flow_s10`` (``flow_e5``, at five
+threads, 2 h 20 min). The base already met hold at 60 ps at every corner
+(+0.060 ns fast, ``make hold-margin``: worst +0.009 ns with the ECO's
+uncertainty in the base's run), so the hold program found no short path
+and the ECO's work was the transition limit::
+
+    ECO before the repair
+      setup at the slow corner  0.067 ns, 0 endpoints below zero
+      hold at the fast corner   0.060 ns, 0 endpoints below zero
+      transitions               322 pins over their limit, worst slack -0.277 ns
+    [INFO RSZ-0034] Found 299 slew violations.
+    [INFO RSZ-0039] Resized 140 instances.
+    [INFO RSZ-0038] Inserted 123 buffers in 197 nets.
+    ECO: 62 buffers on outputs over 0.72 ns that the slew repair passed over
+    ECO: 0 short paths over 0 segments
+
+The first round changed 0.29% of the base's instances (185 added, 140
+resized, none moved) and routed with 435 violations, which three clean
+passes took to none, and diodes on 11 nets. Once routed it read::
+
+    ECO after routing, on fresh extraction
+      setup at the slow corner  0.092 ns, 0 endpoints below zero
+      hold at the fast corner   0.062 ns, 0 endpoints below zero
+      hold at the typ  corner   0.129 ns, 0 endpoints below zero
+      hold at the slow corner   0.215 ns, 0 endpoints below zero
+      transitions               0 pins over their limit, worst slack 0.021 ns
+
+Both later rounds therefore found every target met and changed nothing.
+Before commit ``9a9ec2c`` a round that changed nothing also wrote no GDS,
+so ``make eco-round`` of that commit was run once more on ``flow_e5`` to
+write it.
+
+The first sign-off run of ``flow_e5`` stopped after eight minutes when the
+build disk filled (``OSError: [Errno 28] No space left on device``), and
+so did the third round on ``flow_c1r`` and a CI run. Old work folders were
+removed and the runs were made again.
