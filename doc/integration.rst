@@ -10,10 +10,11 @@ that carry the stream pins, and the host reaches the block through a 32-bit
 AHB-Lite slave. The register map, stream formats and reset behaviour are in
 the interface guide (Arowana-HME interface).
 
-The base passes the sign-off command on its run of record, run record
-2026-12-27 second routed round (flow folder ``flow_s10``, ``SIGNOFF PASS``
-on commit ``b3ebf02``), but the block is not signed off as a whole yet (see
-`Open items`_). The figures in this guide come from that run and will be
+Both revisions pass the sign-off command on their runs of record, run
+record 2026-12-27 second routed round (the base in flow folder
+``flow_s10``, ``SIGNOFF PASS`` on commit ``b3ebf02``, and the ECO revision
+in ``flow_e5``, ``SIGNOFF PASS`` on commit ``9a9ec2c``), but the block is
+not signed off as a whole yet (see `Open items`_). The figures in this guide come from that run and will be
 updated with each run of record.
 
 Outline
@@ -291,7 +292,7 @@ macros, and the flow takes their 1.32 V, -55 C view at the fast corner.
 ``make check-handoff`` reads every view back, the LEF and Liberty views in
 OpenROAD and the netlist against the database's instance count, and fails
 on a missing or empty view. It passed its 38 checks on the views of the
-base ``flow_s10`` and of the ECO revision ``flow_e4b``.
+base ``flow_s10`` and of the ECO revision ``flow_e5``.
 
 Revisions
 ---------
@@ -308,9 +309,7 @@ Item                   Base (``hme``)                  ECO revision (``hme_eco``
 ====================== =============================== ===============================
 Hold uncertainty       40 ps                           60 ps
 Transition limit       1.2 ns                          0.8 ns
-Sign-off               passes (``flow_s10``)           open on its base's clock-pin
-                                                       slew (``flow_e4b``, on the
-                                                       earlier base ``flow_s7``)
+Sign-off               passes (``flow_s10``)           passes (``flow_e5``)
 ====================== =============================== ===============================
 
 The constraints of the ECO revision carry the 60 ps and 0.8 ns that the
@@ -320,35 +319,30 @@ temperature range for either revision, so take the ranges from the chip's
 specification.
 
 On the base of record no endpoint misses hold at 40 ps or at 60 ps (``make
-hold-margin``, worst +0.029 and +0.009 ns). The ECO revision with a full
-sign-off run and hand-off views (``flow_e4b``, run record 2026-12-26 routed
-rounds) was made in three rounds on the earlier base ``flow_s7``. It
-changed 0.38% of the instances (274 added with the routing's diodes and 157
-resized, no macro, flop, port or clock tree cell), its hold buffers are
-3.10% of the cell area, and it meets setup, hold at 60 ps at every corner
-and the 0.8 ns transition limit. Its tree is that of ``flow_s7``, with 5
-clock pins at 179 ps. The ECO on the base of record has not finished yet,
-and the revision's views will be replaced by its views.
+hold-margin``, worst +0.029 and +0.009 ns), so the ECO revision
+(``flow_e5``) repairs only transitions. It changed 0.30% of the instances
+(202 added with the routing's diodes and 140 resized, no macro, flop, port
+or clock tree cell), its hold buffers are 3.10% of the cell area as in the
+base, and it meets setup (+0.092 ns), hold at 60 ps at every corner
+(+0.060 ns at the fast corner) and the 0.8 ns transition limit.
 
 Open items
 ----------
 
-The base passes every check of the sign-off command on ``flow_s10``, among
-them setup, hold at every corner, routing, DRC, LVS, antennas, slews, clock
-limits, port skew and IR drop. It is not signed off as a whole, because
-that needs one ``make signoff`` from a clean checkout, which has not been
-run. The ECO revision's latest run misses only its base's clock-pin slew,
-as listed in ``signoff/pending``.
+Both revisions pass every check of the sign-off command, among them setup,
+hold at every corner, routing, DRC, LVS, antennas, slews, clock limits,
+port skew and IR drop, and ``signoff/pending`` is empty. The block is not
+signed off as a whole, because that needs one ``make signoff`` from a clean
+checkout, which has not been run. The revisions were built in stages from
+earlier runs' databases.
 
 ================ ============================== ==============================
-Item             Base, ``flow_s10``             ECO revision, ``flow_e4b``
+Item             Base, ``flow_s10``             ECO revision, ``flow_e5``
 ================ ============================== ==============================
-Setup            +0.067 ns at the slow corner   +0.074 ns at the slow corner
-Clock-pin slew   123 ps against 150 ps at the   179 ps on 5 pins, on the
-                 typical corner                 tree of ``flow_s7``
+Setup            +0.067 ns at the slow corner   +0.092 ns at the slow corner
+Hold, fast       +0.081 ns with 40 ps           +0.060 ns with 60 ps
+Clock-pin slew   123 ps against 150 ps at the   123 ps, on the base's tree
+                 typical corner
 Slews            none over 1.2 ns               none over 0.8 ns
 ================ ============================== ==============================
 
-The ECO revision's clock-pin slew lies inside the block, and the Liberty
-views model only the paths at the ports, so your chip-level timing will not
-show it.

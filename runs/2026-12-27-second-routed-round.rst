@@ -217,3 +217,32 @@ The first sign-off run of ``flow_e5`` stopped after eight minutes when the
 build disk filled (``OSError: [Errno 28] No space left on device``), and
 so did the third round on ``flow_c1r`` and a CI run. Old work folders were
 removed and the runs were made again.
+
+The second sign-off run of ``flow_e5`` (``signoff run signoff/hme_eco.toml
+-D flow=flow_e5 -D base=flow_s10 --record``) passed every check::
+
+    PASS  slack        39 of 39 items passed, 320 s
+    PASS  clocks       16 of 16 items passed, 607 s
+    PASS  frozen       5 of 5 items passed, 652 s
+    SIGNOFF PASS hme_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+============================== ========================== ==========================
+Figure                         Base ``flow_s10``          ECO ``flow_e5``
+============================== ========================== ==========================
+Setup, slow corner             +0.067 ns                  +0.092 ns
+Hold, fast / typical / slow    +0.081 / +0.141 /          +0.060 / +0.129 /
+                               +0.235 ns at 40 ps         +0.215 ns at 60 ps
+Worst transition, slow corner  1.077 ns (limit 1.2)       0.779 ns (limit 0.8)
+Clock-pin slew, typical        123 ps                     123 ps
+Instances changed              -                          0.30% (``make eco-checks``),
+                                                          0.34% (sign-off, 54 moved)
+Hold buffers                   3.10% of cell area         3.10% of cell area
+============================== ========================== ==========================
+
+The sign-off counts 54 moved cells that ``make eco-checks`` does not: the
+project's check compares each cell's place and orientation in the two
+databases and finds none moved, so the two counts differ in what they take
+as a move; this was not looked into further. ``make eco-checks`` passed
+(no macro, flop, port or clock tree cell changed, scan shift passes on the
+ECO's netlist), and ``make handoff-eco`` wrote views that passed ``make
+check-handoff``.

@@ -377,3 +377,19 @@ record says otherwise. A dash means that the stage did not produce the figure.
      - 0
      - 0; DRC and LVS pass
      - 0.42% changed in the sign-off (255 added, 157 resized, 64 moved); clock-pin slew 179 ps
+   * - `2026-12-27-second-routed-round <2026-12-27-second-routed-round.rst>`_, two routed repair rounds on the clean ``make layout`` ``clean1`` (``flow_c1r``)
+     - GDS and a sign-off run of timing, slews, antennas, parasitics and clocks only
+     - -0.077 (slow, extracted, 2 endpoints); -0.335 after the first round
+     - -0.12
+     - -0.007 (fast, 1 endpoint)
+     - 0
+     - 0 after the clean passes and the diodes of each round
+     - 0 slew pins over 1.2 ns; 0 antenna nets; clock-pin slew within 150 ps
+   * - `2026-12-27-second-routed-round <2026-12-27-second-routed-round.rst>`_, ``make eco`` on ``flow_s10`` (``flow_e5``)
+     - GDS, hand-off views and full sign-off run, ``SIGNOFF PASS``
+     - +0.092 (slow, extracted, 60 ps and 0.8 ns)
+     - 0
+     - +0.060 (fast), +0.129 (typical), +0.215 (slow) at 60 ps
+     - 0
+     - 0 after three clean passes and diodes on 11 nets
+     - 0.30% changed in ``make eco-checks`` (202 added, 140 resized); 0.34% in the sign-off with 54 moved; 0 pins over 0.8 ns

@@ -18,13 +18,20 @@ The [Arowana-HME integration notes](doc/integration.rst) are for the chip team t
 
 ## Status
 
-The base `hme` passes the sign-off command on its run of record: `signoff
-run signoff/hme.toml -D flow=flow_s10 --record` gave `SIGNOFF PASS hme: 29
-passed` on commit `b3ebf02`, and every project check passes on that
-database (`make project-checks` and `make handoff-base`, same commit). The
-design is still not signed off as a whole, because that takes one `make
-signoff` from a clean checkout with both revisions passing, and neither has
-been run. `signoff/pending` has no row left for the base.
+Both revisions pass the sign-off command on their runs of record, but the
+design is not signed off, because that takes one `make signoff` from a
+clean checkout and none has been run (no release run). `signoff/pending`
+is empty.
+
+- Base `hme`: `signoff run signoff/hme.toml -D flow=flow_s10 --record` gave
+  `SIGNOFF PASS hme: 29 passed` on commit `b3ebf02`, and every project
+  check passes on that database (`make project-checks` and `make
+  handoff-base`, same commit).
+- ECO revision `hme_eco`: `make eco` on `flow_s10` (`flow_e5`, commit
+  `175e570`, with its GDS from commit `9a9ec2c`) and `signoff run
+  signoff/hme_eco.toml -D flow=flow_e5 -D base=flow_s10 --record` gave
+  `SIGNOFF PASS hme_eco: 30 passed` on commit `9a9ec2c`; `make eco-checks`
+  passes on it.
 
 `flow_s10` was built in stages, not by one `make layout`. It took the
 placement, clock tree and global routes of `flow_s5` (scripts of commit
@@ -38,26 +45,20 @@ pins over 1.2 ns from 27 to none and the clock buffers over the fanout
 limit from 3 to none, and kept the first round's clock-pin slew of 123 ps.
 `make layout` now runs three such rounds (`make route-rounds`, commit
 `e3f8ac2`); a round on a database that meets its targets passes it on
-unchanged. A clean `make layout` with the rounds has not been run. The
-rounds were tried on a copy of the earlier clean `make layout` (`clean1`),
-whose figures are in the run record.
+unchanged. A clean `make layout` with the rounds has not been run. On a
+copy of the earlier clean `make layout` (`clean1`) two rounds closed its
+slews, antennas and clock pins and left setup at -0.077 ns on 2 endpoints
+and hold at -0.007 ns on 1 (run record 2026-12-27 second routed round).
 
-The ECO revision with a full sign-off run and hand-off views is `flow_e4b`,
-three ECO rounds on the earlier base `flow_s7` (run record 2026-12-26 routed
-rounds). `signoff run signoff/hme_eco.toml -D flow=flow_e4b -D base=flow_s7
---record` gave `SIGNOFF OPEN` with 29 checks passing: setup +0.074 ns, hold
-at 60 ps met at every corner, no pin over 0.8 ns, 0.42% of the instances
-changed and the frozen cells in place. Only the clock-pin slew of its base's
-tree is open (179 ps on 5 pins, `hme_eco:clocks`), which `flow_s10` has
-mended and an ECO may not. Its hand-off views pass `make check-handoff`.
-The ECO on `flow_s10` (`flow_e5`, `make eco` of commit `175e570`) was
-started and had not finished when this was written.
+On `flow_s10` the base already meets hold at 60 ps, so the ECO only
+repaired transitions. Its first round met every target once routed, and
+both later rounds changed nothing.
 
-CI passed on commit `9761087` in a fresh clone with an empty HOME, in 32
-minutes while two routing runs shared the machine. The RTL is frozen (see the plan, RTL
-freeze). Its files are unchanged since commit `04cbe8f`.
+CI passed on commit `9a9ec2c` in a fresh clone with an empty HOME, in 21
+minutes while other runs shared the machine. The RTL is frozen (see the
+plan, RTL freeze). Its files are unchanged since commit `04cbe8f`.
 
-| Target | Goal | Base, `flow_s10` | ECO, `flow_e4b` (on `flow_s7`) |
+| Target | Goal | Base, `flow_s10` | ECO, `flow_e5` (on `flow_s10`) |
 |---|---|---|---|
 | Limbs per step (workload) | 32 | 32 | 32 |
 | Strobe to last Norton beat | at most 1,350 cycles | 1,348 | 1,348 |
@@ -68,27 +69,28 @@ freeze). Its files are unchanged since commit `04cbe8f`.
 | Control outputs known after reset (Icarus) | no X or Z | pass, 17 checks (`make project-checks`) | - |
 | Starting utilization over the L | 52% | 52.3% (`runs/2026-12-24-channel-mouths.rst`) | same outline |
 | Die area | at most 5,255,200 um2 | 5,255,189 um2 | 5,255,189 um2 |
-| Cells | about 32,000 planned | 79,493 logic cells at 11 contexts, 112,153 placed | 274 added to the base's 112,097 (`make eco-checks`) |
+| Cells | about 32,000 planned | 79,493 logic cells at 11 contexts, 112,153 placed | 202 added to the base's 112,166 with the diodes, 140 resized (`make eco-checks`) |
 | Routing, DRC, LVS | clean | pass, 0 router violations | pass, 0 router violations |
 | Antennas | clean | 0 nets | 0 nets |
-| Setup, slow corner, extracted | met | +0.067 ns | +0.074 ns |
-| Hold, extracted | met at fast, typical and slow with 40 ps (base) or 60 ps (ECO) | +0.081, +0.141 and +0.235 ns | +0.061, +0.129 and +0.217 ns |
-| Register clock skew, slow corner | 0.3 ns from the mean (plan), at most 1% outside | 49 of 13,327 outside, insertion 2.980 to 3.759 ns (`make clock-skew`) | tree of `flow_s7` unchanged |
-| Port register skew, slow corner | 0.5 ns | 0.213 ns | 0.211 ns |
-| Clock-pin slew, typical corner | 150 ps | 123 ps | 179 ps on 5 pins (tree of `flow_s7`) |
-| Slew, slow corner | 1.2 ns (base), 0.8 ns (ECO) | 0 pins over (worst 1.077 ns) | 0 pins over |
+| Setup, slow corner, extracted | met | +0.067 ns | +0.092 ns |
+| Hold, extracted | met at fast, typical and slow with 40 ps (base) or 60 ps (ECO) | +0.081, +0.141 and +0.235 ns | +0.060, +0.129 and +0.215 ns |
+| Register clock skew, slow corner | 0.3 ns from the mean (plan), at most 1% outside | 49 of 13,327 outside, insertion 2.980 to 3.759 ns (`make clock-skew`) | tree of `flow_s10` unchanged |
+| Port register skew, slow corner | 0.5 ns | 0.213 ns | 0.214 ns |
+| Clock-pin slew, typical corner | 150 ps | 123 ps | 123 ps |
+| Slew, slow corner | 1.2 ns (base), 0.8 ns (ECO) | 0 pins over (worst 1.077 ns) | 0 pins over (worst 0.779 ns) |
 | Hold endpoints at 40 ps and at 60 ps | fit the ECO's 4% | 0 and 0 (worst +0.029 and +0.009 ns, `make hold-margin`) | - |
 | Hold buffers | at most 10% of cell area | 3.10% (`make check-hold-share`) | 3.10% (`make eco-checks`) |
-| Instances changed by the ECO | at most 4% | - | 0.38% in `make eco-checks` (274 added with the diodes, 157 resized, none moved); 0.42% in the sign-off, which also counts 64 moved cells |
+| Instances changed by the ECO | at most 4% | - | 0.30% in `make eco-checks` (202 added with the diodes, 140 resized, none moved); 0.34% in the sign-off, which also counts 54 moved cells |
 | Static IR drop | 3% per rail | 0.069% | 0.069% |
 | Power, workload activity | none set | 30.2 mW | 30.2 mW |
 
 Figures are from the sign-off runs named above unless the row names a
 project check. The project checks ran on `flow_s10` with the scripts of
-commit `b3ebf02`, and `make eco-checks` on `flow_e4b` with those of commit
-`3dfc9b5`. The ECO's first round took 2 h 24 min at six threads, its second
-1 h 14 min and its third 1 h 43 min at four, with other runs on the
-machine. The base's second routed round took 1 h 37 min at six threads.
+commit `b3ebf02`, and `make eco-checks` on `flow_e5` with those of commit
+`9a9ec2c`. The ECO's first round took 2 h 20 min at five threads with other
+runs on the machine, and its two later rounds, which changed nothing, a few
+minutes each. The base's second routed round took 1 h 37 min at six
+threads.
 
 Closed: the specification and interface guide, the bit-accurate reference
 model, full-size RTL of every unit, the bench with its workload figures,
@@ -96,32 +98,34 @@ coverage and mutants, the four-state simulation, the floorplan and grid,
 scan stitching and the shift simulation, placement, the clock tree designed
 from the floorplan with its own skew check, global routing without
 overflow, the repair on the global routes, detailed routing to no
-violation, the routed repair in rounds on extracted wires, setup, hold,
-antennas, slews and the clock limits on the base's run of record (`SIGNOFF
-PASS`), the flow stages through GDS (with the project's own final step),
-rerouting on a routed database without detours (guide files), the hand-off
-views with their read-back check, the integration notes, and the ECO stage
-with its hold program, rounds, change check and sign-off run.
+violation, the routed repair in rounds on extracted wires, every sign-off
+check of the base on its run of record (`SIGNOFF PASS`), the ECO in rounds
+on the base of record with every sign-off check passing (`SIGNOFF PASS`),
+its change count and frozen cells, the flow stages through GDS (with the
+project's own final step), rerouting on a routed database without detours
+(guide files), the hand-off views with their read-back check, and the
+integration notes.
 
 Open:
 - No `make signoff` from a clean checkout has been run, so neither revision
   is signed off and no release run exists. A clean `make layout` took
-  4 h 30 min at six threads before the rounds were added, each round about
-  1 h 40 min, and the ECO about 5 h more, so the whole run needs more than
-  one working session on this machine.
-- `flow_s10` was built in stages from earlier runs' databases, and a clean
-  `make layout` with the rounds has not yet been shown to reach the same
-  result.
-- The ECO revision with a sign-off run is made on `flow_s7`, not on the
-  base of record, and is open on that base's clock-pin slew. The ECO on
-  `flow_s10` has not finished.
+  4 h 30 min at six threads before the rounds were added, and each round
+  takes about 1 h 40 min, so the whole run needs more than one working
+  session on this machine. `make signoff` keeps the stages whose content
+  stamps match, so a run can go on in a later session from the same
+  clone.
+- `flow_s10` was built in stages from earlier runs' databases. On the
+  earlier clean `make layout`, two rounds left setup at -0.077 ns and hold
+  at -0.007 ns, and the third round had not been routed to the end.
 - Inside OpenROAD, the routed repair's timing repair stops with signal 11
   unless a slew repair has changed the netlist first; the cause was not
   found, and a round in which the slew repair changes nothing would fail.
+- The ECO's hold program had no short path to work on at `flow_s10`, whose
+  hold already meets 60 ps; it was last exercised on earlier bases
+  (`flow_e1`).
 - Three mutants survive; the bench record gives the argument for each.
 - The design is about 2.5 times the planned cell count; the locked limits
   state it as measured, with the planned 32,000 and a ceiling of 64,000.
-- Every open sign-off item is listed in `signoff/pending` with its figure.
 
 ## Tools
 
