@@ -239,10 +239,11 @@ Instances changed              -                          0.30% (``make eco-chec
 Hold buffers                   3.10% of cell area         3.10% of cell area
 ============================== ========================== ==========================
 
-The sign-off counts 54 moved cells that ``make eco-checks`` does not: the
-project's check compares each cell's place and orientation in the two
-databases and finds none moved, so the two counts differ in what they take
-as a move; this was not looked into further. ``make eco-checks`` passed
+The sign-off counts 54 moved cells that ``make eco-checks`` does not. The
+project's check counts a cell as moved only when its master is unchanged
+and its place or orientation differs, so a resized cell that the legalizer
+also shifted counts there only as resized. That is the likely cause of the
+difference, which was not traced cell by cell. ``make eco-checks`` passed
 (no macro, flop, port or clock tree cell changed, scan shift passes on the
 ECO's netlist), and ``make handoff-eco`` wrote views that passed ``make
 check-handoff``.
