@@ -174,9 +174,21 @@ short of its 150 ps margin, on the context pick into
     fail hold/func/fast_1p32V_m40C: -0.007256 ns (at least 0), u_sequencer.state_address[10]$_DFF_P_/Q to u_fma.stage2_nan$_DFF_P_/SCD; 1 of 28531 endpoints miss
     PASS  clocks       16 of 16 items passed, 434 s
 
-A third round read -0.077 ns and -0.007 ns and reached +0.018 ns of setup
-and +0.001 ns of hold on its estimates. Its routing was stopped when the
-build disk filled, and it was routed again from its open database.
+A third round (commit ``e3f8ac2``) read -0.077 ns and -0.007 ns and
+reached +0.018 ns of setup and +0.001 ns of hold on its estimates. Its
+routing was stopped when the build disk filled, and it was routed again
+from its open database. Routed, it had lost ground on both::
+
+    fail setup/func/slow_1p08V_125C: -0.14535 ns (at least 0), u_sequencer.g_context[3].u_context.operation[23]$_DFFE_PP_/Q to u_sequencer.fma_b[24]$_DFF_P_/D; 1 of 28589 endpoints miss
+    fail hold/func/fast_1p32V_m40C: -0.014797 ns (at least 0), u_sequencer.state_address[10]$_DFF_P_/Q to u_fma.stage2_nan$_DFF_P_/SCD; 1 of 28531 endpoints miss
+
+So on this database the rounds do not converge: setup went from -0.259 ns
+to -0.335, -0.077 and -0.145 ns, each round ending short of its margin on
+the context pick into the operand registers, whose clock the tree of
+``clean1`` brings early. The rounds mend slews, antennas and clock pins
+there, but a clean ``make layout`` with three rounds would still miss
+setup and hold by these amounts unless its tree and placement come out as
+in ``flow_s5``. This is the main open item for the release run.
 
 ECO on the base of record
 -------------------------

@@ -393,3 +393,11 @@ record says otherwise. A dash means that the stage did not produce the figure.
      - 0
      - 0 after three clean passes and diodes on 11 nets
      - 0.30% changed in ``make eco-checks`` (202 added, 140 resized); 0.34% in the sign-off with 54 moved; 0 pins over 0.8 ns
+   * - `2026-12-27-second-routed-round <2026-12-27-second-routed-round.rst>`_, third routed repair round on ``flow_c1r``
+     - GDS and a sign-off run of timing, slews, antennas, parasitics and clocks only
+     - -0.145 (slow, extracted, 1 endpoint); +0.018 on the round's estimates
+     - -0.15
+     - -0.015 (fast, 1 endpoint)
+     - 0
+     - 0 after one clean pass and the diodes
+     - 0 slew pins over 1.2 ns; 0 antenna nets; clock-pin slew within 150 ps

@@ -46,9 +46,10 @@ limit from 3 to none, and kept the first round's clock-pin slew of 123 ps.
 `make layout` now runs three such rounds (`make route-rounds`, commit
 `e3f8ac2`); a round on a database that meets its targets passes it on
 unchanged. A clean `make layout` with the rounds has not been run. On a
-copy of the earlier clean `make layout` (`clean1`) two rounds closed its
-slews, antennas and clock pins and left setup at -0.077 ns on 2 endpoints
-and hold at -0.007 ns on 1 (run record 2026-12-27 second routed round).
+copy of the earlier clean `make layout` (`clean1`) the rounds closed its
+slews, antennas and clock pins but not its setup, which read -0.145 ns on
+1 endpoint after the third round, with one hold miss of 15 ps (run record
+2026-12-27 second routed round).
 
 On `flow_s10` the base already meets hold at 60 ps, so the ECO only
 repaired transitions. Its first round met every target once routed, and
@@ -115,8 +116,12 @@ Open:
   stamps match, so a run can go on in a later session from the same
   clone.
 - `flow_s10` was built in stages from earlier runs' databases. On the
-  earlier clean `make layout`, two rounds left setup at -0.077 ns and hold
-  at -0.007 ns, and the third round had not been routed to the end.
+  earlier clean `make layout` (`clean1`) the rounds do not converge: setup
+  read -0.335, -0.077 and -0.145 ns after rounds one to three, on the
+  context pick into the operand registers, and one scan input missed hold
+  by 15 ps at the fast corner after the third. A clean `make layout` would
+  therefore most likely miss setup unless its tree and placement come out
+  as in `flow_s5`.
 - Inside OpenROAD, the routed repair's timing repair stops with signal 11
   unless a slew repair has changed the netlist first; the cause was not
   found, and a round in which the slew repair changes nothing would fail.
