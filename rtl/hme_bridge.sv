@@ -90,6 +90,9 @@ module hme_bridge (
   end
 
   // hold the request fields while the request is raised
+  // The fields carry no reset. A fabric reset clears the request at once,
+  // but the core side still sees it for up to three core_clk edges and can
+  // capture the fields then, so they must not change under it.
   logic field_clock;
 
   clock_gate u_field_gate (
@@ -99,18 +102,11 @@ module hme_bridge (
     .gated_clock(field_clock)
   );
 
-  always_ff @(posedge field_clock or negedge fab_reset_n) begin
-    if (!fab_reset_n) begin
-      request_write <= 1'b0;
-      request_address <= '0;
-      request_write_data <= '0;
-      request_byte_mask <= '0;
-    end else begin
-      request_write <= fab_write;
-      request_address <= fab_address;
-      request_write_data <= fab_write_data;
-      request_byte_mask <= fab_byte_mask;
-    end
+  always_ff @(posedge field_clock) begin
+    request_write <= fab_write;
+    request_address <= fab_address;
+    request_write_data <= fab_write_data;
+    request_byte_mask <= fab_byte_mask;
   end
 
   // observe the fabric reset pin and the request
@@ -130,6 +126,13 @@ module hme_bridge (
   assign core_address = request_address;
   assign core_write_data = request_write_data;
   assign core_byte_mask = request_byte_mask;
+
+  // check that the fields hold while the core sees the request
+  always @(request_write, request_address, request_write_data, request_byte_mask) begin
+    if (!core_reset) begin
+      assert (!core_request);
+    end
+  end
 
   // acknowledge
   always_ff @(posedge core_clk) begin

@@ -114,6 +114,7 @@ module hme_sequencer #(
   logic [63:0]                   state_read_data [2];
   logic [1:0]                    state_captured;
   logic [63:0]                   state_capture [2];
+  logic                          state_capture_bank;
   logic [2:0]                    param_enable;
   logic                          param_write;
   logic [5:0]                    param_address;
@@ -476,7 +477,19 @@ module hme_sequencer #(
     end
   end
 
-  assign state_word = state_bank ? state_capture[1] : state_capture[0];
+  // answer from the bank that was read
+  // The state bank can flip between a read and its answer, so the answer
+  // takes the capture register that was loaded last, not the one that
+  // state_bank selects at the time.
+  always_ff @(posedge core_clk) begin
+    if (state_captured[1]) begin
+      state_capture_bank <= 1'b1;
+    end else if (state_captured[0]) begin
+      state_capture_bank <= 1'b0;
+    end
+  end
+
+  assign state_word = state_capture_bank ? state_capture[1] : state_capture[0];
 
   // drive parameter pins
   always_ff @(posedge core_clk) begin
