@@ -65,9 +65,10 @@ The engine opens its intake when it accepts a strobe. With no intake open it
 keeps ``volt_ready`` high and discards every beat. Once the intake is open,
 it discards beats until one with ``volt_first`` set, which is voltage beat 0
 of the step. ``volt_first`` on a later beat of the same step is taken as
-data. The intake closes after the step's last beat. ``volt_ready`` is low
-while the core is in reset and in its release window, and whenever the
-intake cannot take a beat.
+data. The intake closes once it has taken the step's last beat from its
+two-entry buffer, so ``volt_ready`` can stay low for up to 3 cycles after the
+port accepts that beat. ``volt_ready`` is low while the core is in reset and
+in its release window, and whenever the intake cannot take a beat.
 
 The engine sends a core's eight Norton beats once the sums of its last limb
 are written, in winding order. ``norton_valid`` is low while the core is in
@@ -80,10 +81,13 @@ Every cycle in which ``step_strobe`` is high is one strobe. A strobe is
 accepted when ``CTRL.ENABLE`` is set and the engine is idle: the previous
 step's last limb has retired, its Norton sums are written and its last Norton
 beat has been accepted. A strobe while ``CTRL.ENABLE`` is clear is ignored.
-Any other strobe is an overrun. An overrun sets ``STATUS.OVERRUN``, increments
-``OVERRUN_COUNT``, and skips the step: nothing is computed for it, and its
-voltage beats are discarded. A strobe in the release window of the core reset
-is counted as an overrun whatever ``CTRL.ENABLE`` holds.
+Any other strobe is an overrun, including one in the cycle in which the
+step's last Norton beat is accepted. An overrun sets ``STATUS.OVERRUN``,
+increments ``OVERRUN_COUNT``, and skips the step: nothing is computed for it,
+and its voltage beats are discarded. A strobe sampled on the edge that
+releases the core logic from reset, or on either of the two edges before it,
+is counted as an overrun. One in the next cycle is ignored, because
+``CTRL.ENABLE`` is then clear.
 
 Register map
 ------------
@@ -100,20 +104,36 @@ Address Name          Fields
 0x0004  FAB_STATUS    [0] CORE_RESET: the core domain is in reset
 0x0010  CTRL          [0] ENABLE (reset 0), [6:4] CORES_M1, active cores
                       minus one (reset 7)
-0x0014  STATUS        [0] BUSY, a step is computing; [1] STREAMING, Norton
-                      beats of a step are pending; [2] OVERRUN, sticky,
-                      write 1 to clear it and OVERRUN_COUNT;
-                      [3] STATE_BANK; [4] NORTON_BANK
-0x0018  OVERRUN_COUNT read-only, 16 bits, saturating
-0x001C  STEP_COUNT    read-only, accepted strobes
+0x0014  STATUS        [0] BUSY, set from the accepted strobe until the
+                      step's last limb has retired and its Norton sums are
+                      written; [1] STREAMING, set from the accepted strobe
+                      until the step's last Norton beat is accepted;
+                      [2] OVERRUN, sticky, write 1 to clear it and
+                      OVERRUN_COUNT; [3] STATE_BANK; [4] NORTON_BANK;
+                      every bit resets to 0
+0x0018  OVERRUN_COUNT read-only, [15:0], saturating (reset 0)
+0x001C  STEP_COUNT    read-only, accepted strobes (reset 0)
 0x0020  HALF_DT       FP32 half step for the intake (reset 0)
-0x0024  LAST_CYCLES   read-only, cycles from the accepted strobe to the last
-                      Norton beat of the last finished step
+0x0024  LAST_CYCLES   read-only, for the last finished step the number of
+                      ``core_clk`` edges from the edge that samples the
+                      accepted strobe to the edge that accepts the step's
+                      last Norton beat (reset 0)
 ======= ============= ====================================================
 
-Writes to read-only registers are ignored and answered OKAY. ``CTRL`` and
-``HALF_DT`` are sampled when a strobe is accepted, so a change applies from
-the next accepted strobe.
+Writes to read-only registers are ignored and answered OKAY. Bits that the
+table does not name (in ``CTRL``, ``STATUS``, ``FAB_STATUS`` and
+``OVERRUN_COUNT`` [31:16]) read 0, and writes to them are ignored.
+``FAB_STATUS.CORE_RESET`` is the ``core_rst_n`` pin through two ``fab_clk``
+flops. Around a core reset alone it reads 1 from the 2nd or 3rd ``fab_clk``
+edge after the pin falls until the 2nd or 3rd edge after it rises.
+
+``CTRL`` and ``HALF_DT`` are sampled when a strobe is accepted, so a change
+applies from the next accepted strobe. A step expects 4 voltage beats for
+each active core of the count that it sampled, and a ``CTRL`` write in flight
+at a strobe may be seen by either step, so a solver that sends beats for the
+other count leaves the step waiting. Change ``CORES_M1`` only while
+``CTRL.ENABLE`` is clear and ``STATUS.BUSY`` and ``STREAMING`` read 0, and
+send the new count's beats from the next strobe on.
 
 Memory map
 ~~~~~~~~~~
@@ -124,8 +144,10 @@ bits [31:0] at the lower address. Table entries occupy one 32-bit word each.
 =============== ================ ==========================================
 Region          Memory           Notes
 =============== ================ ==========================================
-0x1000 - 0x11FF limb state       the bank that the next step reads
-0x1200 - 0x13FF winding state    the bank that the next step reads
+0x1000 - 0x11FF limb state       the bank that the next step reads; while
+                                 a step computes, the bank that it reads,
+                                 until ``STATUS.STATE_BANK`` flips
+0x1200 - 0x13FF winding state    as the limb state
 0x1400 - 0x15FF parameters 0
 0x1600 - 0x17FF parameters 1
 0x1800 - 0x19FF parameters 2
@@ -137,6 +159,11 @@ Region          Memory           Notes
                                  bits [31:16] read 0, writes to them are
                                  ignored
 =============== ================ ==========================================
+
+A step reads and writes only its active limbs and windings, so the two banks
+of an inactive limb or winding hold different, older copies. After raising
+``CORES_M1``, load the state of the limbs and windings that it activates
+before the next strobe.
 
 Responses
 ~~~~~~~~~
@@ -164,7 +191,8 @@ writes to the two tables. A table is read only for an exponential or divide
 in a step and for a host read, never in an idle cycle. A write to a table
 answers with the entry that the table's last read returned, which is the
 entry of your own last read of that table if no strobe was accepted in
-between.
+between. Before the first read of a table after power-up, the data answered
+is not defined.
 
 Where requests meet
 -------------------
@@ -186,8 +214,13 @@ Norton sum write and stream read  The write goes first. The port reads in
 on one Norton bank                the next free cycle. No macro ever sees a
                                   read and a write in one cycle.
 Strobe and running step           Overrun. The running step is not disturbed.
-Core reset during a bridged       The transfer ends with ERROR. A held write
-transfer                          that was not yet performed is dropped.
+Core reset during a bridged       A transfer that the core completes before
+transfer                          its logic enters reset ends with OKAY, any
+                                  other with ERROR. One whose address phase
+                                  ends in the last 3 ``fab_clk`` cycles
+                                  before ``core_rst_n`` rises may end with
+                                  either response. A held write that was not
+                                  yet performed is dropped.
 Fabric reset during a bridged     The core side abandons a request that it
 transfer                          has not yet performed, and completes one
                                   that it has.
@@ -199,7 +232,9 @@ of either reset                   logic behind the port leaves reset.
 
 Memories keep their contents through either reset. After a core reset,
 ``CTRL``, ``HALF_DT``, the counters and both bank selects are at their reset
-values, so the host must write ``CTRL`` again before the next step.
+values, so the host must write ``CTRL`` again before the next step. The next
+step and the host then see state bank 0 and Norton bank 0, whichever bank
+held the last results.
 
 Resets
 ------

@@ -219,7 +219,10 @@ set), the steps are, in integer arithmetic::
     s     = e + e2
     q     = q0 + ((q0 * s) >> 24)                arithmetic shift
 
-``q`` lies in [2^24, 2^26). If ``q >= 2^25`` the significand is ``q >> 2``
+For the seed table below, ``q`` lies in [2^24, 2^26). For other table
+contents, the result follows these steps only while ``e`` and ``s`` fit in
+17 bits signed and ``q`` lies in [2^24, 2^26), and is otherwise not defined.
+If ``q >= 2^25`` the significand is ``q >> 2``
 with two round bits and the exponent is ``En - Ed + 127``, otherwise it is
 ``q >> 1`` with one round bit and the exponent ``En - Ed + 126``. The
 significand is rounded to nearest, ties to even, on those bits alone, and a
@@ -245,7 +248,9 @@ Exponential
     p  = u + ((u * u) >> 25)
     m  = EXP[i] + ((EXP[i] * p) >> 24)
 
-``m`` lies in [2^31, 2^32). The significand is ``m >> 8`` rounded to
+For the table below, ``m`` lies in [2^31, 2^32). For other table contents,
+the result follows these steps only while ``m`` lies in [2^31, 2^32), and is
+otherwise not defined. The significand is ``m >> 8`` rounded to
 nearest, ties to even, on ``m[7:0]``. A carry out of rounding gives the
 significand 2^23 and increments ``n``. The result exponent is ``n + 127``.
 The table holds ``EXP[i] = floor(2^31 * 2^(i/256) + 1/2)``. Special operands:
@@ -324,10 +329,13 @@ Step schedule
 
 At 11 contexts, 32 limbs, 64 windings and 8 coefficients a limb, the first
 flux is ready 64 cycles after the strobe, and the sequencer then issues in
-almost every cycle. The last Norton beat is accepted 1,348 cycles after the
-strobe with the solver always ready, 2 cycles inside the deadline. The
-retire starts one cycle after its context finishes, which moved the figure
-from 1,347 to 1,348.
+almost every cycle. With voltage beats as fast as ``volt_ready`` allows and
+``norton_ready`` high, the last Norton beat is accepted 1,347 ``core_clk``
+edges after the edge that samples the strobe when beat 0 comes with the
+strobe, and each cycle that beat 0 comes later adds one. The 1,350-cycle
+deadline therefore holds when beat 0 arrives no later than 3 cycles after
+the strobe. The bench's workload run sends beat 0 one cycle after the
+strobe and reads 1,348.
 
 Size
 ~~~~
@@ -414,7 +422,8 @@ Host access
 The host reaches every memory through the AHB-Lite slave and the bridge. A
 host read is served in the first cycle in which the datapath leaves that
 macro free, and returns the current contents. A host write to any memory is
-held while a step is computing, and is written once the engine is idle, so
+held while a step is computing, and is written once the step's last limb has
+retired and its Norton sums are written (``STATUS.BUSY`` clear), so
 the next step sees every write that completed before its strobe. Host access
 to the limb state and winding state goes to the bank that the next step
 reads, and host access to the Norton outputs goes to the bank of the last
@@ -458,8 +467,10 @@ Between a reset's release at its pin and the release of the logic behind it
 (at most 3 cycles of the domain's clock), no port accepts a transfer. The AHB
 slave inserts wait states, ``volt_ready`` and ``norton_valid`` stay low, and a
 strobe there is counted as an overrun. The strobe is recorded by a three-flop
-history register without reset, which also records a strobe in the last
-cycles before the release.
+history register without reset, so a strobe sampled on the edge that
+releases the core logic or on either of the two edges before it is counted
+as an overrun, and one in the next cycle is ignored because ``CTRL.ENABLE``
+is then clear.
 
 Scan
 ~~~~

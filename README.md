@@ -62,7 +62,7 @@ plan, RTL freeze). Its files are unchanged since commit `04cbe8f`.
 | Target | Goal | Base, `flow_s10` | ECO, `flow_e5` (on `flow_s10`) |
 |---|---|---|---|
 | Limbs per step (workload) | 32 | 32 | 32 |
-| Strobe to last Norton beat | at most 1,350 cycles | 1,348 | 1,348 |
+| Strobe to last Norton beat, beat 0 one cycle after the strobe | at most 1,350 cycles | 1,348 | 1,348 |
 | Bench runs | 12 pass | 12 pass | 12 pass |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20 | 29 of 30 and 18 of 20 |
 | Line and branch coverage | 90% | 99.86% and 99.67% | 99.86% and 99.67% |
