@@ -223,7 +223,14 @@ transfer                          its logic enters reset ends with OKAY, any
                                   yet performed is dropped.
 Fabric reset during a bridged     The core side abandons a request that it
 transfer                          has not yet performed, and completes one
-                                  that it has.
+                                  that it has. The core still sees the
+                                  request up to the 2nd or 3rd ``core_clk``
+                                  edge after ``fab_rst_n`` falls, and the
+                                  request's address, data and mask hold
+                                  through the reset, so a request that it
+                                  performs then is performed as issued,
+                                  never in part. The AHB transfer ends with
+                                  the reset either way.
 Both resets together              Both domains restart. Memory contents are
                                   kept, except a write already in progress.
 Access in the release window      Wait states, then carried out once the

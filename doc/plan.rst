@@ -1245,7 +1245,7 @@ runs the check on its own folder, and the check prints
 RTL freeze
 ----------
 
-The RTL is frozen with its files as of commit ``04cbe8f``, the last commit
+The RTL is frozen with its files as of commit ``588880e``, the last commit
 that changed them. From the freeze on, an RTL change needs a reason from a
 report, a review finding or a failing test, and its commit names that
 reason. The freeze was declared after global routing closed without

@@ -411,7 +411,13 @@ module hme_tb;
     end
 
     // Address phase
+    // A fabric reset can fall before this edge. The bus then stays idle, as
+    // AHB-Lite asks of the master while fab_rst_n is low.
     @(negedge fab_clk);
+    if (!fab_rst_n) begin
+      result = ABORTED;
+      return;
+    end
     ahb_hsel <= 1;
     ahb_haddr <= address;
     ahb_htrans <= 2'b10;
@@ -1819,6 +1825,102 @@ module hme_tb;
     return start_index;
   endfunction
 
+  // Strobe with beat 0 and issue a read a set number of core cycles later
+  // The master starts a transfer only on fab_clk edges, which fall on every
+  // other core edge. The strobe is delayed by one core cycle when the offset
+  // needs the other parity, and strobe_parity learns which delay lines up.
+  // The two clocks drift by about a nanosecond a step, so the parity still
+  // slips now and then and the read goes out one cycle late.
+  int strobe_parity = 0;
+
+  task automatic strobe_and_read(input logic [31:0] volt [64], input logic [15:0] address, input int offset,
+                                 output logic [31:0] answer, output int issued);
+    bit strobed;
+    strobed = 0;
+    @(posedge fab_clk);
+    fork
+      begin
+        if ((offset + strobe_parity) % 2)
+          @(negedge core_clk);
+        strobe_with_beats(volt);
+        strobed = 1;
+      end
+      begin
+        wait (strobed);
+        while (core_cycle - step_records[$].strobe_cycle < offset)
+          @(posedge fab_clk);
+        issued = int'(core_cycle - step_records[$].strobe_cycle);
+        ahb_read(address, answer);
+      end
+    join
+    if (issued != offset)
+      strobe_parity ^= 1;
+  endtask
+
+  // Sweep limb state reads across the state bank flip
+  // A lead-in step gives the cycle of the last Norton beat. A read issued
+  // about 25 cycles before that beat reaches the macro as the bank flips, at
+  // 8 cores and at 1 alike, so the reads go out from 30 to 22 cycles before
+  // it, and an offset missed by a parity slip is tried again. The two
+  // addresses take turns, so that no read can find its own word left over
+  // from the step before.
+  task automatic flip_sweep(input int cores, input logic [15:0] first_address, input logic [15:0] second_address);
+    logic [31:0] volt [64];
+    logic [31:0] old_word, answer, new_word;
+    logic [15:0] address;
+    int issued, lead, first, last, reads, old_answers, new_answers;
+    bit covered [9];
+    string bank;
+
+    // Time a lead-in step
+    configure(cores, model_half_dt, 1);
+    file_voltages(0, volt);
+    strobe_with_beats(volt);
+    wait_beats(4000);
+    lead = int'(step_records[$].last_cycle);
+    first = lead - 30;
+    last = lead - 22;
+    covered = '{default: 0};
+    reads = 0;
+    old_answers = 0;
+    new_answers = 0;
+
+    // Read each word before, across and after the flip
+    for (int offset = first; offset <= last; offset++)
+      for (int tries = 0; tries < 3 && !covered[offset - first]; tries++) begin
+        address = reads % 2 ? second_address : first_address;
+        ahb_read(address, old_word);
+        file_voltages(reads % 6, volt);
+        strobe_and_read(volt, address, offset, answer, issued);
+        wait_beats(4000);
+        ahb_read(address, new_word);
+        reads++;
+        if (issued <= last)
+          covered[issued - first] = 1;
+        bank = "neither bank";
+        if (answer === old_word) begin
+          old_answers++;
+          bank = "bank before the flip";
+        end else if (answer === new_word) begin
+          new_answers++;
+          bank = "bank after the flip";
+        end else begin
+          fail($sformatf("limb state read at %h issued %0d cycles after the strobe at %0d cores: %h, expected %h or %h",
+                         address, issued, cores, answer, old_word, new_word));
+        end
+        $display("%s limb state read at %h issued %0d cycles after the strobe: %s", now(), address, issued, bank);
+      end
+
+    // Check that the sweep reached every offset
+    $display("%s %0d cores, last Norton beat %0d cycles after the strobe: %0d reads, %0d before the flip, %0d after",
+             now(), cores, lead, reads, old_answers, new_answers);
+    foreach (covered[index])
+      if (!covered[index])
+        fail($sformatf("no limb state read issued %0d cycles after the strobe at %0d cores", first + index, cores));
+    if (old_answers == 0 || new_answers == 0)
+      fail($sformatf("limb state reads at %0d cores never crossed the state bank flip", cores));
+  endtask
+
   task automatic test_collide();
     logic [31:0] volt [64];
     logic [31:0] data, expected, value;
@@ -1917,6 +2019,14 @@ module hme_tb;
     run_file_step(4, ACCEPTED);
     wait_beats(4000);
     $display("%s write just before a strobe seen by that step", now());
+
+    // Limb state reads across the state bank flip
+    ready_mode = READY_ALWAYS;
+    volt_gap_percent = 0;
+    flip_sweep(8, limb_address(7, 3), limb_address(22, 1));
+    flip_sweep(1, limb_address(2, 2), limb_address(7, 2));
+    flip_sweep(1, limb_address(7, 2), limb_address(2, 2));
+    configure(8, model_half_dt, 1);
 
     check_counters("end of collision tests");
     check_loaded_memories("memories after the collision tests");
@@ -2205,10 +2315,22 @@ module hme_tb;
   // Resets in each cycle of a bridged transfer
   //--------------------------------------------------------------------------
 
+  // Set STATUS.OVERRUN with a short step and a second strobe inside it
+  task automatic arm_overrun();
+    logic [31:0] volt [64];
+    file_voltages(0, volt);
+    strobe_with_beats(volt);
+    strobe(volt, -1, OVERRUN);
+    wait_beats(4000);
+  endtask
+
   task automatic test_bridge();
     logic [31:0] data, old_value, value, after;
     logic [15:0] address;
-    int result, waits, write_waits, read_waits, limb, slot;
+    int result, waits, write_waits, read_waits, limb, slot, performed_count, dropped_count, okay_count;
+    bit performed;
+    real delay;
+    string when;
     string kinds [3];
     kinds = '{"core", "fabric", "both"};
 
@@ -2221,6 +2343,57 @@ module hme_tb;
     read_waits = waits;
     params[0][11] = 32'h0;
     $display("%s bridged write %0d and read %0d wait states", now(), write_waits, read_waits);
+
+    // Fabric reset swept across a STATUS write
+    // Each write clears an armed overrun, so its outcome shows in STATUS and
+    // OVERRUN_COUNT. The reset falls from before the bridge raises its request
+    // to after the core has acknowledged it, in quarter core cycles.
+    configure(1, case_half_dt, 1);
+    performed = 1;
+    performed_count = 0;
+    dropped_count = 0;
+    okay_count = 0;
+    for (int quarter = 14; quarter <= 36; quarter++) begin
+      if (performed)
+        arm_overrun();
+      delay = quarter * core_period / 4.0;
+      $display("%s fabric reset %0.3f ns after the start of a STATUS write", now(), delay);
+
+      // Cut the write with a fabric reset
+      @(posedge fab_clk);
+      fork
+        ahb_transfer(1, STATUS_ADDRESS, 3'd2, 32'h0000_0004, data, result, waits);
+        begin
+          #(delay);
+          pulse_fab_reset(4.0 * fab_period + 0.2);
+        end
+      join
+
+      // Check the write took effect whole or not at all
+      wait_core_ready();
+      ahb_read(STATUS_ADDRESS, data);
+      performed = data[2] === 1'b0;
+      when = $sformatf("fabric reset %0.3f ns into a STATUS write", delay);
+      if (result != OKAY && result != ABORTED)
+        fail($sformatf("%s: response %0d", when, result));
+      if (result == OKAY && !performed)
+        fail($sformatf("%s: answered OKAY with STATUS.OVERRUN still set", when));
+      if (performed) begin
+        expected_overruns = 0;
+        performed_count++;
+      end else begin
+        dropped_count++;
+      end
+      if (result == OKAY)
+        okay_count++;
+      check_counters(when);
+      check_idle_status(when);
+      ahb_expect(CTRL_ADDRESS, shadow_get(CTRL_ADDRESS), {when, ": CTRL"});
+      ahb_expect(HALF_DT_ADDRESS, model_half_dt, {when, ": HALF_DT"});
+    end
+    $display("%s fabric reset sweep: %0d points performed the write, %0d of them answered OKAY, %0d dropped it", now(),
+             performed_count, okay_count, dropped_count);
+    configure(8, case_half_dt, 1);
 
     for (int kind = 0; kind < 3; kind++)
       for (int write = 1; write >= 0; write--)
