@@ -29,6 +29,22 @@ global_route -end_incremental -congestion_iterations 20 -allow_congestion \
 estimate_parasitics -global_routing
 repair_timing_helper
 
+# Strip chains of repair buffers and repair again
+# On the layout run rel3 this repair left 45 rebuffer cells that drive only another rebuffer cell, 39 of
+# them in one series on a path of the coupling unit's lane A, which read -0.47 ns once routed. As after
+# placement, such cells are removed and the repair runs again, until none is left or after three passes.
+source $::env(HME_ROOT)/flow/rebuffer_chains.tcl
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set chain_members [rebuffer_chain_members]
+  puts "Global-route repair: pass $pass finds [llength $chain_members] rebuffer cells that drive only another rebuffer cell"
+  if {[llength $chain_members] == 0} {
+    break
+  }
+  remove_buffers {*}$chain_members
+  estimate_parasitics -global_routing
+  repair_timing_helper
+}
+
 # Repair the slews that the timing repair left
 # Its resizing left inputs at up to 1.69 ns against the 1.2 ns limit, on nets that the first repair had passed.
 repair_design_helper

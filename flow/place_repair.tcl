@@ -7,32 +7,9 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10000 -verbose
 
 # Strip chains of repair buffers
-# The repair strings single-fanout rebuffer cells in series on side paths and then stalls on them. Each one that drives only another rebuffer cell is removed and the repair runs again. remove_buffers with no names would strip every buffer, so it only runs on a non-empty list.
-proc hme_rebuffer_chain_members {} {
-  set names {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match rebuffer* [$inst getName]]} {
-      continue
-    }
-    set loads {}
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      foreach load [[$iterm getNet] getITerms] {
-        if {[$load isInputSignal]} {
-          lappend loads [[$load getInst] getName]
-        }
-      }
-    }
-    if {[llength $loads] == 1 && [string match rebuffer* [lindex $loads 0]]} {
-      lappend names [$inst getName]
-    }
-  }
-  return $names
-}
-
-set chain_members [hme_rebuffer_chain_members]
+# Each rebuffer cell that drives only another rebuffer cell is removed and the repair runs again. remove_buffers with no names would strip every buffer, so it only runs on a non-empty list.
+source $::env(HME_ROOT)/flow/rebuffer_chains.tcl
+set chain_members [rebuffer_chain_members]
 puts "Placement repair: [llength $chain_members] rebuffer cells drive only another rebuffer cell"
 if {[llength $chain_members] > 0} {
   remove_buffers {*}$chain_members
