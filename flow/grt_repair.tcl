@@ -32,7 +32,10 @@ repair_timing_helper
 # Strip chains of repair buffers and repair again
 # On the layout run rel3 this repair left 45 rebuffer cells that drive only another rebuffer cell, 39 of
 # them in one series on a path of the coupling unit's lane A, which read -0.47 ns once routed. As after
-# placement, such cells are removed and the repair runs again, until none is left or after three passes.
+# placement, such cells are removed and the repair runs again, for up to three passes. remove_buffers
+# stops with signal 11 unless the global routes are open, and the incremental router then gives each
+# merged net a route over tens of thousands of GCells, so the whole design is routed again before the
+# next repair.
 source $::env(HME_ROOT)/flow/rebuffer_chains.tcl
 for {set pass 1} {$pass <= 3} {incr pass} {
   set chain_members [rebuffer_chain_members]
@@ -40,8 +43,12 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   if {[llength $chain_members] == 0} {
     break
   }
+  global_route -start_incremental
   remove_buffers {*}$chain_members
+  global_route -end_incremental -congestion_iterations 20 -allow_congestion
+  global_route -congestion_iterations 20 -allow_congestion
   estimate_parasitics -global_routing
+  report_worst_slack -max
   repair_timing_helper
 }
 
