@@ -10,12 +10,15 @@ that carry the stream pins, and the host reaches the block through a 32-bit
 AHB-Lite slave. The register map, stream formats and reset behaviour are in
 the interface guide (Arowana-HME interface).
 
-Both revisions pass the sign-off command on their runs of record, run
-record 2026-12-27 second routed round (the base in flow folder
-``flow_s10``, ``SIGNOFF PASS`` on commit ``b3ebf02``, and the ECO revision
-in ``flow_e5``, ``SIGNOFF PASS`` on commit ``9a9ec2c``), but the block is
-not signed off as a whole yet (see `Open items`_). The figures in this guide come from that run and will be
-updated with each run of record.
+The block is not signed off (see `Open items`_). The RTL of commit
+``588880e`` mends two faults of the earlier RTL, and no layout of it has
+reached GDS yet. The layout figures in this guide come from the runs of
+record on the earlier RTL (run record 2026-12-27 second routed round: the
+base in flow folder ``flow_s10``, ``SIGNOFF PASS`` on commit ``b3ebf02``,
+and the ECO revision in ``flow_e5``, ``SIGNOFF PASS`` on commit
+``9a9ec2c``). The outline, pins, floorplan and constraints are the same for
+the current RTL, but its timing, cell counts and views will differ, so take
+the views only from a signed-off run.
 
 Outline
 -------
@@ -309,7 +312,7 @@ Item                   Base (``hme``)                  ECO revision (``hme_eco``
 ====================== =============================== ===============================
 Hold uncertainty       40 ps                           60 ps
 Transition limit       1.2 ns                          0.8 ns
-Sign-off               passes (``flow_s10``)           passes (``flow_e5``)
+Sign-off               not yet run on the current RTL  not yet run on the current RTL
 ====================== =============================== ===============================
 
 The constraints of the ECO revision carry the 60 ps and 0.8 ns that the
@@ -318,23 +321,24 @@ stepping. The documents of this project name no other stepping and give no
 temperature range for either revision, so take the ranges from the chip's
 specification.
 
-On the base of record no endpoint misses hold at 40 ps or at 60 ps (``make
-hold-margin``, worst +0.029 and +0.009 ns), so the ECO revision
-(``flow_e5``) repairs only transitions. It changed 0.30% of the instances
+On the earlier RTL's base of record no endpoint missed hold at 40 ps or at
+60 ps (``make hold-margin``, worst +0.029 and +0.009 ns), so its ECO
+revision (``flow_e5``) repaired only transitions. It changed 0.30% of the instances
 (202 added with the routing's diodes and 140 resized, no macro, flop, port
-or clock tree cell), its hold buffers are 3.10% of the cell area as in the
-base, and it meets setup (+0.092 ns), hold at 60 ps at every corner
+or clock tree cell), its hold buffers were 3.10% of the cell area as in the
+base, and it met setup (+0.092 ns), hold at 60 ps at every corner
 (+0.060 ns at the fast corner) and the 0.8 ns transition limit.
 
 Open items
 ----------
 
-Both revisions pass every check of the sign-off command, among them setup,
-hold at every corner, routing, DRC, LVS, antennas, slews, clock limits,
-port skew and IR drop, and ``signoff/pending`` is empty. The block is not
-signed off as a whole, because that needs one ``make signoff`` from a clean
-checkout, which has not been run. The revisions were built in stages from
-earlier runs' databases.
+On the earlier RTL both revisions passed every check of the sign-off
+command, among them setup, hold at every corner, routing, DRC, LVS,
+antennas, slews, clock limits, port skew and IR drop. Those revisions were
+built in stages from earlier runs' databases. The current RTL has no
+sign-off run of either revision yet, and the block is signed off only once
+one ``make signoff`` from a clean checkout passes. ``signoff/pending`` is
+empty. The table gives the figures of the earlier RTL.
 
 ================ ============================== ==============================
 Item             Base, ``flow_s10``             ECO revision, ``flow_e5``

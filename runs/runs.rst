@@ -401,3 +401,19 @@ record says otherwise. A dash means that the stage did not produce the figure.
      - 0
      - 0 after one clean pass and the diodes
      - 0 slew pins over 1.2 ns; 0 antenna nets; clock-pin slew within 150 ps
+   * - `2026-12-27-rtl-mends <2026-12-27-rtl-mends.rst>`_, clean ``make layout`` of the mended RTL (``rel3``), route clean database taken to GDS (``rel3_clean``)
+     - route clean, GDS, and a sign-off run of antennas, parasitics, slack, clocks and electrical checks only
+     - -0.468 (slow, extracted, 9 endpoints)
+     - -1.22
+     - +0.080 (fast)
+     - 0
+     - 0 router violations; 2 antenna nets
+     - 98,523 instances after placement; clock-pin slew 176 ps on 5 pins
+   * - `2026-12-27-rtl-mends <2026-12-27-rtl-mends.rst>`_, two routed repair rounds on ``rel3``
+     - second routed round, stopped in the third
+     - -0.462 (slow, extracted, 8 endpoints, the round's own reading); -0.590 after the first
+     - -2.16
+     - +0.074 (fast)
+     - 0
+     - 0 after the clean passes and diodes
+     - 0 slew pins over 1.2 ns after the second round, 33 after the first
