@@ -39,8 +39,10 @@ grt:
 
 # Repair slews, setup and hold on the global-route estimates
 grt-repair:
-	rm -f $(FLOW_RESULTS)/5_1_grt.odb
+	rm -f $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_repaired.odb
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_repair
+	test -s $(FLOW_RESULTS)/5_1_repaired.odb
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/grt_chains.tcl RUN_LOG_NAME_STEM=5_1_chains
 	test -s $(FLOW_RESULTS)/5_1_grt.odb
 
 route:

@@ -29,29 +29,6 @@ global_route -end_incremental -congestion_iterations 20 -allow_congestion \
 estimate_parasitics -global_routing
 repair_timing_helper
 
-# Strip chains of repair buffers and repair again
-# On the layout run rel3 this repair left 45 rebuffer cells that drive only another rebuffer cell, 39 of
-# them in one series on a path of the coupling unit's lane A, which read -0.47 ns once routed. As after
-# placement, such cells are removed and the repair runs again, for up to three passes. remove_buffers
-# stops with signal 11 unless the global routes are open, and the incremental router then gives each
-# merged net a route over tens of thousands of GCells, so the whole design is routed again before the
-# next repair.
-source $::env(HME_ROOT)/flow/rebuffer_chains.tcl
-for {set pass 1} {$pass <= 3} {incr pass} {
-  set chain_members [rebuffer_chain_members]
-  puts "Global-route repair: pass $pass finds [llength $chain_members] rebuffer cells that drive only another rebuffer cell"
-  if {[llength $chain_members] == 0} {
-    break
-  }
-  global_route -start_incremental
-  remove_buffers {*}$chain_members
-  global_route -end_incremental -congestion_iterations 20 -allow_congestion
-  global_route -congestion_iterations 20 -allow_congestion
-  estimate_parasitics -global_routing
-  report_worst_slack -max
-  repair_timing_helper
-}
-
 # Repair the slews that the timing repair left
 # Its resizing left inputs at up to 1.69 ns against the 1.2 ns limit, on nets that the first repair had passed.
 repair_design_helper
@@ -71,8 +48,8 @@ repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -ratio_margin 5
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_repair_antennas.log
 
-write_db $::env(RESULTS_DIR)/5_1_grt.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_grt.sdc
+write_db $::env(RESULTS_DIR)/5_1_repaired.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_repaired.sdc
 
 estimate_parasitics -global_routing
 puts "Global-route repair: slack after"
