@@ -773,6 +773,15 @@ their global routes broke the rule on their routed wires, at a median of
 before the repair are kept as ``5_1_global``, so that a change to the repair
 starts from them.
 
+The timing repair can string single-fanout repair buffers in series, and
+they stay on the path once it is routed (39 of them, about 5.6 ns, on one
+path of the coupling unit in run ``rel3``, run record 2026-12-27 RTL
+mends). A second session (``flow/grt_chains.tcl``) therefore removes every
+``rebuffer`` cell that drives only another one, routes the whole design
+again, because the incremental router gives a merged net a route over tens
+of thousands of GCells, and repairs once more. The placement repair removes
+such chains in the same way.
+
 Every stage estimates its wires with the kit flow's layer values, and
 ``flow/wire_rc.tcl`` scales their capacitance to the sign-off's corners,
 1.12 times at the slow corner and 0.88 times at the fast corner. The kit's

@@ -125,7 +125,8 @@ A copy of the route clean database was taken to GDS (``make finish
 FINISH_FROM=5_5_clean``, flow folder ``rel3_clean``) and given a sign-off
 run of antennas, parasitics, slack, clocks and electrical checks only::
 
-    FAIL  antenna      ...  2 nets break an antenna rule: net51024 on Metal2 at u_sequencer.g_context[1].u_context.p5[6]$_DFF_P_/D (ratio 319.86, at most 200.00), clknet_5_23_0_u_sequencer.g_context[7].u_context.second_clock on Metal2 at u_sequencer.g_context[7].u_context.p7[23]$_DFF_P_/CLK (ratio 215.36, at most 200.00)
+    FAIL  antenna      0 of 1 items passed, 65 s
+            fail nets: 2 nets break an antenna rule: net51024 on Metal2 at u_sequencer.g_context[1].u_context.p5[6]$_DFF_P_/D (ratio 319.86, at most 200.00), clknet_5_23_0_u_sequencer.g_context[7].u_context.second_clock on Metal2 at u_sequencer.g_context[7].u_context.p7[23]$_DFF_P_/CLK (ratio 215.36, at most 200.00)
     PASS  electrical   19 of 19 items passed, 228 s
     FAIL  slack        38 of 39 items passed, 231 s
             fail setup/func/slow_1p08V_125C: -0.46793 ns (at least 0), u_coupling.u_lane_a.stage3_sticky$_DFF_P_/Q to u_coupling.u_lane_a.out_result[5]$_SDFF_PP0_/D; 9 of 28590 endpoints miss, by 1.215 ns in all
@@ -183,10 +184,45 @@ Setup WNS                      -0.81 ns       -0.29 ns
 Setup TNS                      -3.90 ns       -2.36 ns
 ============================== ============== ===============================
 
-Commit ``08344c1`` therefore removes the chains with the routes open, routes
-the whole design again and repairs, for up to three passes. A clean run of
-it (``rel5``, ``make signoff`` in a clone of ``08344c1``, eight threads) was
-started, and ``rel3`` went on with its rounds for comparison.
+Commit ``08344c1`` therefore removed the chains with the routes open,
+routed the whole design again and repaired, for up to three passes. Its
+clean run (``rel5``, ``make signoff`` in a clone of ``08344c1``, eight
+threads) stopped at the same removal, with the same stack through
+``GlobalRouter::removeNet``. The trial had loaded ``5_1_grt.odb`` into a new
+session, while in the flow's session ``repair_timing`` had added nets first.
+
+Commit ``7a6e7f7`` puts the removal in a session of its own. The repair on
+the global routes is back to its form of ``588880e`` and writes
+``5_1_repaired.odb``, and ``flow/grt_chains.tcl`` reads that, removes the
+chains with the routes open, routes the whole design again, repairs setup,
+hold, slews and antennas, and writes ``5_1_grt.odb``. Run on a copy of
+``rel3``'s ``5_1_grt.odb`` as ``5_1_repaired.odb`` (flow folder
+``chaintest``, six threads), it read::
+
+    Global-route chains: 45 rebuffer cells drive only another rebuffer cell
+    worst slack max -0.81
+    Global-route chains: removed and routed again
+    worst slack max -0.29
+    Global-route chains: 8 chain cells after the second repair
+    Global-route chains: slack after
+    worst slack max -0.20
+    worst slack min 0.12
+    tns max -0.84
+
+============================== ================ ============================
+Estimate on the global routes  ``rel3``         ``chaintest``
+============================== ================ ============================
+Setup WNS                      -0.81 ns         -0.20 ns
+Setup TNS                      -3.90 ns         -0.84 ns
+Hold WNS, both corners         +0.15 ns         +0.12 ns
+Chain cells left               45               8
+============================== ================ ============================
+
+The worst endpoint after the second repair is the exponential unit's table
+address, whose paths read 0.57 to 0.96 ns better once extracted in earlier
+runs (run record 2026-12-26 routed repair). The second repair strung a few
+new chain cells, which this stage leaves in place. ``chaintest`` was not
+routed.
 
 Rounds on rel3
 --------------
@@ -219,4 +255,11 @@ lock,design,bench,coverage,mutants``, commit ``8d32300``): 29 of 30 mutants
 and 18 of 20 in control logic caught, the same three survivors as before,
 and 99.86% of lines and 99.67% of branches.
 
-``rel5`` was started at 16:32. Its figures follow in the next record.
+A clean ``make signoff`` of ``7a6e7f7`` (``rel6``, eight threads) was
+started at 17:07. Its stages through global routing gave the databases of
+``rel3`` again, and its repair on the global routes and chain session read
+the same figures as ``chaintest`` (-0.20 ns, TNS -0.84 ns, hold +0.12 ns, 8
+chain cells left). It was stopped at 17:42, at the start of detailed
+routing, so that the work could land. Its stamps cover every stage up to
+the repair on the global routes, so ``make signoff`` in its clone goes on
+from detailed routing.

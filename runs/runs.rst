@@ -417,3 +417,11 @@ record says otherwise. A dash means that the stage did not produce the figure.
      - 0
      - 0 after the clean passes and diodes
      - 0 slew pins over 1.2 ns after the second round, 33 after the first
+   * - `2026-12-27-rtl-mends <2026-12-27-rtl-mends.rst>`_, repair-buffer chains removed in a session of their own (``chaintest`` on ``rel3``'s database, then ``rel6``, commit ``7a6e7f7``)
+     - repair on the global routes; ``rel6`` stopped at the start of detailed routing
+     - -0.20 (slow, global-route estimate); -0.81 with the chains
+     - -0.84
+     - +0.12 (both corners, estimate)
+     - 0
+     - -
+     - 45 chain cells removed, 8 left after the second repair

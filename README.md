@@ -23,21 +23,25 @@ The design is not signed off. The RTL of commit `588880e` mends two faults
 across the state bank flip was answered from the other bank's capture
 register, and a fabric reset cleared the bridge's request fields while the
 core could still capture them. The bench tests both (commit `8d32300`). No
-layout of the mended RTL has reached GDS yet, so neither revision of the
-current design has a sign-off run, and no `make signoff` from a clean
-checkout has finished (no release run). `signoff/pending` is empty.
+layout of the mended RTL meets setup yet, neither revision of the current
+design has a full sign-off run, and no `make signoff` from a clean checkout
+has finished (no release run). `signoff/pending` is empty.
 
 The first clean `make layout` of the mended RTL (run `rel3`, commit
 `588880e`) routed without violation, but its route clean database read
 -0.468 ns of setup at sign-off, on a path through 39 repair buffers in
 series that the repair on the global routes had strung. The routed repair
-rounds cannot remove buffers, and after the first round setup read
--0.590 ns. Commit `08344c1` removes such chains in the repair on the global
-routes and routes the design again before repairing. A `make signoff` of commit `08344c1` from a clean clone (run `rel5`,
-eight threads) was started at 16:32; its build folder keeps the stage
-stamps, so `make signoff` in that clone goes on from the last finished
-stage. The
-figures are in run record 2026-12-27 RTL mends.
+rounds cannot remove buffers, and after two rounds setup read -0.462 ns.
+Since commit `7a6e7f7` a session of its own after that repair removes such
+chains, routes the design again and repairs once more. On a copy of
+`rel3`'s database this took the estimate on the global routes from
+-0.81 ns to -0.20 ns (TNS -3.90 to -0.84 ns), but no database made this way
+has been routed yet. A `make signoff` of commit `7a6e7f7` from a clean
+clone (run `rel6`, eight threads) gave the same -0.20 ns on the global
+routes and was stopped at the start of detailed routing. Its build folder
+keeps the stamps of every stage up to the repair on the global routes, so
+`make signoff` in that clone goes on from detailed routing. The figures are
+in run record 2026-12-27 RTL mends.
 
 The last runs of record were made on the RTL before the mends, and their
 layout figures in the table below describe that design:
@@ -55,8 +59,8 @@ layout figures in the table below describe that design:
 are no longer on the build machine.
 
 CI passed on commit `8d32300` in a fresh clone with an empty HOME, in 18
-minutes while the layout run shared the machine, and on commit
-`08344c1` in 17 minutes. The RTL is frozen (see the plan, RTL freeze)
+minutes while the layout run shared the machine, on commit `08344c1` in
+17 minutes, and on commit `7a6e7f7` in 15 minutes. The RTL is frozen (see the plan, RTL freeze)
 with its files as of commit `588880e`.
 
 | Target | Goal | Current RTL, commit `8d32300` | Base, `flow_s10`, earlier RTL | ECO, `flow_e5`, earlier RTL |
@@ -104,16 +108,18 @@ and the integration notes. On the earlier RTL every sign-off check of both
 revisions passed on their runs of record.
 
 Open:
-- Neither revision of the current RTL is laid out to GDS or has a sign-off
-  run, and no `make signoff` from a clean checkout has finished, so the
-  design is not signed off and there is no release run.
-  Whether the chain removal closes setup after routing is not known yet.
-- On the earlier clean `make layout` (`clean1`) the routed repair rounds
-  did not converge on setup: -0.335, -0.077 and -0.145 ns after rounds one
-  to three, on the context pick into the operand registers, with one scan
-  input 15 ps short of hold at the fast corner after the third (run record
-  2026-12-27 second routed round). The same can happen on the layout of the
-  current RTL.
+- Neither revision of the current RTL has a routed database that meets
+  setup or a full sign-off run, and no `make signoff` from a clean checkout
+  has finished, so the design is not signed off and there is no release
+  run.
+  Whether the chain removal closes setup after routing is not known yet;
+  on `rel3` the rounds did not converge, and on the earlier clean layout
+  `clean1` they did not either (-0.335, -0.077 and -0.145 ns after rounds
+  one to three, run record 2026-12-27 second routed round).
+- `remove_buffers` stops OpenROAD with signal 11 in
+  `GlobalRouter::removeNet` in a session whose repair has added nets, so the
+  chain removal has a session of its own; its second repair still leaves
+  8 chain cells on `rel3`'s database.
 - Inside OpenROAD, the routed repair's timing repair stops with signal 11
   unless a slew repair has changed the netlist first; the cause was not
   found, and a round in which the slew repair changes nothing would fail.
