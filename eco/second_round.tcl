@@ -13,6 +13,8 @@ source $::env(HME_ROOT)/flow/slew_buffers.tcl
 set slew_limit [expr {0.8 * (1.0 - $::env(HME_ECO_SLEW_MARGIN) / 100.0)}]
 set slew_buffers [buffer_slow_outputs $block $slew_limit sg13g2_buf_4 eco_round_slew]
 puts "ECO: [llength $slew_buffers] buffers on outputs over [format %.2f $slew_limit] ns that the slew repair passed over"
+set load_buffers [buffer_slow_loads $block $slew_limit sg13g2_buf_4 eco_round_load]
+puts "ECO: [llength $load_buffers] buffers among loads over [format %.2f $slew_limit] ns on nets whose drivers are within it"
 repair_design -slew_margin $::env(HME_ECO_SLEW_MARGIN) -verbose
 
 # Repair setup and hold

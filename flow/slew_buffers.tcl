@@ -36,3 +36,58 @@ proc buffer_slow_outputs {block limit buffer_cell {prefix eco_slew}} {
   }
   return $buffers
 }
+
+# Put a buffer among the loads that a net's wire leaves over the slew limit
+# On the ECO of rel6 one net ran 500 um from an sg13g2_buf_8 and kept 7 load pins at up to 0.94 ns through
+# two rounds. Its driver's own slew was within the limit, so buffer_slow_outputs passed it over, and
+# repair_design left it. The loads over the limit move to a buffer at their centre, and the driver keeps
+# the rest. Returns the new buffers.
+proc buffer_slow_loads {block limit buffer_cell {prefix eco_load}} {
+  set buffers {}
+  set dbu [$block getDbUnitsPerMicron]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver ""
+    set slow_pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {[llength $pin] == 0} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= $limit} {
+        continue
+      }
+      lappend slow_pins $pin
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    if {$driver eq "" || [llength $slow_pins] == 0 || [[$driver getInst] isDoNotTouch]} {
+      continue
+    }
+
+    # Keep a driver with a slow output to buffer_slow_outputs
+    set driver_pin [get_pins -quiet [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    if {[llength $driver_pin] == 0 || [get_property $driver_pin slew_max] > $limit} {
+      continue
+    }
+    set count [llength $slow_pins]
+    set name ${prefix}_[llength $buffers]
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -load_pins $slow_pins \
+      -location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]] -buffer_name $name
+    lappend buffers $name
+  }
+  return $buffers
+}
