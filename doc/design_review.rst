@@ -355,7 +355,9 @@ Review of the run of record
        60 ps from -0.250 ns to +0.069 ns routed (``flow_e4``). Run record
        2026-12-27 second routed round: a second round on ``flow_s8`` read
        +0.150 ns on its estimates and +0.067 ns in sign-off, where every
-       check passes (``flow_s10``).
+       check passes (``flow_s10``). Run record 2026-12-27 release run: on a
+       clean ``make signoff`` of the mended RTL (``rel6``) the rounds read
+       +0.003, -0.170 and +0.014 ns, and the base signs off at +0.014 ns.
    * - C4
      - Detailed routing was stopped after ten rounds and never converged.
      - serious

@@ -10,15 +10,11 @@ that carry the stream pins, and the host reaches the block through a 32-bit
 AHB-Lite slave. The register map, stream formats and reset behaviour are in
 the interface guide (Arowana-HME interface).
 
-The block is not signed off (see `Open items`_). The RTL of commit
-``588880e`` mends two faults of the earlier RTL, and no layout of it has
-reached GDS yet. The layout figures in this guide come from the runs of
-record on the earlier RTL (run record 2026-12-27 second routed round: the
-base in flow folder ``flow_s10``, ``SIGNOFF PASS`` on commit ``b3ebf02``,
-and the ECO revision in ``flow_e5``, ``SIGNOFF PASS`` on commit
-``9a9ec2c``). The outline, pins, floorplan and constraints are the same for
-the current RTL, but its timing, cell counts and views will differ, so take
-the views only from a signed-off run.
+The base revision is signed off on the current RTL, and the ECO revision
+is not yet (see `Open items`_). The layout figures in this guide come from
+the base of the release run ``rel6`` (run record 2026-12-27 release run),
+whose sign-off gave ``SIGNOFF PASS``. Take the ECO revision's views only
+from a signed-off run.
 
 Outline
 -------
@@ -27,8 +23,7 @@ The die is a box of 2,292.48 um by 2,292.36 um (5,255,189 um2) with its
 northeast quarter removed, which leaves 3,941,392 um2 for the L. That
 quarter, the notch, lies outside the block and holds no rows, cells, wires
 or supply straps. Coordinates are in micrometres from the block's lower-left
-corner, as read from the routed database of ``flow_s4``, whose floorplan and
-pins ``flow_s10`` shares.
+corner, as read from the base of the release run ``rel6``.
 
 ============ ===============================================================
 Shape        Coordinates (um)
@@ -136,11 +131,14 @@ Ports                                            Clock     Input   Output
 ================================================ ========= ======= ========
 
 In the shift mode every port has 8.0 ns in both directions, a fifth of the
-40 ns shift period. The reset pins are asynchronous (see `Resets`_). In the
-sign-off run of record no failing path starts or ends at a port, in either
-mode or at any corner. The least setup slack on a path from an input
-is 0.361 ns (``norton_ready``, slow corner), and on a path to an output
-2.579 ns (``scan_out[7]``, slow corner).
+40 ns shift period. The reset pins are asynchronous (see `Resets`_). On the
+base of ``rel6`` the sign-off finds no failing path in either mode or at
+any corner, and its least setup slack on a path to an output is 2.625 ns
+(``scan_out[7]``, slow corner). On a path from an input the least setup
+slack is 0.350 ns (``norton_ready``) and the next 0.387 ns
+(``step_strobe``), both at the slow corner, from
+``scripts/report_port_timing.tcl`` on the flow's extraction without the
+sign-off's 5% derate, which reads the output path at 2.699 ns.
 
 Supply
 ------
@@ -162,17 +160,17 @@ empty for the chip, and you connect the straps from your own TopMetal2 grid.
 
 The specification allows a static drop of 3% of the supply on each rail, and
 because the drops of your grid and of the block add, the 3% is split between
-the two levels. The sign-off run of record measured the block's share from
-its TopMetal1 straps, taken as ideal supplies, at the workload's power of
-30.21 mW per block (13.4 mW in the clock trees) at the typical corner. That
-leaves your grid 3% less the figures below, 2.94% on VDD and 2.93% on VSS,
-up to the straps of each block.
+the two levels. The sign-off run of the base of ``rel6`` measured the
+block's share from its TopMetal1 straps, taken as ideal supplies, at the
+workload's power of 30.95 mW per block at the typical corner. That leaves
+your grid 3% less the figures below, 2.92% on each rail, up to the straps
+of each block.
 
 ======= ============ =============== ======================================
 Rail    Worst drop   Share of 1.2 V  Location (um)
 ======= ============ =============== ======================================
-VDD     0.758 mV     0.063%          clock buffer at (748.30, 517.37)
-VSS     0.827 mV     0.069%          clock buffer at (642.68, 521.94)
+VDD     0.863 mV     0.072%          hold buffer at (353.00, 1,735.34)
+VSS     0.815 mV     0.068%          repair buffer at (54.68, 1,753.62)
 ======= ============ =============== ======================================
 
 Clocks
@@ -196,22 +194,23 @@ assumes a setup uncertainty of 0.215 ns on core_clk, 0.429 ns on fab_clk and
 Each clock tree starts at its pin. Balance your clock to the solver's flops
 and to the AHB master against the pin plus the block's insertion delay,
 which is the mean arrival at the port registers below. Any difference comes
-out of the port budgets. The figures are from the sign-off run of record.
+out of the port budgets. The figures are from the sign-off run of the base
+of ``rel6``.
 
 ==================== ==================== ====================
 Corner               core_clk             fab_clk
 ==================== ==================== ====================
-slow_1p08V_125C      3.176 ns             0.717 ns
-typ_1p20V_25C        1.976 ns             0.451 ns
-fast_1p32V_m40C      1.305 ns             0.303 ns
+slow_1p08V_125C      3.127 ns             0.724 ns
+typ_1p20V_25C        1.958 ns             0.456 ns
+fast_1p32V_m40C      1.305 ns             0.306 ns
 ==================== ==================== ====================
 
-At the slow corner the 311 core_clk port registers lie within 0.213 ns of
-their mean and the 91 fab_clk port registers within 0.071 ns, against a
-budget of 0.5 ns. Over all 13,327 core_clk registers the insertion delay
-runs from 2.980 ns to 3.759 ns at the slow corner on the extracted wires
-(``make clock-skew`` on flow folder ``flow_s10``, run record 2026-12-27
-second routed round).
+At the slow corner the 310 core_clk port registers lie within 0.299 ns of
+their mean and the 90 fab_clk port registers within 0.089 ns, against a
+budget of 0.5 ns. Over all 13,328 core_clk registers the insertion delay
+runs from 2.932 ns to 3.598 ns at the slow corner on the extracted wires
+(``make clock-skew`` on the base of ``rel6``, run record 2026-12-27
+release run).
 
 Resets
 ------
@@ -295,7 +294,7 @@ macros, and the flow takes their 1.32 V, -55 C view at the fast corner.
 ``make check-handoff`` reads every view back, the LEF and Liberty views in
 OpenROAD and the netlist against the database's instance count, and fails
 on a missing or empty view. It passed its 38 checks on the views of the
-base ``flow_s10`` and of the ECO revision ``flow_e5``.
+base of ``rel6`` (``make handoff-base``).
 
 Revisions
 ---------
@@ -312,7 +311,7 @@ Item                   Base (``hme``)                  ECO revision (``hme_eco``
 ====================== =============================== ===============================
 Hold uncertainty       40 ps                           60 ps
 Transition limit       1.2 ns                          0.8 ns
-Sign-off               not yet run on the current RTL  not yet run on the current RTL
+Sign-off               ``SIGNOFF PASS`` (``rel6``)     not yet signed off
 ====================== =============================== ===============================
 
 The constraints of the ECO revision carry the 60 ps and 0.8 ns that the
@@ -321,32 +320,25 @@ stepping. The documents of this project name no other stepping and give no
 temperature range for either revision, so take the ranges from the chip's
 specification.
 
-On the earlier RTL's base of record no endpoint missed hold at 40 ps or at
-60 ps (``make hold-margin``, worst +0.029 and +0.009 ns), so its ECO
-revision (``flow_e5``) repaired only transitions. It changed 0.30% of the instances
-(202 added with the routing's diodes and 140 resized, no macro, flop, port
-or clock tree cell), its hold buffers were 3.10% of the cell area as in the
-base, and it met setup (+0.092 ns), hold at 60 ps at every corner
-(+0.060 ns at the fast corner) and the 0.8 ns transition limit.
+On the base of ``rel6`` no endpoint misses hold at 40 ps or at 60 ps
+(``make hold-margin``, worst +0.071 and +0.051 ns), so the ECO's work there
+is mainly the transition limit.
 
 Open items
 ----------
 
-On the earlier RTL both revisions passed every check of the sign-off
-command, among them setup, hold at every corner, routing, DRC, LVS,
-antennas, slews, clock limits, port skew and IR drop. Those revisions were
-built in stages from earlier runs' databases. The current RTL has no
-sign-off run of either revision yet, and the block is signed off only once
-one ``make signoff`` from a clean checkout passes. ``signoff/pending`` is
-empty. The table gives the figures of the earlier RTL.
+The base passes every check of the sign-off command, among them setup,
+hold at every corner, routing, DRC, LVS, antennas, slews, clock limits,
+port skew and IR drop, on its run of record. The ECO revision has no
+sign-off run on the current RTL yet. ``signoff/pending`` is empty.
 
-================ ============================== ==============================
-Item             Base, ``flow_s10``             ECO revision, ``flow_e5``
-================ ============================== ==============================
-Setup            +0.067 ns at the slow corner   +0.092 ns at the slow corner
-Hold, fast       +0.081 ns with 40 ps           +0.060 ns with 60 ps
-Clock-pin slew   123 ps against 150 ps at the   123 ps, on the base's tree
+================ ==============================
+Item             Base, ``rel6``
+================ ==============================
+Setup            +0.014 ns at the slow corner
+Hold             +0.071 ns at the fast corner
+                 with 40 ps
+Clock-pin slew   123 ps against 150 ps at the
                  typical corner
-Slews            none over 1.2 ns               none over 0.8 ns
-================ ============================== ==============================
-
+Slews            none over 1.2 ns
+================ ==============================

@@ -883,14 +883,12 @@ repair changes nothing can therefore stop in the same way, and ``make``
 then fails.
 
 A single round does not close the design, because the nets that it
-changes are estimated. On ``flow_s7`` the first round (``flow_s8``, run
-record 2026-12-26 routed rounds) met its estimates and routed to
--0.202 ns of setup, with 27 pins over 1.2 ns on its buffers of the
-diode-fanout nets and three clock buffers at a fanout of 9. The second
-round on that result (``flow_s10``, run record 2026-12-27 second routed
-round) added 14 buffers and 3 copies of clock buffers and resized 44
-cells, and its routed database
-passes every sign-off check with +0.067 ns of setup.
+changes are estimated. In the release run (``rel6``, run record 2026-12-27
+release run) the first round split five clock nets with slow register pins
+and buffered 30 nets over the fanout limit, met +0.157 ns on its estimates
+and routed to -0.170 ns with 11 pins at up to 1.22 ns. The second round
+changed 12 cells and routed to +0.014 ns, and the third found nothing to
+repair. That database passes every sign-off check.
 
 Every other cell is locked while the new and resized cells are
 legalized. The nets of every added, resized or moved cell lose their
@@ -992,7 +990,12 @@ the 168 pins to 11 with 80 cells. In ``make eco`` on ``flow_s7``
 (``flow_e4``) it added 60 buffers, and after routing 27 pins were left
 over 0.8 ns, against 89 without the step (``flow_e2``); the worst, 1.68 ns,
 was on a fanout buffer of the slew repair whose routed wire its estimate
-had missed, which the second round takes. The slew repair's buffers can lengthen the
+had missed, which the second round takes. A net whose driver is within the
+limit can still leave far loads over it through a long wire, which neither
+step changes (on the ECO of ``rel6`` a net of about 500 um from an
+``sg13g2_buf_8`` kept 7 pins at up to 0.94 ns through two rounds). The
+loads over the limit therefore move to a ``sg13g2_buf_4`` at their centre.
+The slew repair's buffers can lengthen the
 worst setup path (by 18 ps on ``flow_s4``), so the tool's setup repair then
 works on that path alone, since the ECO may leave setup no worse than the
 base's. Hold is repaired last, to 60 ps of uncertainty with a hold margin
@@ -1100,7 +1103,7 @@ those estimates can be short. On ``flow_s7`` its routed result read
 pins over 0.8 ns. Later rounds (``eco/second_round.tcl``, ``ECO_ROUNDS`` of
 them) therefore read the final views of the round before and their
 extraction, hold the same cells, and repair slews (with the same buffers on outputs that the slew
-repair passes over), setup with 150 ps of margin
+repair passes over and among far loads), setup with 150 ps of margin
 (``ECO_ROUND_SETUP_MARGIN``) and hold. Every net then carries its extracted wires, and only the round's
 own changes are estimated. Its changes are legalized, counted and routed in
 the same way as the first round's, from ``6_round_open`` through

@@ -425,3 +425,19 @@ record says otherwise. A dash means that the stage did not produce the figure.
      - 0
      - -
      - 45 chain cells removed, 8 left after the second repair
+   * - `2026-12-27-release-run <2026-12-27-release-run.rst>`_, route clean of ``rel6`` taken to GDS (``rel6_clean``)
+     - route clean, GDS, and a sign-off run of antennas, parasitics, slack, clocks and electrical checks only
+     - +0.003 (slow, extracted)
+     - 0
+     - +0.099 (fast)
+     - 0
+     - 0 router violations; 0 antenna nets
+     - clock-pin slew 184 ps on 5 pins
+   * - `2026-12-27-release-run <2026-12-27-release-run.rst>`_, base of ``rel6`` (``make signoff`` of ``7a6e7f7``, three routed rounds)
+     - GDS, ``SIGNOFF PASS hme: 29 passed``
+     - +0.014 (slow, extracted)
+     - 0
+     - +0.071 (fast)
+     - 0
+     - 0 router violations; DRC and LVS pass; 0 antenna nets
+     - 1,839,890 um2 of cells, 109,299 standard cells; 30.95 mW

@@ -1,19 +1,19 @@
 name,figure,value
 hme,bench_limbs_per_step,32
 hme,bench_norton_cycles,1348
-hme,cell_area_um2,1.8777e+06
+hme,cell_area_um2,1.83989e+06
 hme,core_area_um2,5.18172e+06
 hme,die_area_um2,5.25519e+06
-hme,excepted_endpoints,1804
+hme,excepted_endpoints,1722
 hme,exceptions,16
-hme,hold_slack_ns,0.081034
+hme,hold_slack_ns,0.071408
 hme,max_delays_ns,47.142
 hme,period_ns,7.142
-hme,power_mw,30.2332
-hme,setup_slack_ns,0.067167
-hme,synth_cells,162468
-hme,timed_endpoints,57585
-hme,wire_length_um,8.86169e+06
+hme,power_mw,30.9511
+hme,setup_slack_ns,0.01446
+hme,synth_cells,160835
+hme,timed_endpoints,57493
+hme,wire_length_um,8.29183e+06
 hme_eco,bench_limbs_per_step,32
 hme_eco,bench_norton_cycles,1348
 hme_eco,cell_area_um2,1.88072e+06

@@ -8,7 +8,7 @@ a Norton conductance and history current for up to 64 windings. It is one flat
 block, `hme`, in IHP SG13G2 at 140 MHz, with 13 single-port SRAM macros in an
 L-shaped outline.
 
-<img src="runs/images/routed_second_round.png" width="320" alt="GDS of hme in the run of record flow_s10 (RTL before the mends), on its L-shaped die">
+<img src="runs/images/release_base.png" width="320" alt="GDS of the base of hme in the release run rel6, on its L-shaped die">
 
 The specification is in `doc/plan.rst` (function, arithmetic, memories,
 clocks, resets, scan, floorplan and power grid) and `doc/interface.rst`
@@ -18,85 +18,61 @@ The [Arowana-HME integration notes](doc/integration.rst) are for the chip team t
 
 ## Status
 
-The design is not signed off. The RTL of commit `588880e` mends two faults
-(run record 2026-12-27 RTL mends): a host read of the limb state in flight
-across the state bank flip was answered from the other bank's capture
-register, and a fabric reset cleared the bridge's request fields while the
-core could still capture them. The bench tests both (commit `8d32300`). No
-layout of the mended RTL meets setup yet, neither revision of the current
-design has a full sign-off run, and no `make signoff` from a clean checkout
-has finished (no release run). `signoff/pending` is empty.
+The base `hme` is signed off. `signoff run signoff/hme.toml -D flow=rel6
+--record` gave `SIGNOFF PASS hme: 29 passed` on the base of the release
+run `rel6`, a `make signoff` of commit `7a6e7f7` from a clean clone at
+eight threads (run record 2026-12-27 release run). Its layout figures below
+come from that run, and the documents and records are those of commit
+`a3be49b` or later. Every project check of `make project-checks` passed on
+that base.
 
-The first clean `make layout` of the mended RTL (run `rel3`, commit
-`588880e`) routed without violation, but its route clean database read
--0.468 ns of setup at sign-off, on a path through 39 repair buffers in
-series that the repair on the global routes had strung. The routed repair
-rounds cannot remove buffers, and after two rounds setup read -0.462 ns.
-Since commit `7a6e7f7` a session of its own after that repair removes such
-chains, routes the design again and repairs once more. On a copy of
-`rel3`'s database this took the estimate on the global routes from
--0.81 ns to -0.20 ns (TNS -3.90 to -0.84 ns), but no database made this way
-has been routed yet. A `make signoff` of commit `7a6e7f7` from a clean
-clone (run `rel6`, eight threads) gave the same -0.20 ns on the global
-routes and was stopped at the start of detailed routing. Its build folder
-keeps the stamps of every stage up to the repair on the global routes, so
-`make signoff` in that clone goes on from detailed routing. The figures are
-in run record 2026-12-27 RTL mends.
+The ECO revision `hme_eco` of the current RTL is not signed off. Its
+first `make eco` on the base of `rel6` routed to +0.174 ns of setup and
++0.051 ns of hold at 60 ps, but left 7 pins of one long net at up to
+0.94 ns against the 0.8 ns limit through two rounds. Commit `bac5c08` adds a
+buffer among such loads to both ECO rounds. `make eco` of that commit on
+the same base routed its first round to +0.119 ns of setup and +0.050 ns
+of hold, with 4 pins over 0.8 ns and two buffers over the fanout limit, and
+its second round was running when this README was written (run record
+2026-12-27 release run).
 
-The last runs of record were made on the RTL before the mends, and their
-layout figures in the table below describe that design:
+The RTL is frozen (see the plan, RTL freeze) with its files as of commit
+`588880e`, which mends two faults of the earlier RTL (run record
+2026-12-27 RTL mends). The mends were taken by a new layout, not by an ECO
+of the earlier base, so there is no RTL patch under `eco/`.
+`signoff/pending` is empty.
 
-- Base `hme`: `signoff run signoff/hme.toml -D flow=flow_s10 --record` gave
-  `SIGNOFF PASS hme: 29 passed` on commit `b3ebf02`, and every project
-  check passed on that database.
-- ECO revision `hme_eco`: `make eco` on `flow_s10` (`flow_e5`) and
-  `signoff run signoff/hme_eco.toml -D flow=flow_e5 -D base=flow_s10
-  --record` gave `SIGNOFF PASS hme_eco: 30 passed` on commit `9a9ec2c`, and
-  `make eco-checks` passed on it.
+CI passed on commit `bac5c08` in a fresh clone with an empty HOME, in 16
+minutes.
 
-`flow_s10` was built in stages from earlier runs' databases, not by one
-`make layout` (run record 2026-12-27 second routed round). Those databases
-are no longer on the build machine.
+| Target | Goal | Base, `rel6` |
+|---|---|---|
+| Limbs per step (workload) | 32 | 32 |
+| Strobe to last Norton beat, beat 0 one cycle after the strobe | at most 1,350 cycles | 1,348 |
+| Bench runs | 12 pass | 12 pass |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20 |
+| Line and branch coverage | 90% | 99.86% and 99.67% |
+| Gate-level bench, equivalence, RTL match | pass | pass |
+| Control outputs known after reset (Icarus) | no X or Z | pass, 17 checks (`make project-checks`) |
+| Starting utilization over the L | 52% | 52.3% (run record 2026-12-24 channel mouths) |
+| Die area | at most 5,255,200 um2 | 5,255,189 um2 |
+| Cells | about 32,000 planned | 78,673 cells without buffers and ties (sign-off `size`), 109,299 in the routed database |
+| Routing, DRC, LVS | clean | pass, 0 router violations |
+| Antennas | clean | 0 nets |
+| Setup, slow corner, extracted | met | +0.014 ns |
+| Hold, extracted | met at fast, typical and slow with 40 ps (base) or 60 ps (ECO) | +0.071, +0.130 and +0.264 ns |
+| Register clock skew, slow corner | 0.3 ns from the mean (plan), at most 1% outside | 18 of 13,328 outside, insertion 2.932 to 3.598 ns (`make clock-skew`) |
+| Port register skew, slow corner | 0.5 ns | 0.299 ns |
+| Clock-pin slew, typical corner | 150 ps | 123 ps |
+| Slew, slow corner | 1.2 ns (base), 0.8 ns (ECO) | 0 pins over 1.2 ns |
+| Hold endpoints at 40 ps and at 60 ps | fit the ECO's 4% | 0 and 0 (worst +0.071 and +0.051 ns, `make hold-margin`) |
+| Hold buffers | at most 10% of cell area | 3.37% (`make check-hold-share`) |
+| Static IR drop | 3% per rail | 0.072% (VDD), 0.068% (VSS) |
+| Power, workload activity | none set | 30.95 mW |
 
-CI passed on commit `8d32300` in a fresh clone with an empty HOME, in 18
-minutes while the layout run shared the machine, on commit `08344c1` in
-17 minutes, and on commit `7a6e7f7` in 15 minutes. The RTL is frozen (see the plan, RTL freeze)
-with its files as of commit `588880e`.
-
-| Target | Goal | Current RTL, commit `8d32300` | Base, `flow_s10`, earlier RTL | ECO, `flow_e5`, earlier RTL |
-|---|---|---|---|---|
-| Limbs per step (workload) | 32 | 32 | 32 | 32 |
-| Strobe to last Norton beat, beat 0 one cycle after the strobe | at most 1,350 cycles | 1,348 | 1,348 | 1,348 |
-| Bench runs | 12 pass | 12 pass | 12 pass | 12 pass |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20 | 29 of 30 and 18 of 20 | 29 of 30 and 18 of 20 |
-| Line and branch coverage | 90% | 99.86% and 99.67% | 99.86% and 99.67% | 99.86% and 99.67% |
-| Gate-level bench, equivalence, RTL match | pass | not run | pass | pass |
-| Control outputs known after reset (Icarus) | no X or Z | pass, 17 checks (`make fourstate`) | pass, 17 checks (`make project-checks`) | - |
-| Starting utilization over the L | 52% | same outline | 52.3% (`runs/2026-12-24-channel-mouths.rst`) | same outline |
-| Die area | at most 5,255,200 um2 | same outline | 5,255,189 um2 | 5,255,189 um2 |
-| Cells | about 32,000 planned | 98,523 instances after placement (`rel3`) | 79,493 logic cells at 11 contexts, 112,153 placed | 202 added to the base's 112,166 with the diodes, 140 resized (`make eco-checks`) |
-| Routing, DRC, LVS | clean | 0 violations after detailed routing (`rel3`); DRC and LVS not run | pass, 0 router violations | pass, 0 router violations |
-| Antennas | clean | 2 nets, route clean (`rel3_clean`) | 0 nets | 0 nets |
-| Setup, slow corner, extracted | met | -0.468 ns at route clean (`rel3_clean`) | +0.067 ns | +0.092 ns |
-| Hold, extracted | met at fast, typical and slow with 40 ps (base) or 60 ps (ECO) | +0.080 ns at the fast corner, route clean (`rel3_clean`) | +0.081, +0.141 and +0.235 ns | +0.060, +0.129 and +0.215 ns |
-| Register clock skew, slow corner | 0.3 ns from the mean (plan), at most 1% outside | not measured yet | 49 of 13,327 outside, insertion 2.980 to 3.759 ns (`make clock-skew`) | tree of `flow_s10` unchanged |
-| Port register skew, slow corner | 0.5 ns | not measured yet | 0.213 ns | 0.214 ns |
-| Clock-pin slew, typical corner | 150 ps | 176 ps on 5 pins, route clean (`rel3_clean`) | 123 ps | 123 ps |
-| Slew, slow corner | 1.2 ns (base), 0.8 ns (ECO) | 0 pins over 1.2 ns, route clean (`rel3_clean`) | 0 pins over (worst 1.077 ns) | 0 pins over (worst 0.779 ns) |
-| Hold endpoints at 40 ps and at 60 ps | fit the ECO's 4% | not measured yet | 0 and 0 (worst +0.029 and +0.009 ns, `make hold-margin`) | - |
-| Hold buffers | at most 10% of cell area | not measured yet | 3.10% (`make check-hold-share`) | 3.10% (`make eco-checks`) |
-| Instances changed by the ECO | at most 4% | not measured yet | - | 0.30% in `make eco-checks` (202 added with the diodes, 140 resized, none moved); 0.34% in the sign-off, which also counts 54 moved cells |
-| Static IR drop | 3% per rail | not measured yet | 0.069% | 0.069% |
-| Power, workload activity | none set | not measured yet | 30.2 mW | 30.2 mW |
-
-The current RTL's column comes from `signoff run signoff/hme.toml --only
-lock,design,bench,coverage,mutants` and `make fourstate` on commit
-`8d32300`, and from the layout run `rel3` (the flow of commit `588880e`,
-before the chain removal) where a row names it. The other
-columns are from the sign-off runs named above unless the row names a
-project check; the project checks ran on `flow_s10` with the scripts of
-commit `b3ebf02`, and `make eco-checks` on `flow_e5` with those of commit
-`9a9ec2c`.
+The figures come from the sign-off run named above unless a row names a
+project check. The project checks of the base ran in the release run's
+clone at commit `a3be49b`.
 
 Closed: the specification and interface guide, the bit-accurate reference
 model, full-size RTL of every unit, the bench with its workload figures,
@@ -104,31 +80,27 @@ coverage and mutants, the four-state simulation, the floorplan and grid,
 scan stitching and the shift simulation, the flow stages through GDS (with
 the project's own final step), the routed repair in rounds on extracted
 wires, the ECO in rounds, the hand-off views with their read-back check,
-and the integration notes. On the earlier RTL every sign-off check of both
-revisions passed on their runs of record.
+the integration notes, and the base's sign-off on the mended RTL.
 
 Open:
-- Neither revision of the current RTL has a routed database that meets
-  setup or a full sign-off run, and no `make signoff` from a clean checkout
-  has finished, so the design is not signed off and there is no release
-  run.
-  Whether the chain removal closes setup after routing is not known yet;
-  on `rel3` the rounds did not converge, and on the earlier clean layout
-  `clean1` they did not either (-0.335, -0.077 and -0.145 ns after rounds
-  one to three, run record 2026-12-27 second routed round).
+- The ECO revision of the current RTL has no sign-off run yet (see
+  above), so the block as a whole, base and ECO, is not signed off.
 - `remove_buffers` stops OpenROAD with signal 11 in
   `GlobalRouter::removeNet` in a session whose repair has added nets, so the
-  chain removal has a session of its own; its second repair still leaves
-  8 chain cells on `rel3`'s database.
+  chain removal has a session of its own. Its second repair still leaves
+  8 chain cells.
 - Inside OpenROAD, the routed repair's timing repair stops with signal 11
   unless a slew repair has changed the netlist first; the cause was not
   found, and a round in which the slew repair changes nothing would fail.
-- The ECO's hold program had no short path to work on at `flow_s10`, whose
-  hold already met 60 ps; it was last exercised on earlier bases
-  (`flow_e1`).
+- The base's setup margin is thin (+0.014 ns, on the context pick into
+  `u_sequencer.fma_c[8]`).
+- `make signoff` needs scipy for the ECO's hold program, and on a machine
+  without it the ECO stops in its first session, after some minutes of
+  work, and not at the start.
 - Three mutants survive; the bench record gives the argument for each.
-- The design is about 2.5 times the planned cell count; the locked limits
-  state it as measured, with the planned 32,000 and a ceiling of 64,000.
+- The design has about 2.5 times the specification's estimate of 32,000
+  cells. The locked limits plan 64,000, and the sign-off's size bar of 1.5
+  times that passes at 78,673.
 
 ## Tools
 
