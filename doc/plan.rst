@@ -1111,9 +1111,10 @@ the same way as the first round's, from ``6_round_open`` through
 and the GDS are written again. ``make eco-round`` runs a round alone on
 the ECO's current final views. A round on final views that already meet
 setup, hold at 60 ps and the 0.8 ns limit changes nothing, writes so in its
-change report and leaves the views as they are. On ``flow_s10`` the first
-round alone met every target once routed (``flow_e5``, run record
-2026-12-27 second routed round), so both later rounds changed nothing. On the routed ECO of ``flow_s7``
+change report and leaves the views as they are. On the base of ``rel6`` the
+first round routed to 4 pins over 0.8 ns on one flop's net and two buffers
+over the fanout limit, the second took both and routed clean, and the third
+changed nothing (run record 2026-12-27 release run). On the routed ECO of ``flow_s7``
 (``flow_e2r``, with 50 ps of margin) the round added 45 buffers and resized
 20 cells (0.06% of the instances) and took setup from -0.275 ns to
 +0.063 ns on its estimates and 89 pins over 0.8 ns to none. Routed, it

@@ -189,13 +189,54 @@ buffers, and the estimates read no pin over the limit::
       changed share                            0.38% of instances, limit 4%
       hold buffer share                        3.36% of cell area, limit 10%
 
-Its first round routed to +0.119 ns of setup and +0.050 ns of hold at
-60 ps, with 4 pins over 0.8 ns, all on the net of the flop
-``u_sequencer.g_param[1].capture[61]``, whose own output read 0.96 ns, and
-two buffers over the fanout limit of 8 (``load_slew61046`` at 10 and
-``fanout60848`` at 9). The second round, which takes both kinds, was
-running when this record was written, and the ECO revision has no sign-off
-run yet.
+It ended at 23:40, in 1 h 34 min at eight threads. The first round added
+258 cells (the new step's buffers, the diodes and one delay cell of the
+hold program) and resized 153, 0.38% of the base's instances. Its changed
+nets routed with 486 router violations, which three clean passes took to
+none, and diodes went on 8 nets. It then read +0.119 ns of setup and
++0.050 ns of hold at 60 ps, with 4 pins over 0.8 ns, all on the net of the
+flop ``u_sequencer.g_param[1].capture[61]``, whose own output read
+0.96 ns, and two buffers over the fanout limit of 8 (``load_slew61046`` at
+10 and ``fanout60848`` at 9). The second round added 23 cells (4 on slow
+outputs and 5 among far loads) and resized 11, 0.03%, and its result
+routed clean after one pass, with diodes on 2 nets. The third round found
+nothing to change:
+
+============================== ============ ============ ============
+ECO reading on extracted wires before        round 1      round 2
+                               the repair   routed       routed
+============================== ============ ============ ============
+Setup, slow corner             +0.014 ns    +0.119 ns    +0.166 ns
+Hold at 60 ps, fast corner     +0.051 ns    +0.050 ns    +0.071 ns
+Hold at 60 ps, typical corner  +0.110 ns    +0.107 ns    +0.146 ns
+Hold at 60 ps, slow corner     +0.244 ns    +0.239 ns    +0.261 ns
+Pins over 0.8 ns               336          4            0
+============================== ============ ============ ============
+
+The ECO was signed off from the working checkout against the base::
+
+    signoff run signoff/hme_eco.toml -j 8 -D flow=rel6 -D base=rel6 --record --out build/signoff/hme_eco_rel6
+    PASS  electrical   19 of 19 items passed, 236 s
+    PASS  slack        39 of 39 items passed, 239 s
+    PASS  frozen       5 of 5 items passed, 309 s
+    PASS  drc          3 of 3 items passed, 833 s
+    PASS  goals        5 of 5 items passed, 0 s
+    figures: ... setup_slack_ns=0.16599 hold_slack_ns=0.071451 ... eco_changed_share=0.0048483 eco_cells_added=281 eco_cells_resized=164 eco_cells_moved=85
+    SIGNOFF PASS hme_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its worst transition is 0.771 ns at ``_192542_/B``. ``make eco-checks`` in
+the clone passed (298 cells added and 164 resized of the base's 109,312,
+0.42%, no macro, flop, port or clock tree cell changed, hold buffers 3.36%
+of the cell area, and the shift simulation through every chain of the ECO's
+netlist), and its bad-input run failed as it must. ``make handoff-eco``
+wrote the ECO's views, and ``make check-handoff`` passed its 38 checks on
+them.
+
+No single ``make signoff`` made both revisions. The base comes from the
+flow of ``7a6e7f7`` and the ECO from that of ``bac5c08``, and the stamps of
+every layout stage take the digest of both the flow and the ECO scripts, so
+a ``make signoff`` of ``bac5c08`` would lay out the base again. The base's
+stages do not call the new step, but that run has not been made.
 
 What was not run
 ----------------

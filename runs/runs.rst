@@ -441,3 +441,11 @@ record says otherwise. A dash means that the stage did not produce the figure.
      - 0
      - 0 router violations; DRC and LVS pass; 0 antenna nets
      - 1,839,890 um2 of cells, 109,299 standard cells; 30.95 mW
+   * - `2026-12-27-release-run <2026-12-27-release-run.rst>`_, ECO revision of ``rel6`` (``make eco`` of ``bac5c08``)
+     - GDS, ``SIGNOFF PASS hme_eco: 30 passed``
+     - +0.166 (slow, extracted)
+     - 0
+     - +0.071 (fast, 60 ps)
+     - 0
+     - 0 router violations; DRC and LVS pass; 0 antenna nets
+     - 298 cells added and 164 resized (0.42%); 0 pins over 0.8 ns

@@ -18,23 +18,23 @@ The [Arowana-HME integration notes](doc/integration.rst) are for the chip team t
 
 ## Status
 
-The base `hme` is signed off. `signoff run signoff/hme.toml -D flow=rel6
---record` gave `SIGNOFF PASS hme: 29 passed` on the base of the release
-run `rel6`, a `make signoff` of commit `7a6e7f7` from a clean clone at
-eight threads (run record 2026-12-27 release run). Its layout figures below
-come from that run, and the documents and records are those of commit
-`a3be49b` or later. Every project check of `make project-checks` passed on
-that base.
+Both revisions of the current RTL are signed off on the release run
+`rel6` (run record 2026-12-27 release run), from the working checkout,
+where the lock is compared:
 
-The ECO revision `hme_eco` of the current RTL is not signed off. Its
-first `make eco` on the base of `rel6` routed to +0.174 ns of setup and
-+0.051 ns of hold at 60 ps, but left 7 pins of one long net at up to
-0.94 ns against the 0.8 ns limit through two rounds. Commit `bac5c08` adds a
-buffer among such loads to both ECO rounds. `make eco` of that commit on
-the same base routed its first round to +0.119 ns of setup and +0.050 ns
-of hold, with 4 pins over 0.8 ns and two buffers over the fanout limit, and
-its second round was running when this README was written (run record
-2026-12-27 release run).
+- Base `hme`: `signoff run signoff/hme.toml -D flow=rel6 --record` gave
+  `SIGNOFF PASS hme: 29 passed`. The base is a `make signoff` of commit
+  `7a6e7f7` from a clean clone at eight threads, taken on from detailed
+  routing at commit `a3be49b`, which changes documents only. Every check of
+  `make project-checks` passed on it.
+- ECO revision `hme_eco`: `make eco` of commit `bac5c08` on that base, and
+  `signoff run signoff/hme_eco.toml -D flow=rel6 -D base=rel6 --record`
+  gave `SIGNOFF PASS hme_eco: 30 passed`. `make eco-checks` passed on it.
+
+No single `make signoff` run has produced both revisions. Commit `bac5c08`
+changes the ECO's rounds, and every layout stage's stamp takes the digest
+of the flow and ECO scripts, so a `make signoff` of `bac5c08` or later
+rebuilds the base, which has not been run.
 
 The RTL is frozen (see the plan, RTL freeze) with its files as of commit
 `588880e`, which mends two faults of the earlier RTL (run record
@@ -43,36 +43,38 @@ of the earlier base, so there is no RTL patch under `eco/`.
 `signoff/pending` is empty.
 
 CI passed on commit `bac5c08` in a fresh clone with an empty HOME, in 16
-minutes.
+minutes; the later commits change documents, run records and a report
+script only.
 
-| Target | Goal | Base, `rel6` |
-|---|---|---|
-| Limbs per step (workload) | 32 | 32 |
-| Strobe to last Norton beat, beat 0 one cycle after the strobe | at most 1,350 cycles | 1,348 |
-| Bench runs | 12 pass | 12 pass |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20 |
-| Line and branch coverage | 90% | 99.86% and 99.67% |
-| Gate-level bench, equivalence, RTL match | pass | pass |
-| Control outputs known after reset (Icarus) | no X or Z | pass, 17 checks (`make project-checks`) |
-| Starting utilization over the L | 52% | 52.3% (run record 2026-12-24 channel mouths) |
-| Die area | at most 5,255,200 um2 | 5,255,189 um2 |
-| Cells | about 32,000 planned | 78,673 cells without buffers and ties (sign-off `size`), 109,299 in the routed database |
-| Routing, DRC, LVS | clean | pass, 0 router violations |
-| Antennas | clean | 0 nets |
-| Setup, slow corner, extracted | met | +0.014 ns |
-| Hold, extracted | met at fast, typical and slow with 40 ps (base) or 60 ps (ECO) | +0.071, +0.130 and +0.264 ns |
-| Register clock skew, slow corner | 0.3 ns from the mean (plan), at most 1% outside | 18 of 13,328 outside, insertion 2.932 to 3.598 ns (`make clock-skew`) |
-| Port register skew, slow corner | 0.5 ns | 0.299 ns |
-| Clock-pin slew, typical corner | 150 ps | 123 ps |
-| Slew, slow corner | 1.2 ns (base), 0.8 ns (ECO) | 0 pins over 1.2 ns |
-| Hold endpoints at 40 ps and at 60 ps | fit the ECO's 4% | 0 and 0 (worst +0.071 and +0.051 ns, `make hold-margin`) |
-| Hold buffers | at most 10% of cell area | 3.37% (`make check-hold-share`) |
-| Static IR drop | 3% per rail | 0.072% (VDD), 0.068% (VSS) |
-| Power, workload activity | none set | 30.95 mW |
+| Target | Goal | Base, `rel6` | ECO revision, `rel6` |
+|---|---|---|---|
+| Limbs per step (workload) | 32 | 32 | 32 |
+| Strobe to last Norton beat, beat 0 one cycle after the strobe | at most 1,350 cycles | 1,348 | 1,348 |
+| Bench runs | 12 pass | 12 pass | 12 pass |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20 | 29 of 30 and 18 of 20 |
+| Line and branch coverage | 90% | 99.86% and 99.67% | 99.86% and 99.67% |
+| Gate-level bench, equivalence, RTL match | pass | pass | pass |
+| Control outputs known after reset (Icarus) | no X or Z | pass, 17 checks (`make project-checks`) | - |
+| Starting utilization over the L | 52% | 52.3% (run record 2026-12-24 channel mouths) | same outline |
+| Die area | at most 5,255,200 um2 | 5,255,189 um2 | 5,255,189 um2 |
+| Cells | about 32,000 planned | 78,673 cells without buffers and ties (sign-off `size`), 109,299 in the routed database | 298 added and 164 resized of the base's 109,312 (`make eco-checks`) |
+| Routing, DRC, LVS | clean | pass, 0 router violations | pass, 0 router violations |
+| Antennas | clean | 0 nets | 0 nets |
+| Setup, slow corner, extracted | met | +0.014 ns | +0.166 ns |
+| Hold, extracted | met at fast, typical and slow with 40 ps (base) or 60 ps (ECO) | +0.071, +0.130 and +0.264 ns | +0.071, +0.146 and +0.261 ns |
+| Register clock skew, slow corner | 0.3 ns from the mean (plan), at most 1% outside | 18 of 13,328 outside, insertion 2.932 to 3.598 ns (`make clock-skew`) | tree of the base unchanged |
+| Port register skew, slow corner | 0.5 ns | 0.299 ns | 0.307 ns |
+| Clock-pin slew, typical corner | 150 ps | 123 ps | 123 ps |
+| Slew, slow corner | 1.2 ns (base), 0.8 ns (ECO) | 0 pins over 1.2 ns | 0 pins over 0.8 ns (worst 0.771 ns) |
+| Hold endpoints at 40 ps and at 60 ps | fit the ECO's 4% | 0 and 0 (worst +0.071 and +0.051 ns, `make hold-margin`) | - |
+| Hold buffers | at most 10% of cell area | 3.37% (`make check-hold-share`) | 3.36% (`make eco-checks`) |
+| Instances changed by the ECO | at most 4% | - | 0.42% in `make eco-checks`; 0.48% in the sign-off, which also counts 85 moved cells |
+| Static IR drop | 3% per rail | 0.072% (VDD), 0.068% (VSS) | 0.072% (VDD), 0.068% (VSS) |
+| Power, workload activity | none set | 30.95 mW | 30.96 mW |
 
-The figures come from the sign-off run named above unless a row names a
+The figures come from the sign-off runs named above unless a row names a
 project check. The project checks of the base ran in the release run's
-clone at commit `a3be49b`.
+clone at commit `a3be49b`, and `make eco-checks` at commit `bac5c08`.
 
 Closed: the specification and interface guide, the bit-accurate reference
 model, full-size RTL of every unit, the bench with its workload figures,
@@ -80,11 +82,12 @@ coverage and mutants, the four-state simulation, the floorplan and grid,
 scan stitching and the shift simulation, the flow stages through GDS (with
 the project's own final step), the routed repair in rounds on extracted
 wires, the ECO in rounds, the hand-off views with their read-back check,
-the integration notes, and the base's sign-off on the mended RTL.
+the integration notes, and the sign-off of both revisions on the mended
+RTL.
 
 Open:
-- The ECO revision of the current RTL has no sign-off run yet (see
-  above), so the block as a whole, base and ECO, is not signed off.
+- No single `make signoff` from a clean checkout has produced both
+  signed-off revisions (see above).
 - `remove_buffers` stops OpenROAD with signal 11 in
   `GlobalRouter::removeNet` in a session whose repair has added nets, so the
   chain removal has a session of its own. Its second repair still leaves
