@@ -42,9 +42,8 @@ The RTL is frozen (see the plan, RTL freeze) with its files as of commit
 of the earlier base, so there is no RTL patch under `eco/`.
 `signoff/pending` is empty.
 
-CI passed on commit `bac5c08` in a fresh clone with an empty HOME, in 16
-minutes; the later commits change documents, run records and a report
-script only.
+CI passed on commit `9b5b386` in a fresh clone with an empty HOME, in 14
+minutes.
 
 | Target | Goal | Base, `rel6` | ECO revision, `rel6` |
 |---|---|---|---|
