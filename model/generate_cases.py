@@ -538,13 +538,15 @@ def workload_case(name, cores, steps, seed):
                     workload.winding_state, workload.half_dt, workload.voltages, warmup=WARMUP)
 
 
-def random_case(name, cores, steps, seed):
-    # random but finite words over a few decades
-    rng = random.Random(seed)
+def random_number(rng, low, high, signed=True):
+    magnitude = math.exp(rng.uniform(math.log(low), math.log(high)))
+    return bits(-magnitude if signed and rng.getrandbits(1) else magnitude)
 
+
+def random_memories(rng):
+    # random but finite words over a few decades
     def number(low, high, signed=True):
-        magnitude = math.exp(rng.uniform(math.log(low), math.log(high)))
-        return bits(-magnitude if signed and rng.getrandbits(1) else magnitude)
+        return random_number(rng, low, high, signed)
 
     parameters = []
     for _ in range(LIMBS):
@@ -555,9 +557,53 @@ def random_case(name, cores, steps, seed):
     coupling = [[number(1e-2, 2.0) for _ in range(WINDINGS_PER_CORE)] for _ in range(LIMBS)]
     limb_state = [[number(1e-2, 1e2), number(1e-1, 1e3), number(1e-1, 1e3), number(1e-2, 1e2)] for _ in range(LIMBS)]
     winding_state = [[number(1e-2, 1e2), number(1e-2, 1e2)] for _ in range(WINDINGS)]
-    voltage_table = [[number(1e-2, 1e2) for _ in range(WINDINGS)] for _ in range(steps)]
-    return run_case(name, cores, steps, parameters, coupling, limb_state, winding_state, number(1e-3, 1.0, False),
-                    lambda step: voltage_table[step], converging=False)
+    return parameters, coupling, limb_state, winding_state
+
+
+def random_case(name, cores, steps, seed):
+    rng = random.Random(seed)
+    parameters, coupling, limb_state, winding_state = random_memories(rng)
+    voltage_table = [[random_number(rng, 1e-2, 1e2) for _ in range(WINDINGS)] for _ in range(steps)]
+    return run_case(name, cores, steps, parameters, coupling, limb_state, winding_state,
+                    random_number(rng, 1e-3, 1.0, False), lambda step: voltage_table[step], converging=False)
+
+
+# Addends far below the product
+
+def far_addend_case(name, seed):
+    # Each multiply-add lane meets addends whose leading bit lies 62 to 125
+    # binary places below that of the product, where the aligned addend has
+    # left the adder and survives only as the sticky bit. Winding w has its
+    # history 62 + w places below 0.75 times its voltage, and that product is
+    # a rounding tie, so the sticky bit and the sign of the history decide the
+    # last bit of lambda. Even limbs take a tiny coupling coefficient at
+    # position 0, so the flux sum and the Norton sums of position 0 start far
+    # below their next product. Odd limbs take a tiny P2 against Mirr * P5.
+    rng = random.Random(seed)
+    parameters, coupling, limb_state, winding_state = random_memories(rng)
+    half_dt = bits(0.75)
+
+    # tie products at the intake
+    voltages = []
+    for winding in range(WINDINGS):
+        # an odd significand below 4/3 puts 0.75 * v exactly half way between two words
+        significand = 2 * rng.randrange((1 << 22), (1 << 24) // 3) + 1
+        exponent = rng.randint(127, 130)
+        voltages.append(word(rng.getrandbits(1), exponent, significand - (1 << 23)))
+        winding_state[winding][1] = word(rng.getrandbits(1), exponent - 1 - (62 + winding), rng.getrandbits(23))
+
+    # tiny first terms of the flux and Norton sums
+    for limb in range(0, LIMBS, 2):
+        coupling[limb][0] = word(rng.getrandbits(1), 127 - rng.randint(75, 120), rng.getrandbits(23))
+
+    # tiny P2 against Mirr * P5
+    for limb in range(1, LIMBS, 2):
+        product_exponent = biased_exponent(limb_state[limb][2]) + biased_exponent(parameters[limb][5]) - 127
+        distance = rng.randint(75, min(125, product_exponent - 1))
+        parameters[limb][2] = word(rng.getrandbits(1), product_exponent - distance, rng.getrandbits(23))
+
+    return run_case(name, 8, 1, parameters, coupling, limb_state, winding_state, half_dt, lambda step: voltages,
+                    converging=False, finite=False)
 
 
 # Norton lane cancellation
@@ -678,6 +724,7 @@ def main():
     workload_case("two_cores", cores=2, steps=3, seed=2)
     random_case("random", cores=8, steps=2, seed=3)
     norton_case("norton_sums", seed=4)
+    far_addend_case("far_addends", seed=5)
 
 
 if __name__ == "__main__":

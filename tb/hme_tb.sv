@@ -1403,6 +1403,14 @@ module hme_tb;
     run_case_steps(0);
     check_state("norton_sums final state against the model files", 1);
     check_norton_memory("norton_sums Norton outputs");
+
+    // Addends far below their products
+    read_case("far_addends");
+    load_memories();
+    configure(case_cores, case_half_dt, 1);
+    run_case_steps(0);
+    check_state("far_addends final state against the model files", 1);
+    check_norton_memory("far_addends Norton outputs");
   endtask
 
   //--------------------------------------------------------------------------
