@@ -449,3 +449,11 @@ record says otherwise. A dash means that the stage did not produce the figure.
      - 0
      - 0 router violations; DRC and LVS pass; 0 antenna nets
      - 298 cells added and 164 resized (0.42%); 0 pins over 0.8 ns
+   * - `2026-12-28-far-addends <2026-12-28-far-addends.rst>`_
+     - RTL bench, 12 of 12 runs with the ``far_addends`` case
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

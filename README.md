@@ -42,6 +42,12 @@ The RTL is frozen (see the plan, RTL freeze) with its files as of commit
 of the earlier base, so there is no RTL patch under `eco/`.
 `signoff/pending` is empty.
 
+The bench gained the case `far_addends` (addends far below their products)
+at commit `6ceb0d8`, after the sign-off runs above (run record 2026-12-28
+bench case with far addends). At that commit `signoff run signoff/hme.toml
+--only lock,design,bench,coverage,mutants` passed, with the same three
+survivors. The gate-level bench has not run the new case.
+
 CI passed on commit `9b5b386` in a fresh clone with an empty HOME, in 14
 minutes.
 
@@ -100,6 +106,8 @@ Open:
   without it the ECO stops in its first session, after some minutes of
   work, and not at the start.
 - Three mutants survive; the bench record gives the argument for each.
+- The gate-level bench has not run the `far_addends` case, since the
+  sign-off runs of record came before it.
 - The design has about 2.5 times the specification's estimate of 32,000
   cells. The locked limits plan 64,000, and the sign-off's size bar of 1.5
   times that passes at 78,673.
