@@ -48,7 +48,7 @@ bench case with far addends). At that commit `signoff run signoff/hme.toml
 --only lock,design,bench,coverage,mutants` passed, with the same three
 survivors. The gate-level bench has not run the new case.
 
-CI passed on commit `9b5b386` in a fresh clone with an empty HOME, in 14
+CI passed on commit `2bd8817` in a fresh clone with an empty HOME, in 21
 minutes.
 
 | Target | Goal | Base, `rel6` | ECO revision, `rel6` |
